@@ -1,0 +1,26 @@
+// Reset synchronizer
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic meta;
+  logic held;
+
+  // Assert at once, release after two edges
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      meta <= 1'b0;
+      held <= 1'b0;
+    end else begin
+      meta <= 1'b1;
+      held <= meta;
+    end
+  end
+
+  // Let scan control the reset directly in test mode
+  assign rst_n_out = test_mode ? rst_n_in : held;
+
+endmodule
