@@ -125,7 +125,13 @@ module ic_top_tb;
   int ring_resets = 0;
   int latency = -1;
 
+  bit finished = 1'b0;
+
+  // Print the summary once and stop every process that gets here
   task automatic finish_run();
+    if (finished)
+      wait (1'b0);
+    finished = 1'b1;
     $display("SUMMARY test=%s cycles=%0d beats=%0d compared=%0d timed=%0d ignored=%0d",
              test_name, core_cycle, beats_driven, beats_compared, beats_timed, ignored_beats);
     $display("SUMMARY dec_words=%0d est_words=%0d ring_packets=%0d abandoned=%0d core_resets=%0d ring_resets=%0d latency=%0d",
@@ -136,6 +142,7 @@ module ic_top_tb;
     else
       $display("BENCH FAIL");
     $finish;
+    wait (1'b0);
   endtask
 
   task automatic check_failed(input string message);
