@@ -6,6 +6,7 @@ module ic_top_tb;
 
   localparam real RING_PERIOD_NS = 34.722;
   localparam real RING_PHASE_NS = 11.377;
+  localparam real AFTER_RING_EDGE_NS = 8.680;
   localparam int LATENCY_MIN = 20;
   localparam int LATENCY_MAX = 40;
   localparam int RING_RETURN_LIMIT = 64;
@@ -329,11 +330,30 @@ module ic_top_tb;
   logic [7:0] ring_reply[6];
   longint ring_start_edge = 0;
   longint ring_last_edge = 0;
-  bit packet_reset_armed = 1'b0;
-  int packet_reset_cycles = 0;
-  int packet_reset_delay = 0;
+  typedef struct {
+    bit core;
+    int cycles;
+    int delay;
+  } packet_reset_t;
+
+  packet_reset_t packet_resets[$];
+
+  // Assert the core reset for a number of core edges, released by advance
+  task automatic core_reset_start(input int cycles);
+    core_resets++;
+    if (beat_index > 0)
+      $display("stream ends after %0d beats", beat_index);
+    $display("core reset for %0d cycles at core cycle %0d", cycles, core_cycle + 1);
+    core_rst_n = 1'b0;
+    core_reset_left = core_clk ? cycles + 1 : cycles;
+    dec_queue.delete();
+    est_queue.delete();
+    beat_queue.delete();
+    beat_index = 0;
+  endtask
 
   task automatic ring_reset_pulse(input int cycles);
+    $display("ring reset for %0d ring cycles at ring cycle %0d", cycles, ring_cycle);
     ring_resets++;
     ring_reset_holds++;
     ring_rst_n = 1'b0;
@@ -423,20 +443,20 @@ module ic_top_tb;
         // Note the edge that samples byte 0 and arm a reset in the packet
         if (ring_busy && ring_in_valid && ring_sent == 1) begin
           ring_start_edge = ring_cycle;
-          if (packet_reset_armed) begin
-            packet_reset_armed = 1'b0;
+          foreach (packet_resets[index]) begin
+            automatic packet_reset_t armed = packet_resets[index];
             fork
               begin
-                int delay;
-                int cycles;
-                delay = packet_reset_delay;
-                cycles = packet_reset_cycles;
-                repeat (delay) @(posedge ring_clk);
-                #(RING_PERIOD_NS / 4.0);
-                ring_reset_pulse(cycles);
+                repeat (armed.delay) @(posedge ring_clk);
+                #(AFTER_RING_EDGE_NS);
+                if (armed.core)
+                  core_reset_start(armed.cycles);
+                else
+                  ring_reset_pulse(armed.cycles);
               end
             join_none
           end
+          packet_resets.delete();
         end
 
         // Collect returned bytes
@@ -630,15 +650,23 @@ module ic_top_tb;
           item.kind = EVENT_CORE_RESET;
         else if (domain == "RING")
           item.kind = EVENT_RING_RESET;
-        else if (domain == "PACKET")
+        else if (domain == "PACKET") begin
           item.kind = EVENT_PACKET_RESET;
-        else
+          item.name = "RING";
+        end else
           case_error($sformatf("unknown reset '%s'", domain));
         read_decimal(item.cycles);
         if (item.kind == EVENT_PACKET_RESET)
           read_decimal(item.count);
         else
           read_decimal(item.offset);
+      end else if (token == "RESETP") begin
+        item.kind = EVENT_PACKET_RESET;
+        void'(next_token(item.name));
+        if (item.name != "CORE" && item.name != "RING")
+          case_error($sformatf("unknown packet reset '%s'", item.name));
+        read_decimal(item.cycles);
+        read_decimal(item.count);
       end else if (token == "MARK") begin
         string field;
         item.kind = EVENT_MARK;
@@ -666,29 +694,20 @@ module ic_top_tb;
       if (events[index].offset != offset)
         continue;
       case (events[index].kind)
-        EVENT_CORE_RESET: begin
-          core_resets++;
-          if (beat_index > 0)
-            $display("stream ends after %0d beats", beat_index);
-          $display("core reset for %0d cycles at core cycle %0d", events[index].cycles, core_cycle + 1);
-          core_rst_n = 1'b0;
-          core_reset_left = events[index].cycles;
-          dec_queue.delete();
-          est_queue.delete();
-          beat_queue.delete();
-          beat_index = 0;
-        end
+        EVENT_CORE_RESET:
+          core_reset_start(events[index].cycles);
         EVENT_RING_RESET: begin
           automatic int cycles = events[index].cycles;
-          $display("ring reset for %0d ring cycles at core cycle %0d", cycles, core_cycle + 1);
           fork
             ring_reset_pulse(cycles);
           join_none
         end
         EVENT_PACKET_RESET: begin
-          packet_reset_armed = 1'b1;
-          packet_reset_cycles = events[index].cycles;
-          packet_reset_delay = events[index].count;
+          packet_reset_t armed;
+          armed.core = events[index].name == "CORE";
+          armed.cycles = events[index].cycles;
+          armed.delay = events[index].count;
+          packet_resets.push_back(armed);
         end
         default: ;
       endcase
