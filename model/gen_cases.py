@@ -1,0 +1,726 @@
+#!/usr/bin/env python3
+# Case file generator
+
+import argparse
+import os
+import random
+import sys
+import time
+
+import ic_model as m
+from timeline import CaseError, Expected, Run, write_case
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+THRESHOLD = 0x30
+
+
+class User:
+    def __init__(self, number, partition, local, code, offset, gain, slots):
+        self.number = number
+        self.partition = partition
+        self.local = local
+        self.code = code
+        self.offset = offset
+        self.gain = gain
+        self.slots = slots
+
+
+class Builder:
+    def __init__(self, name, seed, strict=True):
+        self.run = Run(name, strict)
+        self.random = random.Random(seed)
+        self.stream = []
+        self.estimates = {}
+
+    # Resets and configuration
+
+    def power_on(self):
+        step = self.run.idle(48)
+        self.run.reset(step, "CORE", 32, 2)
+        self.run.reset(step, "RING", 6, 2)
+        self.run.idle(48)
+
+    def write(self, step, hop, address, data):
+        return self.run.ring(step, hop, 2, address, data)
+
+    def read(self, step, hop, address):
+        return self.run.ring(step, hop, 1, address)
+
+    def configure(self, users, threshold=THRESHOLD, delay=37, step=None):
+        if step is None:
+            step = self.run.idle(8)
+        if threshold is not None:
+            self.write(step, 0, 0x01, threshold)
+        if delay is not None:
+            self.write(step, 0, 0x02, delay)
+        for user in users:
+            self.write(step, 0, 0x20 + user.number, 0x20 | user.partition << 3 | user.local)
+        for user in users:
+            hop = user.partition + 1
+            self.write(step, hop, 0x10 + user.local, user.code)
+            self.write(step, hop, 0x18 + user.local, user.offset)
+            self.write(step, hop, 0x20 + user.local, user.gain)
+        for user in users:
+            for slot, delay_chips in user.slots:
+                self.write(step, user.partition + 1, 0x40 + slot, 1 << 16 | user.local << 8 | delay_chips)
+        return step
+
+    # Streams
+
+    def start_stream(self, chips):
+        self.stream = self.run.beats(2 * chips)
+        self.estimates = {}
+
+    def extend_stream(self, chips):
+        self.stream += self.run.beats(2 * chips)
+
+    def beat(self, chip, half=0):
+        return self.stream[2 * chip + half]
+
+    def send(self, chip, words, offset=0):
+        self.run.dec(self.beat(chip), offset, words)
+
+    def estimate(self, chip, partition, slot, antenna, h_i, h_q):
+        """Queue an estimate that applies from the given chip on."""
+        self.run.est(self.beat(chip - 1), 1 + partition, m.estimate_word(partition, slot, antenna, h_i, h_q))
+
+    def spread_estimates(self, first_chip, words):
+        """Send (partition, slot, antenna, h_i, h_q) words, one every two chips a partition."""
+        queues = {}
+        for word in words:
+            queues.setdefault(word[0], []).append(word)
+        last = first_chip
+        for partition, queue in queues.items():
+            chip = max(first_chip, self.estimates.get(partition, -9) + 2)
+            for word in queue:
+                self.estimate(chip, *word)
+                self.estimates[partition] = chip
+                last = max(last, chip)
+                chip += 2
+        return last
+
+    def sparse(self, first_chip, last_chip, keep_every=16):
+        """Leave most beats of a stretch uncompared, keeping one in keep_every."""
+        for chip in range(first_chip, last_chip):
+            for half in (0, 1):
+                if (2 * chip + half) % keep_every:
+                    self.run.steps[self.beat(chip, half)].sparse = True
+
+    def finish(self, reads=()):
+        step = self.run.idle(120)
+        for hop, address in reads:
+            self.read(step, hop, address)
+        self.run.sync()
+
+    # Messages
+
+    def soft_values(self, count, spread=8):
+        return [self.random.randint(-spread, spread - 1) for _ in range(count)]
+
+    def message(self, user, process, crc_ok, new_data, sf, frame, ovsf=None, metric=None,
+                values=None, words=None, check=m.CHECK, number=None):
+        spreading = m.SPREADING.get(sf, 64)
+        if ovsf is None:
+            ovsf = self.random.randrange(spreading)
+        if metric is None:
+            metric = self.random.randint(THRESHOLD, 0xFF)
+        count = m.FRAME // spreading
+        if values is None:
+            values = ([self.random.randint(0, 1) for _ in range(count)] if crc_ok
+                      else self.soft_values(count))
+        payload = m.pack_bits(values) if crc_ok else m.pack_soft(values)
+        if words is None:
+            words = m.expected_words(spreading, crc_ok)
+        payload = (payload + [self.random.getrandbits(64) for _ in range(words)])[:words]
+        header = m.header_word(user.number if number is None else number, process, metric, crc_ok,
+                               new_data, sf, ovsf, words, frame, check)
+        return [header] + payload
+
+    def users(self, count, partitions, offsets, fingers=4, first_number=0, gain=(20, 40)):
+        users = []
+        for n in range(count):
+            partition = partitions[n % len(partitions)]
+            local = n // len(partitions)
+            slots = []
+            for finger in range(fingers):
+                slots.append((local * fingers + finger, self.random.randint(0, 255)))
+            users.append(User(first_number + n, partition, local, self.random.getrandbits(24),
+                              offsets[n], self.random.randint(*gain), slots))
+        return users
+
+    def user(self, number, partition, local, offset, fingers=4, gain=(20, 40)):
+        slots = [(local * 4 + finger, self.random.randint(0, 255)) for finger in range(fingers)]
+        return User(number, partition, local, self.random.getrandbits(24), offset, self.random.randint(*gain), slots)
+
+    def finger_estimates(self, users, scale=(40, 300)):
+        words = []
+        for user in users:
+            for slot, _ in user.slots:
+                for antenna in (0, 1):
+                    magnitude = self.random.randint(*scale)
+                    words.append((user.partition, slot, antenna,
+                                  self.random.choice((-1, 1)) * magnitude,
+                                  self.random.randint(-magnitude, magnitude)))
+        return words
+
+    def noise(self, spread=40):
+        return lambda: self.random.randint(-spread, spread)
+
+
+# Runs
+
+def run_workload(seed):
+    """Every slot active, failed and passed users mixed, a soft burst to one partition."""
+    build = Builder("workload", seed)
+    offsets = [build.random.randint(550, 800) for _ in range(28)]
+    users = build.users(28, [0, 1, 2, 3], offsets, gain=(12, 28))
+    users[0].slots[0] = (users[0].slots[0][0], 0)
+    users[1].slots[1] = (users[1].slots[1][0], 255)
+    build.power_on()
+    build.configure(users)
+    build.run.sync()
+    build.run.comments.append("every slot of every partition regenerates from its user's frame 0")
+
+    chips = 1260
+    build.start_stream(chips)
+    build.spread_estimates(4, build.finger_estimates(users))
+    for n, user in sorted(enumerate(users), key=lambda pair: pair[1].offset):
+        sf = (0, 1, 2, 0)[n % 4]
+        build.send(3, build.message(user, 0, n % 2, 1, sf, 0))
+
+    burst = []
+    for user in [u for u in users if u.partition == 0]:
+        for process in (1, 2):
+            burst += build.message(user, process, 0, process == 1, 0, 1)
+    step = build.beat(1100)
+    build.run.mark(step, "burst_begin", len(burst) - 14)
+    build.run.dec(step, 0, burst)
+    build.run.mark(step, "burst_end")
+
+    build.finish(counter_reads())
+    expected = Expected(build.run)
+    expected.assign_samples(build.noise())
+    return build.run, expected
+
+
+def counter_reads(hops=(0, 1, 2, 3, 4)):
+    reads = []
+    for hop in hops:
+        if hop == 0:
+            reads += [(0, address) for address in (0x03, 0x04, 0x08, 0x09, 0x0A, 0x0B)]
+        else:
+            reads += [(hop, address) for address in (0x08, 0x09, 0x0A, 0x0B)]
+    return reads
+
+
+def chip_of(user, frame, user_chip):
+    return frame * m.FRAME + user.offset + user_chip
+
+
+def run_frames(seed):
+    """About one frame: users at their own offsets, job changes at every boundary."""
+    build = Builder("frames", seed)
+    p0 = build.users(7, [0], [440, 480, 520, 560, 600, 650, 700], gain=(10, 22))
+    p0[0].slots[0] = (p0[0].slots[0][0], 255)
+    p0[6].slots[3] = (p0[6].slots[3][0], 0)
+    others = [build.user(7, 1, 0, 38399), build.user(8, 2, 0, 11264), build.user(9, 3, 0, 20000),
+              build.user(10, 3, 1, 30000), build.user(11, 1, 1, 5000)]
+    users = p0 + others
+    build.power_on()
+    build.configure(users)
+    build.run.sync()
+    build.run.comments.append("partition 0 rebuilds seven passed users at once, frames 0 and 1")
+
+    chips = 39420
+    build.start_stream(chips)
+    build.spread_estimates(4, build.finger_estimates(users))
+
+    # Frame 0 jobs
+    for user in p0:
+        build.send(2, build.message(user, 0, 1, 1, 0, 0))
+    build.send(3, build.message(others[0], 1, 0, 1, 1, 0))
+    build.send(3, build.message(others[1], 2, 1, 1, 2, 0))
+    build.send(3, build.message(others[2], 3, 0, 1, 0, 9, values=[7] * 300 + [-8] * 300))
+    build.send(5000, build.message(others[2], 3, 0, 0, 0, 0))
+    build.send(29000, build.message(others[3], 0, 1, 1, 0, 0))
+
+    # Frame 1 jobs while frame 0 regenerates
+    build.send(chip_of(p0[0], 0, 16600), build.message(p0[0], 1, 1, 1, 0, 1))
+    build.send(chip_of(p0[0], 0, 16645), build.message(p0[0], 1, 1, 1, 0, 1))
+    build.send(chip_of(p0[1], 0, 3000), build.message(p0[1], 1, 1, 1, 1, 1))
+    build.send(chip_of(p0[2], 0, 10000), build.message(p0[2], 1, 0, 1, 1, 1))
+    build.send(chip_of(p0[3], 0, 20000), build.message(p0[3], 1, 1, 1, 2, 1))
+    build.send(chip_of(p0[4], 0, 25000), build.message(p0[4], 1, 1, 1, 0, 1))
+    build.send(chip_of(p0[5], 0, 37000), build.message(p0[5], 1, 1, 1, 0, 1))
+    build.send(chip_of(p0[6], 0, 30000), build.message(p0[6], 1, 0, 1, 0, 1))
+    build.send(chip_of(p0[6], 0, 38100), build.message(p0[6], 2, 1, 1, 0, 1))
+
+    # Frame 2 jobs before the frame 0 jobs have left the queue
+    build.send(chip_of(p0[0], 1, 100), build.message(p0[0], 2, 1, 1, 1, 2))
+    build.send(chip_of(p0[4], 1, 100), build.message(p0[4], 2, 1, 1, 0, 2))
+
+    # Compare every beat near a boundary, one in 16 elsewhere
+    windows = []
+    for user in users:
+        for frame in (0, 1):
+            boundary = chip_of(user, frame, 0)
+            if boundary < chips:
+                windows.append((max(0, boundary - 10), min(chips, boundary + 300)))
+    windows.append((0, 200))
+    windows.sort()
+    position = 0
+    for low, high in windows:
+        if low > position:
+            build.sparse(position, low)
+        position = max(position, high)
+    build.sparse(position, chips)
+
+    build.finish(counter_reads())
+    expected = Expected(build.run)
+    expected.assign_samples(build.noise())
+    return build.run, expected
+
+
+def run_messages(seed):
+    """Every user at SF 64, bad messages between good ones, and the stale-bit cases."""
+    build = Builder("messages", seed)
+    offsets = [700, 740, 780, 820, 860, 900, 940, 980]
+    users = build.users(8, [0, 1, 2, 3], offsets)
+    build.power_on()
+    build.configure(users)
+    build.run.sync()
+    build.run.comments.append("every forwarded message is at SF 64, the largest process")
+
+    chips = 1300
+    build.start_stream(chips)
+    build.spread_estimates(4, build.finger_estimates(users))
+    u = users
+    low = THRESHOLD - 1
+    decoy = m.header_word(u[2].number, 0, 0x80, 0, 1, 0, 3, 38, 0)
+    queue = []
+    queue += build.message(u[0], 0, 0, 1, 0, 0)
+    queue += build.message(u[1], 0, 0, 1, 0, 0, words=40)
+    queue += build.message(u[1], 0, 1, 1, 0, 0)
+    queue += build.message(u[2], 0, 0, 1, 0, 0, words=20)
+    bad = build.message(u[2], 0, 0, 1, 0, 0, check=0xC4)
+    bad[5] = decoy
+    queue += bad
+    queue += build.message(u[2], 1, 0, 0, 0, 0)
+    queue += build.message(u[3], 0, 1, 1, 3, 0, words=10)
+    queue += build.message(u[3], 0, 0, 1, 1, 0, ovsf=200)
+    queue += build.message(u[3], 0, 1, 1, 0, 0, metric=low)
+    queue += build.message(u[3], 0, 0, 1, 0, 0, number=20)
+    queue += build.message(u[3], 0, 0, 1, 0, 0, number=21, check=0x5C)
+    queue += build.message(u[3], 0, 0, 1, 0, 0, number=22, words=45)
+    queue += build.message(u[3], 0, 1, 1, 0, 0, words=12, metric=0)
+    queue += [m.header_word(23, 0, 0x90, 0, 1, 0, 0, 0, 0)]
+    queue += build.message(u[3], 0, 1, 1, 0, 0, metric=THRESHOLD)
+
+    # Stale bits
+    queue += build.message(u[4], 2, 0, 1, 0, 9)
+    queue += build.message(u[4], 2, 0, 1, 0, 0, metric=low)
+    queue += build.message(u[4], 2, 0, 0, 0, 0)
+    queue += build.message(u[5], 3, 0, 1, 0, 9)
+    queue += build.message(u[5], 3, 1, 1, 0, 9)
+    queue += build.message(u[5], 3, 0, 0, 0, 0)
+    queue += build.message(u[6], 1, 0, 1, 0, 9)
+    queue += build.message(u[7], 2, 0, 1, 0, 9, values=[6] * 600)
+    queue += build.message(u[7], 2, 0, 0, 0, 0, values=[build.random.randint(-3, 7) for _ in range(600)])
+    build.send(3, queue)
+    build.write(build.beat(60), 0, 0x20 + u[6].number, 0x20 | u[6].partition << 3 | u[6].local)
+    build.send(80, build.message(u[6], 1, 0, 0, 0, 0))
+
+    build.finish(counter_reads())
+    expected = Expected(build.run)
+    expected.assign_samples(build.noise())
+    return build.run, expected
+
+
+def run_queue(seed):
+    """Queue regions: discard without holding up the link, users without slots."""
+    build = Builder("queue", seed)
+    a = build.user(12, 1, 0, 450, fingers=0)
+    b = build.user(13, 1, 1, 900)
+    c = build.user(14, 1, 2, 930)
+    d = build.user(15, 1, 3, 500, fingers=0)
+    e = build.user(16, 2, 0, 960)
+    users = [a, b, c, d, e]
+    build.power_on()
+    build.configure(users)
+    build.run.sync()
+
+    chips = 1320
+    build.start_stream(chips)
+    build.spread_estimates(4, build.finger_estimates(users))
+    build.send(3, build.message(a, 0, 1, 1, 0, 0) + build.message(a, 1, 1, 1, 1, 0)
+               + build.message(d, 0, 1, 1, 1, 0))
+    build.send(20, sum((build.message(a, 2, 0, 1, 0, 9) for _ in range(8)), []))
+    build.send(470, build.message(a, 3, 1, 1, 0, 1) + build.message(b, 0, 1, 1, 0, 0)
+               + build.message(c, 0, 0, 1, 0, 0) + build.message(e, 0, 1, 1, 1, 0))
+    build.send(490, build.message(a, 3, 1, 1, 1, 1))
+    build.send(520, build.message(d, 1, 1, 1, 0, 1))
+    build.send(540, build.message(d, 2, 0, 1, 0, 1))
+
+    build.finish(counter_reads((0, 2, 3)))
+    expected = Expected(build.run)
+    expected.assign_samples(build.noise())
+    return build.run, expected
+
+
+def run_late(seed):
+    """Late and busy jobs, combining without regeneration, silent fingers."""
+    build = Builder("late", seed)
+    late = build.user(16, 2, 0, 700)
+    summed = build.user(17, 2, 1, 800)
+    busy = build.user(18, 2, 2, 850)
+    idle = build.user(19, 2, 3, 750)
+    skipped = build.user(20, 2, 4, 780)
+    edge = build.user(21, 2, 5, 900)
+    early = build.user(22, 2, 6, 600)
+    users = [late, summed, busy, idle, skipped, edge, early]
+    build.power_on()
+    build.configure(users)
+    build.run.sync()
+
+    chips = 1230
+    build.start_stream(chips)
+    build.spread_estimates(4, build.finger_estimates(users))
+    build.send(3, build.message(summed, 2, 0, 1, 0, 7, values=[5] * 600)
+               + build.message(busy, 1, 0, 1, 1, 0)
+               + build.message(early, 0, 1, 1, 0, 2)
+               + build.message(skipped, 0, 1, 1, 0, 0, metric=0))
+    build.send(10, build.message(busy, 1, 0, 0, 1, 0, values=[-6] * 300))
+    build.send(12, build.message(busy, 0, 1, 1, 0, 0))
+    build.send(20, build.message(summed, 2, 0, 0, 0, 0))
+    build.send(chip_of(edge, -1, 37940), build.message(edge, 0, 0, 1, 2, 0))
+    build.send(chip_of(late, -1, 38100), build.message(late, 0, 0, 1, 0, 0))
+
+    build.finish(counter_reads((0, 3)))
+    expected = Expected(build.run)
+    expected.assign_samples(build.noise())
+    return build.run, expected
+
+
+def restart_after_reset(build, offset, cycles, ignored_beat=False):
+    """Idle until the core reset ends, with an ignored beat at edge 2 if asked."""
+    idle = offset + cycles + 2 - 15
+    if ignored_beat:
+        step = build.run.idle(idle - 1)
+        build.run.ignored_beat((0x155, 0x2AA, 0x0F0, 0x30F))
+    else:
+        step = build.run.idle(idle)
+    return step
+
+
+def run_core_reset(seed):
+    """Core resets in mid-traffic, beats at the reset's end, the first decoder word."""
+    build = Builder("core_reset", seed)
+    first = [build.user(0, 0, 0, 450), build.user(1, 1, 0, 470)]
+    build.power_on()
+    build.configure(first)
+    build.run.sync()
+
+    build.start_stream(681)
+    build.spread_estimates(4, build.finger_estimates(first))
+    build.send(3, build.message(first[0], 0, 0, 1, 0, 0) + build.message(first[1], 0, 1, 1, 1, 0))
+    build.send(680, build.message(first[0], 1, 0, 1, 0, 1))
+    build.run.reset(build.beat(680, 1), "CORE", 16, 10)
+    step = restart_after_reset(build, 10, 16, ignored_beat=True)
+    build.run.dec(step, 10, build.message(first[0], 1, 0, 1, 0, 1, number=5))
+    build.run.comments.append("the ignored beat at edge 2 is followed by chip 0 at edge 3")
+
+    # Interrupt long messages at later words
+    for push_chip, reset_offset in ((69, 6), (68, 12)):
+        build.start_stream(71)
+        build.send(5, build.message(first[0], 1, 0, 1, 0, 1, check=0xC0))
+        build.send(20, build.message(first[0], 2, 0, 1, 0, 1, number=6))
+        build.read(build.beat(50), 0, 0x08)
+        build.read(build.beat(50), 0, 0x09)
+        build.send(push_chip, build.message(first[0], 2, 0, 1, 0, 1, number=7))
+        beat = build.beat(70, 1)
+        build.run.reset(beat, "CORE", 20 + reset_offset, reset_offset)
+        restart_after_reset(build, reset_offset, 20 + reset_offset)
+
+    # Clean restart with the configuration written during the stream
+    users = [build.user(0, 0, 0, 700), build.user(1, 1, 0, 720), build.user(2, 3, 2, 740)]
+    build.start_stream(1000)
+    build.configure(users, delay=None, step=build.beat(4))
+    build.spread_estimates(4, build.finger_estimates(users))
+    build.send(220, sum((build.message(user, 0, n % 2, 1, 0, 0) for n, user in enumerate(users)), []))
+    build.finish(counter_reads((0, 1)))
+    expected = Expected(build.run)
+    expected.assign_samples(build.noise())
+    return build.run, expected
+
+
+def run_ring_reset(seed):
+    """Ring resets in mid-traffic and in every ring cycle of a write."""
+    build = Builder("ring_reset", seed)
+    users = [build.user(0, 0, 0, 450), build.user(1, 2, 0, 480)]
+    build.power_on()
+    build.configure(users)
+    build.run.sync()
+
+    build.start_stream(900)
+    build.spread_estimates(4, build.finger_estimates(users))
+    build.send(3, build.message(users[0], 0, 1, 1, 0, 0) + build.message(users[1], 0, 0, 1, 1, 0))
+    step = build.beat(100)
+    build.run.reset(step, "RING", 3, 0)
+    build.read(step, 0, 0x20)
+    step = build.beat(200)
+    build.run.reset_on_packet(step, "RING", 3, 2)
+    build.run.ring(step, 0, 1, 0x01, uncertain=True, status="x", expect="x")
+    build.read(step, 0, 0x01)
+    step = build.beat(300)
+    build.run.reset_on_packet(step, "RING", 4, 5)
+    build.run.ring(step, 0, 2, 0x01, THRESHOLD, uncertain=True, status="x", expect="x")
+    build.read(step, 0, 0x01)
+    build.send(350, build.message(users[0], 1, 0, 1, 0, 1))
+    build.run.reset(build.beat(350), "RING", 3, 0)
+    build.read(build.beat(350), 1, 0x10)
+    build.finish()
+
+    # Sweep the reset over every ring cycle of a write
+    sweep(build, "RING", 3, 0, 0x3F, 0x00, range(28))
+    sweep(build, "RING", 3, 3, 0x17, 0x000000, range(36))
+    build.finish(counter_reads((0, 1, 3)))
+    expected = Expected(build.run)
+    expected.assign_samples(build.noise())
+    return build.run, expected
+
+
+def sweep(build, domain, cycles, hop, address, old, delays, reset_value=None):
+    """Write a new value with a reset at each delay, then accept the old or the new value."""
+    for delay in delays:
+        new = (old * 7 + 0x35 + delay) & 0x1F
+        step = build.run.idle(4)
+        build.run.reset_on_packet(step, domain, cycles, delay)
+        status = "x" if domain == "RING" else "1/2"
+        expect = "x" if domain == "RING" else "%08x" % new
+        build.run.ring(step, hop, 2, address, new, uncertain=True, status=status, expect=expect)
+        build.run.sync()
+        step = build.run.idle(4)
+        before = old if reset_value is None else reset_value
+        build.run.ring(step, hop, 1, address, status="1", expect="%08x/%08x" % (before, new))
+        old = (new + 1) & 0x1F
+        build.write(step, hop, address, old)
+        build.run.sync()
+
+
+def run_ring_refused(seed):
+    """Ring accesses during a core reset are refused and change nothing."""
+    build = Builder("ring_refused", seed)
+    user = build.user(2, 1, 0, 450)
+    build.power_on()
+    build.configure([user])
+    build.run.sync()
+
+    step = build.run.idle(100)
+    build.run.reset(step, "CORE", 4000, 2)
+    step = build.run.idle(4000)
+    writes = [(0, 0x01, 0x55), (0, 0x02, 0x40), (0, 0x23, 0x2B), (2, 0x21, 0x77),
+              (3, 0x45, 0x10203), (4, 0x12, 0xABCDE)]
+    for hop, address, data in writes:
+        build.write(step, hop, address, data)
+    build.read(step, 0, 0x00)
+    build.read(step, 2, 0x01)
+    build.run.sync()
+
+    step = build.run.idle(8)
+    for hop, address, _ in writes:
+        build.read(step, hop, address)
+    build.run.ring(step, 6, 1, 0x00, 0x12345678)
+    build.run.ring(step, 0, 0, 0x01, 0x000000AA)
+    build.run.ring(step, 1, 3, 0x01, 0x000000BB)
+    build.run.sync()
+    step = build.run.idle(8)
+    for hop, address, data in writes:
+        build.write(step, hop, address, data)
+    for hop, address, _ in writes:
+        build.read(step, hop, address)
+    build.configure([user], threshold=None, delay=None, step=step)
+    build.run.sync()
+
+    build.start_stream(650)
+    build.spread_estimates(4, build.finger_estimates([user]))
+    build.send(3, build.message(user, 0, 0, 1, 0, 0, metric=0x60))
+    build.finish(counter_reads((0, 2)))
+    expected = Expected(build.run)
+    expected.assign_samples(build.noise())
+    return build.run, expected
+
+
+def random_traffic(build, users, first_chip, last_chip):
+    """Decoder words, estimates and ring reads with random content."""
+    chip = first_chip
+    while chip < last_chip:
+        choice = build.random.random()
+        if choice < 0.3:
+            words = build.random.randint(0, 12)
+            junk = build.random.getrandbits(64) & ~(0x3F << 23) | words << 23
+            build.send(chip, [junk] + [build.random.getrandbits(64) for _ in range(words)])
+        elif choice < 0.7:
+            user = build.random.choice(users)
+            build.send(chip, build.message(user, build.random.randint(1, 3), 0, build.random.randint(0, 1),
+                                           build.random.randint(0, 2), build.random.randint(0, 15),
+                                           metric=build.random.randint(0, 0xFF)))
+        else:
+            build.read(build.beat(chip), build.random.randint(0, 4), build.random.choice((0, 1, 3, 8, 9, 0x10, 0x41)))
+        chip += build.random.randint(6, 20)
+    words = []
+    for _ in range((last_chip - first_chip) // 8):
+        partition = build.random.randint(0, 3)
+        words.append((partition, build.random.randint(0, 31), build.random.randint(0, 1),
+                      build.random.randint(-2048, 2047), build.random.randint(-2048, 2047)))
+    build.spread_estimates(first_chip, words)
+
+
+def run_min_resets(seed):
+    """Each reset at its minimum length, alone and together, from random traffic."""
+    build = Builder("min_resets", seed, strict=False)
+    users = build.users(8, [0, 1, 2, 3], [420, 440, 460, 480, 500, 520, 540, 560])
+    build.power_on()
+    build.configure(users)
+    build.run.sync()
+    loose_from = len(build.run.steps)
+
+    build.start_stream(500)
+    build.spread_estimates(4, build.finger_estimates(users, scale=(20, 120)))
+    build.send(3, sum((build.message(user, 0, n % 2, 1, n % 3, 0) for n, user in enumerate(users)), []))
+    random_traffic(build, users, 300, 470)
+    step = build.beat(475)
+    build.run.reset(step, "RING", 3, 0)
+    build.read(step, 0, 0x00)
+    build.run.reset(build.beat(499, 1), "CORE", 16, 7)
+    build.run.loose.append((loose_from, len(build.run.steps)))
+    restart_after_reset(build, 7, 16)
+    build.run.comments.append("random traffic before each reset is compared where the model can predict it")
+
+    for together in (False, True):
+        clean = [build.user(3, 1, 0, 600), build.user(4, 2, 3, 620)]
+        build.start_stream(840)
+        build.configure(clean, delay=None, step=build.beat(4))
+        build.spread_estimates(4, build.finger_estimates(clean, scale=(100, 400)))
+        build.send(150, build.message(clean[0], 0, 0, 1, 0, 0) + build.message(clean[1], 0, 1, 1, 0, 0))
+        if not together:
+            loose_from = build.beat(760)
+            random_traffic(build, users[:4], 760, 830)
+            step = build.beat(839, 1)
+            build.run.reset_on_packet(build.beat(836), "RING", 3, 1)
+            build.run.ring(build.beat(836), 0, 1, 0x03, uncertain=True, status="x", expect="x")
+            build.run.reset(step, "CORE", 16, 4)
+            build.run.reset(step, "RING", 3, 4)
+            build.run.loose.append((loose_from, len(build.run.steps)))
+            restart_after_reset(build, 4, 16)
+    build.finish()
+
+    # Sweep a minimum core reset over a ring write
+    sweep(build, "CORE", 16, 0, 0x01, 0x00, range(0, 24, 2), reset_value=0)
+    sweep(build, "CORE", 16, 2, 0x27, 0x00, range(0, 32, 2), reset_value=0)
+    build.finish(counter_reads((0,)))
+    expected = Expected(build.run)
+    expected.assign_samples(build.noise())
+    return build.run, expected
+
+
+def run_slot_update(seed):
+    """Slot writes around a frame boundary, estimate updates between chips."""
+    build = Builder("slot_update", seed)
+    first = build.user(21, 3, 0, 450, fingers=0)
+    second = build.user(22, 3, 1, 1000, fingers=0)
+    first.slots = [(0, 10), (1, 30), (2, 50), (3, 70), (6, 0)]
+    second.slots = [(4, 5), (5, 100)]
+    spare = build.user(23, 0, 0, 0, fingers=0)
+    users = [first, second]
+    build.power_on()
+    build.configure(users + [spare])
+    build.run.sync()
+
+    chips = 1250
+    build.start_stream(chips)
+    build.spread_estimates(4, build.finger_estimates(users, scale=(200, 600)))
+    build.send(3, build.message(first, 0, 1, 1, 0, 0) + build.message(second, 1, 0, 1, 1, 0))
+
+    def slot(enable, user, delay):
+        return enable << 16 | user.local << 8 | delay
+
+    step = build.beat(700)
+    build.write(step, 4, 0x42, slot(1, first, 50))
+    step = build.beat(900)
+    build.write(step, 4, 0x40, slot(1, second, 20))
+    build.write(step, 4, 0x43, slot(1, first, 90))
+    build.write(step, 4, 0x45, slot(1, second, 150))
+    build.write(step, 4, 0x46, slot(0, second, 0))
+    build.read(build.beat(960), 4, 0x40)
+    build.write(build.beat(1003), 4, 0x41, slot(1, second, 40))
+
+    updates = []
+    for n in range(12):
+        updates.append((3, (1, 2, 3)[n % 3], n % 2, build.random.randint(-900, 900), build.random.randint(-900, 900)))
+    updates += [(3, 29, 0, 1, 1), (3, 31, 1, 5, 5)]
+    build.spread_estimates(600, updates)
+
+    step = build.beat(1100)
+    build.write(step, 4, 0x15, 0x123456)
+    build.write(step, 4, 0x1F, m.FRAME)
+    build.write(step, 0, 0x02, 0)
+    build.write(step, 1, 0x20, 0x99)
+    build.read(step, 4, 0x15)
+    build.read(step, 4, 0x1F)
+    build.read(step, 0, 0x02)
+    build.read(step, 1, 0x20)
+    build.finish(counter_reads((0, 4)) + [(4, 0x00), (4, 0x01), (0, 0x00), (4, 0x40 + m.SLOTS)])
+    expected = Expected(build.run)
+    expected.assign_samples(build.noise())
+    return build.run, expected
+
+
+RUNS = {
+    "workload": run_workload,
+    "frames": run_frames,
+    "messages": run_messages,
+    "queue": run_queue,
+    "late": run_late,
+    "core_reset": run_core_reset,
+    "ring_reset": run_ring_reset,
+    "ring_refused": run_ring_refused,
+    "min_resets": run_min_resets,
+    "slot_update": run_slot_update,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the bench's case files")
+    parser.add_argument("runs", nargs="*", default=sorted(RUNS))
+    parser.add_argument("--seed", type=int, default=7)
+    parser.add_argument("--check", action="store_true", help="compare with the committed files instead")
+    arguments = parser.parse_args()
+    os.makedirs(CASES, exist_ok=True)
+    stale = 0
+    for name in arguments.runs:
+        started = time.time()
+        try:
+            run, expected = RUNS[name](arguments.seed)
+        except CaseError as problem:
+            print("FAIL  %s: %s" % (name, problem))
+            return 1
+        path = os.path.join(CASES, name + ".txt")
+        if arguments.check:
+            written = path + ".new"
+            write_case(run, expected, written)
+            same = os.path.exists(path) and open(path).read() == open(written).read()
+            os.remove(written)
+            print("%s  %s" % ("same" if same else "DIFF", os.path.relpath(path, ROOT)))
+            stale += not same
+            continue
+        lines = write_case(run, expected, path)
+        beats = sum(1 for step in run.steps if step.kind == "B")
+        active = sum(1 for values, _ in expected.filtered.values() if any(values))
+        print("wrote %s: %d lines, %d beats (%d with regenerated signal), %d cycles, %.1f s"
+              % (os.path.relpath(path, ROOT), lines, beats, active, expected.timing.end, time.time() - started))
+    return 1 if stale else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
