@@ -171,11 +171,12 @@ rotate over the three banks.
 
 The combiner issues its reads in the even cycles of a free-running two-cycle
 phase and writes each word three cycles after its read, which is always an odd
-cycle. A read and a write of the combiner therefore never meet in one cycle,
-and a bank sees the combiner at most once in every three cycles (read of word
-``w`` at cycle ``2w``, its write at ``2w + 3``, the read of word ``w + 3`` at
-``2w + 6``). The symbol fetch takes any cycle that the combiner leaves free on
-the bank it needs. A symbol lasts at least 64 chips (1,920 cycles) and one
+cycle. A read and a write of the combiner therefore never meet in one cycle.
+Within a job a bank sees the combiner at most once in every three cycles (read
+of word ``w`` at cycle ``2w``, its write at ``2w + 3``, the read of word
+``w + 3`` at ``2w + 6``). Every region starts in bank 0, so where one job
+follows another a bank can be busy in a few closer cycles. The symbol fetch
+takes any cycle that the combiner leaves free on the bank it needs. A symbol lasts at least 64 chips (1,920 cycles) and one
 soft word holds 16 symbols, so a slot needs a new word at most once every
 1,024 chips and the fetch can always wait.
 
@@ -197,9 +198,10 @@ only after its last read has returned its data. The same hazard is handled in
 *Generador de formas de onda arbitrario con una FPGA*, section 3.7.3, where a
 FIFO's full flag is raised one period early because of the memory's read
 latency. Here the free space of a region is taken from the user chip rather
-than from the reads: entries count as released 256 chips after the finger with
-the largest delay (255 chips) could first pass them, so a region reads full
-for at least one chip (30 cycles) after its last possible read. The release
+than from the reads. An entry counts as released 256 chips after a finger of
+delay 0 has finished with it, which is two chips after the finger with the
+largest delay (255 chips) has finished with it. A region therefore reads full
+for at least one chip (30 cycles) after the last possible read of an entry. The release
 rule is given in the Interface document, section Partition job handling.
 
 ``job_afull`` is raised early in the same sense. It rises when the 16-word job
@@ -281,9 +283,10 @@ Pipeline and latency
      - 4.3 ns and 3.9 ns outside the block
 
 The two fixed-latency paths leave two spare cycles each, which you can spend on
-a repeater register if placement shows a long wire. The residual latency seen
-at the pins is set by the read schedule of the alignment buffers and must stay
-within the window of the Interface document, section Top datapath.
+a repeater register if placement shows a long wire. Each beat's alignment read
+follows its write by a fixed number of cycles, so the residual latency is the
+same for every beat. It must fall within the window of the Interface document,
+section Top datapath.
 
 Every partition port is registered on the partition's side and on the top's
 side, so a path between partitions crosses only the spine and the channels. The
