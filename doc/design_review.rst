@@ -166,7 +166,7 @@ Second reading
      - A stale bit for each user and process in the scheduler, set by a core
        reset, by a ``USER`` write and by a new-data message that does not write
        the soft buffer. The next failed job goes out with ``new_data`` set and
-       clears it (Interface, section Scheduling).
+       clears it (Interface document, section Scheduling).
      - messages
      - planned
    * - S2
@@ -178,7 +178,7 @@ Second reading
      - Release by user chip rather than by fingers. A job that lacks room is
        discarded and counted (``CNT_QUEUE_FULL``) and never stalls the link.
        ``job_afull`` reflects only the 16-word input buffer, and the earliest
-       arrival that always fits is stated (Interface, section Partition job
+       arrival that always fits is stated (Interface document, section Partition job
        handling).
      - queue
      - planned
@@ -189,7 +189,7 @@ Second reading
      - A 4-bit frame field in the header. A job is on time only while its user
        is in the previous frame below user chip 38,000. A late job is counted
        (``CNT_LATE``), and its soft values are combined but not regenerated. A
-       finger without a job for its frame adds zero (Interface, sections
+       finger without a job for its frame adds zero (Interface document, sections
        Decoder link and Partition job handling).
      - late
      - planned
@@ -198,7 +198,7 @@ Second reading
      - A core reset in the middle of a decoder message lost the framing, with
        no defined recovery.
      - The first word accepted after a core reset is a header, and the decoder
-       drops the rest of the interrupted message (Interface, sections Decoder
+       drops the rest of the interrupted message (Interface document, sections Decoder
        link and Resets).
      - core_reset
      - planned
@@ -208,7 +208,7 @@ Second reading
        since it has no backpressure.
      - The target node refuses the packet (status 2) while its core domain is
        in reset or its crossing is busy, and changes nothing. The host retries
-       (Interface, section Register ring).
+       (Interface document, section Register ring).
      - ring_refused
      - planned
    * - S6
@@ -217,7 +217,7 @@ Second reading
        restart for a whole frame.
      - A written and a working copy of each slot. The working copy is loaded at
        the written user's frame boundary, before any finger restarts, and a
-       changed slot adds zero until its first restart (Interface, section Slot
+       changed slot adds zero until its first restart (Interface document, section Slot
        configuration).
      - slot_update
      - planned
