@@ -1,0 +1,38 @@
+# ic_top sign-off configuration
+include = "signoff/ic_top.limits.toml"
+design = "designs/ic_top.json"
+
+[files]
+synth = "build/ic_top/synth.v"
+odb = "build/ic_top/final.odb"
+gds = "build/ic_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ic_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ic_top.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "ic_regen"
+lef = "build/ic_regen/views/ic_regen.lef"
+gds = "build/ic_regen/final.gds"
+lib = { slow = "build/ic_regen/views/ic_regen_slow.lib", typical = "build/ic_regen/views/ic_regen_typ.lib", fast = "build/ic_regen/views/ic_regen_fast.lib" }
+
+# scan is stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after placement, so the RTL ties scan_out low"
