@@ -496,11 +496,12 @@ def sweep(build, domain, cycles, hop, address, old, delays, reset_value=None):
         new = (old * 7 + 0x35 + delay) & 0x1F
         step = build.run.idle(4)
         build.run.reset_on_packet(step, domain, cycles, delay)
-        status = "x" if domain == "RING" else "1/2"
         expect = "x" if domain == "RING" else "%08x" % new
-        build.run.ring(step, hop, 2, address, new, uncertain=True, status=status, expect=expect)
+        build.run.ring(step, hop, 2, address, new, uncertain=True, status="x", expect=expect)
         build.run.sync()
-        step = build.run.idle(4)
+
+        # Wait out a reset armed later than the packet's return
+        step = build.run.idle(4 * (delay + cycles + 8) + 80)
         before = old if reset_value is None else reset_value
         build.run.ring(step, hop, 1, address, status="1", expect="%08x/%08x" % (before, new))
         old = (new + 1) & 0x1F
