@@ -1,0 +1,135 @@
+// Long scrambling and OVSF codes
+module code_gen
+  import ic_pkg::*;
+#(
+  localparam int SLOT_BITS = $clog2(SLOTS)
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+
+  input  logic [LOCAL_USERS-1:0][23:0] user_code,
+
+  input  logic [SLOT_BITS-1:0] slot_c,
+
+  input  logic valid_d,
+  input  logic [SLOT_BITS-1:0] slot_d,
+  input  logic [2:0] user_d,
+  input  logic restart_d,
+  input  logic parity_d,
+
+  input  logic [1:0] sf_e,
+  input  logic [7:0] ovsf_e,
+  input  logic [7:0] symbol_chip_e,
+
+  output logic c1_negative_e,
+  output logic c2_negative_e,
+  output logic ovsf_negative_e
+);
+
+  logic [SLOTS-1:0][24:0] x_state;
+  logic [SLOTS-1:0][24:0] y_state;
+  logic [SLOTS-1:0] c2_held;
+
+  // Stage C: read the slot's sequences
+  logic [24:0] x_d;
+  logic [24:0] y_d;
+  logic c2_held_d;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_d <= '0;
+      y_d <= '0;
+      c2_held_d <= 1'b0;
+    end else begin
+      x_d <= x_state[slot_c];
+      y_d <= y_state[slot_c];
+      c2_held_d <= c2_held[slot_c];
+    end
+  end
+
+  // Stage D: restart or continue, then step one chip
+  logic [24:0] x_now;
+  logic [24:0] y_now;
+  logic z1;
+  logic z2;
+  logic c2_even;
+  logic [24:0] x_step;
+  logic [24:0] y_step;
+
+  assign x_now = restart_d ? {1'b1, user_code[user_d]} : x_d;
+  assign y_now = restart_d ? '1 : y_d;
+  assign z1 = x_now[0] ^ y_now[0];
+  assign z2 = x_now[4] ^ x_now[7] ^ x_now[18] ^ y_now[4] ^ y_now[6] ^ y_now[17];
+  assign c2_even = parity_d ? c2_held_d : z2;
+  assign x_step = {x_now[3] ^ x_now[0], x_now[24:1]};
+  assign y_step = {y_now[3] ^ y_now[2] ^ y_now[1] ^ y_now[0], y_now[24:1]};
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_state
+    logic state_clk;
+    logic [24:0] x;
+    logic [24:0] y;
+    logic c2;
+
+    clock_gate u_state_gate (
+      .clk(clk),
+      .enable(valid_d & (slot_d == SLOT_BITS'(s))),
+      .test_enable(test_mode),
+      .gated_clk(state_clk)
+    );
+
+    always_ff @(posedge state_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        x <= '0;
+        y <= '0;
+        c2 <= 1'b0;
+      end else begin
+        x <= x_step;
+        y <= y_step;
+        c2 <= c2_even;
+      end
+    end
+
+    assign x_state[s] = x;
+    assign y_state[s] = y;
+    assign c2_held[s] = c2;
+  end
+
+  // Stage E: code chips
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c1_negative_e <= 1'b0;
+      c2_negative_e <= 1'b0;
+    end else begin
+      c1_negative_e <= z1;
+      c2_negative_e <= c2_even;
+    end
+  end
+
+  // OVSF chip from the bit-reversed code index
+  logic [7:0] ovsf_reversed;
+
+  always_comb begin
+    ovsf_reversed = '0;
+    case (sf_e)
+      2'd0: begin
+        for (int i = 0; i < 6; i++) begin
+          ovsf_reversed[i] = ovsf_e[5 - i];
+        end
+      end
+      2'd1: begin
+        for (int i = 0; i < 7; i++) begin
+          ovsf_reversed[i] = ovsf_e[6 - i];
+        end
+      end
+      default: begin
+        for (int i = 0; i < 8; i++) begin
+          ovsf_reversed[i] = ovsf_e[7 - i];
+        end
+      end
+    endcase
+  end
+
+  assign ovsf_negative_e = ^(symbol_chip_e & ovsf_reversed);
+
+endmodule
