@@ -1,0 +1,363 @@
+// Job input and descriptors
+module job_rx
+  import ic_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+
+  input  logic job_valid,
+  input  logic [63:0] job_data,
+  output logic job_afull,
+
+  input  logic [LOCAL_USERS-1:0][15:0] user_chip,
+  input  logic [LOCAL_USERS-1:0][3:0] user_frame,
+  input  logic chip_tick,
+
+  output logic [LOCAL_USERS-1:0][3:0] desc_valid,
+  output logic [LOCAL_USERS-1:0][3:0] desc_passed,
+  output logic [LOCAL_USERS-1:0][3:0][1:0] desc_sf,
+  output logic [LOCAL_USERS-1:0][3:0][7:0] desc_ovsf,
+  output logic [LOCAL_USERS-1:0][3:0][1:0] desc_process,
+  output logic [LOCAL_USERS-1:0][3:0][4:0] desc_start,
+  output logic [LOCAL_USERS-1:0][3:0] desc_first_bit,
+
+  output logic soft_valid,
+  input  logic soft_ready,
+  output logic [63:0] soft_data,
+  output logic [1:0] soft_bank,
+  output logic [8:0] soft_row,
+  output logic soft_new,
+  output logic soft_first,
+  output logic [2:0] soft_user,
+  output logic [1:0] soft_process,
+
+  output logic [2:0] check_user,
+  input  logic [5:0] check_free,
+  input  logic [4:0] check_position,
+  output logic reserve_valid,
+  output logic [2:0] reserve_user,
+  output logic [4:0] reserve_entries,
+  output logic [1:0] reserve_sf,
+
+  output logic queue_valid,
+  input  logic queue_ready,
+  output logic [2:0] queue_user,
+  output logic [4:0] queue_position,
+  output logic [63:0] queue_data,
+
+  output logic count_late,
+  output logic count_busy,
+  output logic count_queue_full
+);
+
+  localparam int BUFFER_DEPTH = 16;
+  localparam logic [15:0] ON_TIME_CHIPS = 16'd38000;
+
+  // Find headers by the word count
+  logic [5:0] words_left;
+  logic input_header;
+  logic [2:0] input_user;
+  logic on_time;
+
+  assign input_header = (words_left == '0);
+  assign input_user = job_data[53:51];
+  assign on_time = (user_chip[input_user] < ON_TIME_CHIPS) & ((user_frame[input_user] + 4'd1) == job_data[22:19]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      words_left <= '0;
+    end else if (job_valid) begin
+      words_left <= input_header ? job_data[28:23] : words_left - 6'd1;
+    end
+  end
+
+  // Input buffer
+  // A header is judged on time as it enters, and the result replaces its
+  // reserved bit 0, so that a full buffer cannot delay the judgement.
+  logic [64:0] buffer [BUFFER_DEPTH];
+  logic [3:0] buffer_write;
+  logic [3:0] buffer_read;
+  logic [4:0] buffer_count;
+  logic [4:0] buffer_count_next;
+  logic [64:0] input_word;
+  logic pop;
+
+  assign input_word = {input_header, job_data[63:1], input_header ? on_time : job_data[0]};
+
+  for (genvar i = 0; i < BUFFER_DEPTH; i++) begin : g_buffer
+    logic entry_clk;
+    logic [64:0] entry;
+
+    clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(job_valid & (buffer_write == 4'(i))),
+      .test_enable(test_mode),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= '0;
+      end else begin
+        entry <= input_word;
+      end
+    end
+
+    assign buffer[i] = entry;
+  end
+
+  assign buffer_count_next = buffer_count + {4'd0, job_valid} - {4'd0, pop};
+
+  // Hold job_afull high through reset so that nothing is sent.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_write <= '0;
+      buffer_read <= '0;
+      buffer_count <= '0;
+      job_afull <= 1'b1;
+    end else begin
+      if (job_valid) begin
+        buffer_write <= buffer_write + 4'd1;
+      end
+      if (pop) begin
+        buffer_read <= buffer_read + 4'd1;
+      end
+      buffer_count <= buffer_count_next;
+      job_afull <= (buffer_count_next >= 5'd8);
+    end
+  end
+
+  logic head_valid;
+  logic [64:0] head;
+  logic head_header;
+  logic [63:0] head_data;
+
+  assign head_valid = (buffer_count != '0);
+  assign head = buffer[buffer_read];
+  assign head_header = head[64];
+  assign head_data = head[63:0];
+
+  // Take a header
+  typedef enum logic [2:0] {
+    KIND_IDLE,
+    KIND_SOFT,
+    KIND_WAIT,
+    KIND_QUEUE,
+    KIND_DROP
+  } kind_t;
+
+  kind_t kind;
+  logic take_header;
+  logic header_valid;
+  logic [2:0] header_user;
+  logic [1:0] header_process;
+  logic header_passed;
+  logic [1:0] header_sf;
+  logic [7:0] header_ovsf;
+  logic [4:0] header_entries;
+  logic [1:0] header_index;
+  logic header_on_time;
+
+  assign take_header = head_valid & head_header & ~header_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_valid <= 1'b0;
+      header_user <= '0;
+      header_process <= '0;
+      header_passed <= 1'b0;
+      header_sf <= '0;
+      header_ovsf <= '0;
+      header_entries <= '0;
+      header_index <= '0;
+      header_on_time <= 1'b0;
+    end else begin
+      header_valid <= take_header;
+      if (take_header) begin
+        header_user <= head_data[53:51];
+        header_process <= head_data[50:49];
+        header_passed <= head_data[40];
+        header_sf <= head_data[38:37];
+        header_ovsf <= head_data[36:29];
+        header_entries <= {head_data[26:23], 1'b0};
+        header_index <= head_data[20:19];
+        header_on_time <= head_data[0];
+      end
+    end
+  end
+
+  // Judge the job
+  logic busy;
+  logic fits;
+  logic accept;
+
+  assign busy = desc_valid[header_user][header_index];
+  assign fits = (check_free >= {1'b0, header_entries});
+  assign accept = header_valid & header_on_time & ~busy & (~header_passed | fits);
+
+  assign check_user = header_user;
+  assign reserve_valid = accept & header_passed;
+  assign reserve_user = header_user;
+  assign reserve_entries = header_entries;
+  assign reserve_sf = header_sf;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_late <= 1'b0;
+      count_busy <= 1'b0;
+      count_queue_full <= 1'b0;
+    end else begin
+      count_late <= header_valid & ~header_on_time;
+      count_busy <= header_valid & header_on_time & busy;
+      count_queue_full <= header_valid & header_on_time & ~busy & header_passed & ~fits;
+    end
+  end
+
+  // Payload context
+  logic [2:0] context_user;
+  logic [1:0] context_process;
+  logic [1:0] context_index;
+  logic context_new;
+  logic context_first;
+  logic [1:0] word_bank;
+  logic [3:0] word_row;
+  logic [4:0] position;
+  logic payload_valid;
+  logic take_soft;
+  logic take_queue;
+  logic take_drop;
+
+  assign payload_valid = head_valid & ~head_header;
+  assign soft_valid = payload_valid & (kind == KIND_SOFT);
+  assign queue_valid = payload_valid & (kind == KIND_QUEUE);
+  assign take_soft = soft_valid & soft_ready;
+  assign take_queue = queue_valid & queue_ready;
+  assign take_drop = payload_valid & (kind == KIND_DROP);
+  assign pop = take_header | take_soft | take_queue | take_drop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kind <= KIND_IDLE;
+      context_user <= '0;
+      context_process <= '0;
+      context_index <= '0;
+      context_new <= 1'b0;
+      context_first <= 1'b0;
+      word_bank <= '0;
+      word_row <= '0;
+      position <= '0;
+    end else if (take_header) begin
+      kind <= head_data[40] ? KIND_WAIT : KIND_SOFT;
+      context_user <= head_data[53:51];
+      context_process <= head_data[50:49];
+      context_index <= head_data[20:19];
+      context_new <= head_data[39];
+      context_first <= 1'b1;
+      word_bank <= '0;
+      word_row <= '0;
+    end else begin
+      if (header_valid & header_passed) begin
+        kind <= accept ? KIND_QUEUE : KIND_DROP;
+        position <= check_position;
+      end
+      if (take_soft | take_queue) begin
+        context_first <= 1'b0;
+      end
+      if (take_soft) begin
+        if (word_bank == 2'd2) begin
+          word_bank <= '0;
+          word_row <= word_row + 4'd1;
+        end else begin
+          word_bank <= word_bank + 2'd1;
+        end
+      end
+      if (take_queue) begin
+        position <= position + 5'd2;
+      end
+    end
+  end
+
+  assign soft_data = head_data;
+  assign soft_bank = word_bank;
+  assign soft_row = {context_user, context_process, word_row};
+  assign soft_new = context_new;
+  assign soft_first = context_first;
+  assign soft_user = context_user;
+  assign soft_process = context_process;
+
+  assign queue_user = context_user;
+  assign queue_position = position;
+  assign queue_data = head_data;
+
+  // Descriptors by user and frame modulo 4
+  for (genvar u = 0; u < LOCAL_USERS; u++) begin : g_user
+    logic clear;
+    logic [1:0] clear_index;
+
+    // Free frame n-2 as frame n starts, so that its slot can take n+2.
+    assign clear = chip_tick & (user_chip[u] == 16'd0);
+    assign clear_index = user_frame[u][1:0] + 2'd2;
+
+    for (genvar i = 0; i < 4; i++) begin : g_frame
+      logic fill;
+      logic desc_clk;
+      logic passed;
+      logic [1:0] sf;
+      logic [7:0] ovsf;
+      logic [1:0] harq_process;
+      logic [4:0] start;
+
+      assign fill = accept & (header_user == 3'(u)) & (header_index == 2'(i));
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          desc_valid[u][i] <= 1'b0;
+        end else if (fill) begin
+          desc_valid[u][i] <= 1'b1;
+        end else if (clear & (clear_index == 2'(i))) begin
+          desc_valid[u][i] <= 1'b0;
+        end
+      end
+
+      clock_gate u_desc_gate (
+        .clk(clk),
+        .enable(fill),
+        .test_enable(test_mode),
+        .gated_clk(desc_clk)
+      );
+
+      always_ff @(posedge desc_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          passed <= 1'b0;
+          sf <= '0;
+          ovsf <= '0;
+          harq_process <= '0;
+          start <= '0;
+        end else begin
+          passed <= header_passed;
+          sf <= header_sf;
+          ovsf <= header_ovsf;
+          harq_process <= header_process;
+          start <= check_position;
+        end
+      end
+
+      assign desc_passed[u][i] = passed;
+      assign desc_sf[u][i] = sf;
+      assign desc_ovsf[u][i] = ovsf;
+      assign desc_process[u][i] = harq_process;
+      assign desc_start[u][i] = start;
+
+      // Keep bit 0 of a passed job for its restart chip
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          desc_first_bit[u][i] <= 1'b0;
+        end else if (take_queue & context_first & (context_user == 3'(u)) & (context_index == 2'(i))) begin
+          desc_first_bit[u][i] <= head_data[0];
+        end
+      end
+    end
+  end
+
+endmodule
