@@ -1,0 +1,178 @@
+// Partition registers
+module regen_regs
+  import ic_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+
+  input  logic reg_write,
+  input  logic reg_read,
+  input  logic [7:0] reg_address,
+  input  logic [31:0] reg_write_data,
+  output logic [31:0] reg_read_data,
+
+  input  logic count_late,
+  input  logic count_queue_full,
+  input  logic count_busy,
+  input  logic count_bad_slot,
+
+  output logic [LOCAL_USERS-1:0][23:0] user_code,
+  output logic [LOCAL_USERS-1:0][15:0] user_offset,
+  output logic [LOCAL_USERS-1:0][7:0] user_gain,
+
+  output logic [SLOTS-1:0] slot_enable,
+  output logic [SLOTS-1:0][2:0] slot_user,
+  output logic [SLOTS-1:0][7:0] slot_delay
+);
+
+  localparam logic [7:0] ADDRESS_ID = 8'h00;
+  localparam logic [7:0] ADDRESS_SLOT_COUNT = 8'h01;
+  localparam logic [7:0] ADDRESS_CNT_LATE = 8'h08;
+  localparam logic [7:0] ADDRESS_CODE = 8'h10;
+  localparam logic [7:0] ADDRESS_OFFSET = 8'h18;
+  localparam logic [7:0] ADDRESS_GAIN = 8'h20;
+  localparam logic [7:0] ADDRESS_SLOT = 8'h40;
+
+  // Event counters, in address order from CNT_LATE
+  logic [3:0] count_event;
+  logic [3:0][15:0] counter;
+
+  assign count_event = {count_bad_slot, count_busy, count_queue_full, count_late};
+
+  // A clearing write wins over an event in the same cycle.
+  for (genvar n = 0; n < 4; n++) begin : g_counter
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        counter[n] <= '0;
+      end else if (reg_write & (reg_address == ADDRESS_CNT_LATE + 8'(n))) begin
+        counter[n] <= '0;
+      end else if (count_event[n] & (counter[n] != 16'hFFFF)) begin
+        counter[n] <= counter[n] + 16'd1;
+      end
+    end
+  end
+
+  // User configuration
+  for (genvar u = 0; u < LOCAL_USERS; u++) begin : g_user
+    logic code_clk;
+    logic offset_clk;
+    logic gain_clk;
+    logic [23:0] code;
+    logic [15:0] offset;
+    logic [7:0] gain;
+
+    clock_gate u_code_gate (
+      .clk(clk),
+      .enable(reg_write & (reg_address == ADDRESS_CODE + 8'(u))),
+      .test_enable(test_mode),
+      .gated_clk(code_clk)
+    );
+
+    always_ff @(posedge code_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        code <= '0;
+      end else begin
+        code <= reg_write_data[23:0];
+      end
+    end
+
+    assign user_code[u] = code;
+
+    clock_gate u_offset_gate (
+      .clk(clk),
+      .enable(reg_write & (reg_address == ADDRESS_OFFSET + 8'(u)) & (reg_write_data[15:0] < 16'(CHIPS_PER_FRAME))),
+      .test_enable(test_mode),
+      .gated_clk(offset_clk)
+    );
+
+    always_ff @(posedge offset_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        offset <= '0;
+      end else begin
+        offset <= reg_write_data[15:0];
+      end
+    end
+
+    assign user_offset[u] = offset;
+
+    clock_gate u_gain_gate (
+      .clk(clk),
+      .enable(reg_write & (reg_address == ADDRESS_GAIN + 8'(u))),
+      .test_enable(test_mode),
+      .gated_clk(gain_clk)
+    );
+
+    always_ff @(posedge gain_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        gain <= '0;
+      end else begin
+        gain <= reg_write_data[7:0];
+      end
+    end
+
+    assign user_gain[u] = gain;
+  end
+
+  // Written slot configuration
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic slot_clk;
+    logic enable;
+    logic [2:0] user;
+    logic [7:0] delay;
+
+    clock_gate u_slot_gate (
+      .clk(clk),
+      .enable(reg_write & (reg_address == ADDRESS_SLOT + 8'(s))),
+      .test_enable(test_mode),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        enable <= 1'b0;
+        user <= '0;
+        delay <= '0;
+      end else begin
+        enable <= reg_write_data[16];
+        user <= reg_write_data[10:8];
+        delay <= reg_write_data[7:0];
+      end
+    end
+
+    assign slot_enable[s] = enable;
+    assign slot_user[s] = user;
+    assign slot_delay[s] = delay;
+  end
+
+  // Read back
+  // The ring side samples the data in the reg_read cycle, so gate the
+  // mux with it to keep the bus quiet between accesses.
+  logic [2:0] user_index;
+  logic [$clog2(SLOTS)-1:0] slot_index;
+
+  assign user_index = reg_address[2:0];
+  assign slot_index = reg_address[$clog2(SLOTS)-1:0];
+
+  always_comb begin
+    reg_read_data = '0;
+    if (reg_read) begin
+      if (reg_address == ADDRESS_ID) begin
+        reg_read_data = REGEN_ID;
+      end else if (reg_address == ADDRESS_SLOT_COUNT) begin
+        reg_read_data = 32'(SLOTS);
+      end else if (reg_address[7:2] == ADDRESS_CNT_LATE[7:2]) begin
+        reg_read_data = {16'd0, counter[reg_address[1:0]]};
+      end else if (reg_address[7:3] == ADDRESS_CODE[7:3]) begin
+        reg_read_data = {8'd0, user_code[user_index]};
+      end else if (reg_address[7:3] == ADDRESS_OFFSET[7:3]) begin
+        reg_read_data = {16'd0, user_offset[user_index]};
+      end else if (reg_address[7:3] == ADDRESS_GAIN[7:3]) begin
+        reg_read_data = {24'd0, user_gain[user_index]};
+      end else if ((reg_address[7:6] == ADDRESS_SLOT[7:6]) & (reg_address[5:0] < 6'(SLOTS))) begin
+        reg_read_data = {15'd0, slot_enable[slot_index], 5'd0, slot_user[slot_index], slot_delay[slot_index]};
+      end
+    end
+  end
+
+endmodule
