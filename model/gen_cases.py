@@ -173,7 +173,7 @@ class Builder:
 def run_workload(seed):
     """Every slot active, failed and passed users mixed, a soft burst to one partition."""
     build = Builder("workload", seed)
-    offsets = [build.random.randint(550, 800) for _ in range(28)]
+    offsets = [build.random.randint(470, 620) for _ in range(28)]
     users = build.users(28, [0, 1, 2, 3], offsets, gain=(12, 28))
     users[0].slots[0] = (users[0].slots[0][0], 0)
     users[1].slots[1] = (users[1].slots[1][0], 255)
@@ -182,7 +182,7 @@ def run_workload(seed):
     build.run.sync()
     build.run.comments.append("every slot of every partition regenerates from its user's frame 0")
 
-    chips = 1260
+    chips = 930
     build.start_stream(chips)
     build.spread_estimates(4, build.finger_estimates(users))
     for n, user in sorted(enumerate(users), key=lambda pair: pair[1].offset):
@@ -193,7 +193,7 @@ def run_workload(seed):
     for user in [u for u in users if u.partition == 0]:
         for process in (1, 2):
             burst += build.message(user, process, 0, process == 1, 0, 1)
-    step = build.beat(1100)
+    step = build.beat(880)
     build.run.mark(step, "burst_begin", len(burst) - 14)
     build.run.dec(step, 0, burst)
     build.run.mark(step, "burst_end")
@@ -285,14 +285,14 @@ def run_frames(seed):
 def run_messages(seed):
     """Every user at SF 64, bad messages between good ones, and the stale-bit cases."""
     build = Builder("messages", seed)
-    offsets = [700, 740, 780, 820, 860, 900, 940, 980]
+    offsets = [480, 520, 560, 600, 640, 680, 720, 760]
     users = build.users(8, [0, 1, 2, 3], offsets)
     build.power_on()
     build.configure(users)
     build.run.sync()
     build.run.comments.append("every forwarded message is at SF 64, the largest process")
 
-    chips = 1300
+    chips = 1075
     build.start_stream(chips)
     build.spread_estimates(4, build.finger_estimates(users))
     u = users
@@ -371,19 +371,19 @@ def run_queue(seed):
 def run_late(seed):
     """Late and busy jobs, combining without regeneration, silent fingers."""
     build = Builder("late", seed)
-    late = build.user(16, 2, 0, 700)
-    summed = build.user(17, 2, 1, 800)
-    busy = build.user(18, 2, 2, 850)
-    idle = build.user(19, 2, 3, 750)
-    skipped = build.user(20, 2, 4, 780)
-    edge = build.user(21, 2, 5, 900)
-    early = build.user(22, 2, 6, 600)
+    late = build.user(16, 2, 0, 650)
+    summed = build.user(17, 2, 1, 600)
+    busy = build.user(18, 2, 2, 620)
+    idle = build.user(19, 2, 3, 550)
+    skipped = build.user(20, 2, 4, 580)
+    edge = build.user(21, 2, 5, 700)
+    early = build.user(22, 2, 6, 500)
     users = [late, summed, busy, idle, skipped, edge, early]
     build.power_on()
     build.configure(users)
     build.run.sync()
 
-    chips = 1230
+    chips = 1030
     build.start_stream(chips)
     build.spread_estimates(4, build.finger_estimates(users))
     build.send(3, build.message(summed, 2, 0, 1, 0, 7, values=[5] * 600)
@@ -501,7 +501,8 @@ def sweep(build, domain, cycles, hop, address, old, delays, reset_value=None):
         build.run.sync()
 
         # Wait out a reset armed later than the packet's return
-        step = build.run.idle(4 * (delay + cycles + 8) + 80)
+        build.run.idle(4 * (delay + cycles + 8) + 80)
+        step = build.run.idle(4)
         before = old if reset_value is None else reset_value
         build.run.ring(step, hop, 1, address, status="1", expect="%08x/%08x" % (before, new))
         old = (new + 1) & 0x1F
