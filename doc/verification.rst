@@ -2,11 +2,172 @@ Verification
 ============
 
 The canceller is verified at the top level, ``ic_top``, by one self-checking
-testbench that plays case files against the RTL and the netlists. The expected
-values in the case files come from a bit-exact reference model of the
-Interface specification, which knows nothing of the RTL's pipeline. The model
-and the generator that writes the case files live in ``model/``, and the case
-files in ``tests/cases/``.
+testbench (``tb/ic_top_tb.sv``) that plays case files against the RTL and the
+netlists. The expected values in the case files come from a bit-exact reference
+model of the Interface document, which knows nothing of the RTL's pipeline. The
+model and the generator that writes the case files live in ``model/``, and the
+case files in ``tests/cases/``. Both use the Python standard library only.
+
+Reference model
+---------------
+
+``model/ic_model.py`` holds the state that the Interface document defines and
+nothing else: the scheduler with its counters and stale bits, the user table,
+each partition's descriptors, queue occupancy, soft buffer, written and working
+slot copies and estimates, the ring registers, and the top's chip sum, pulse
+filter and residual. It is driven one beat at a time. Every even beat starts a
+chip, in which each partition first loads the working copies of slots whose
+written user is at its frame boundary and then regenerates every slot. The
+residual of beat ``b`` is computed from ``f(b - 6)`` and the antenna sample of
+beat ``b - D``.
+
+A decoder message, a ring access or an estimate is applied to the model between
+two beats. A message is judged with the latest chip that has started, which is
+the chip whose user chip the on-time and release rules read. The model raises an
+error wherever the Interface document leaves the outcome open (a header at user
+chip 38,000 or 38,001, soft values that were never written, a passed job that is
+both busy and short of queue space, a re-enabled slot that would add a non-zero
+value before its restart, a user rewritten while an enabled slot names it), so
+no such case reaches a case file.
+
+Run the self-tests with ``python3 model/test_model.py``. They print one line
+for each test and fail with a non-zero exit status.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - What it compares
+   * - ``long_code_first_chips``
+     - The first 25 chips of code 0, worked out by hand from the recursions
+       (``c1`` is -1 for chips 0 to 23 and +1 at chip 24).
+   * - ``long_code_against_registers``
+     - ``c1`` and the quadrature code of five code numbers over a whole frame,
+       against a second implementation that shifts 25-bit integers.
+   * - ``ovsf_tree_and_orthogonality``
+     - Every OVSF code at SF 64, 128 and 256 against the code tree, and their
+       orthogonality.
+   * - ``filter_impulse_response``
+     - A single chip value through the sum and filter gives the 13 taps as typed
+       from the Interface document, delayed by 6 beats.
+   * - ``residual_saturation``
+     - ``sat10`` at both limits and ``A`` at negative beats.
+   * - ``regeneration_of_one_passed_finger``
+     - One finger over 200 chips against the arithmetic written out term by
+       term, including its silence before the first restart.
+   * - ``scheduler_rule_order_and_stale_bits``
+     - The order of the four rules, their counters, and the stale bit after a
+       forwarded job, a late job and a passed first transmission.
+   * - ``queue_release_edge``
+     - A pending SF 64 passed job behind a running one is refused at user chip
+       16,639 and taken at 16,640.
+
+Runs
+----
+
+Each run is one case file. The findings are those of the Design review
+document. Beats are those of the file, and cycles are core cycles as the bench
+counts them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 10 10 10
+
+   * - Run
+     - What it covers
+     - Finding
+     - Beats
+     - Cycles
+   * - ``workload``
+     - All 28 slots of all four partitions regenerate 28 users (failed and
+       passed, SF 64 to 256) from their frame 0. During that, a burst of 14
+       failed SF 64 messages (532 payload words) goes to partition 0 between
+       ``MARK burst_begin`` and ``MARK burst_end``. Also the activity run for
+       power.
+     - R5
+     - 1,860
+     - 51,810
+   * - ``frames``
+     - About one frame. Seven passed SF 64 users of partition 0 regenerate at
+       once while their frame 1 jobs arrive. Users at offsets 440 to 700,
+       5,000, 11,264, 20,000, 30,000 and 38,399, each with a job change at its
+       boundary, and SF changes between frames 0 and 1. A frame 1 job refused
+       at user chip 16,600 and taken at 16,645, and frame 2 jobs at user chip
+       100 that fit exactly or are refused. Every beat is compared near a
+       boundary and one beat in 16 elsewhere.
+     - R2, R3, R4
+     - 78,840
+     - 1,194,220
+   * - ``messages``
+     - Every forwarded message at SF 64. Over-long, short, bad-check, bad-SF,
+       bad-OVSF, below-threshold, unowned and header-only messages between good
+       ones, rule order when two rules fail, a message whose payload holds a
+       valid header, and all counters. The stale bit after a first
+       transmission dropped below threshold, after a passed first
+       transmission, and after a ``USER`` write, each followed by a failing
+       retransmission, and a control user whose retransmission is combined.
+     - R1, R4, S1
+     - 2,150
+     - 40,797
+   * - ``queue``
+     - A passed job that lacks region space is discarded and counted while the
+       jobs behind it arrive on time. Users without slots take jobs and a
+       stream of late soft payload without holding up the others. A job that
+       fits exactly, and a busy job.
+     - S2
+     - 2,640
+     - 44,309
+   * - ``late``
+     - A job taken at user chip 38,100 (late, silent), one at 37,940 (on time),
+       one for a frame two ahead, a late failed job whose soft values a later
+       on-time retransmission adds to, busy failed and passed jobs, and users
+       without a job.
+     - S3
+     - 2,060
+     - 37,529
+   * - ``core_reset``
+     - Three core resets in mid-traffic that cut a 39-word message after about
+       12 and 25 words or just after its end, a beat at edge 2 (ignored) and one at edge 3
+       (chip 0), the first decoder word pushed in the last reset cycle, and a
+       clean restart configured during the stream.
+     - R6, S4
+     - 3,646
+     - 57,542
+   * - ``ring_reset``
+     - Ring resets during the stream, with a packet in flight and with an
+       access in the first ring cycle after. A ring reset in each ring cycle of
+       a write, delays 0 to 27 at the top and 0 to 35 at partition 2, with the
+       old or the new value accepted afterwards.
+     - R7
+     - 1,800
+     - 58,670
+   * - ``ring_refused``
+     - Writes and reads to the top and to partitions during a core reset of
+       4,000 cycles come back refused. The registers then read their reset
+       values, and the writes retried afterwards take effect. Bad hop count and
+       no-operation packets.
+     - S5
+     - 1,300
+     - 28,300
+   * - ``min_resets``
+     - Random decoder words, messages, estimates and ring reads, then a ring
+       reset of 3 ring cycles alone, a core reset of 16 cycles alone, both
+       together, each followed by a clean restart compared bit for bit. A core
+       reset of 16 cycles at every second ring cycle of a write, at the top and
+       at partition 1.
+     - resets
+     - 4,360
+     - 87,016
+   * - ``slot_update``
+     - Slot writes just before and just after a user's frame boundary, a move
+       of a slot to another user, a delay change, a disable, a rewrite of the
+       same values, and a write that names a user whose boundary comes later.
+       Estimate updates between chips and words for slots above ``SLOTS``.
+       Register reads of ignored writes (``OFFSET`` above 38,399,
+       ``ALIGN_DELAY`` of 0).
+     - S6
+     - 2,500
+     - 40,961
 
 Case files
 ----------
@@ -89,22 +250,24 @@ Events
    * - ``RESET RING <cycles> <offset>``
      - Drive ``ring_rst_n`` low from cycle ``offset`` of the step for
        ``cycles`` ring cycles.
-   * - ``RESET PACKET <cycles> <delay>``
-     - Drive ``ring_rst_n`` low for ``cycles`` ring cycles, starting just after
-       the ring edge that comes ``delay`` ring cycles after the edge that
-       samples byte 0 of the next packet that the host sends (``delay`` 0
-       asserts the reset right after byte 0 is sampled).
+   * - ``RESETP CORE <cycles> <delay>``, ``RESETP RING <cycles> <delay>``
+     - Arm a reset on the next packet that the host sends. The reset is driven
+       low just after the ring edge that comes ``delay`` ring cycles after the
+       edge that samples byte 0 of that packet (``delay`` 0 asserts it right
+       after byte 0 is sampled), for ``cycles`` cycles of its own clock.
    * - ``MARK <name> [<count>]``
      - A named point for the bench, in cycle 0 of the step.
 
-An event offset is always less than the length of its step. The decoder and
-estimate drivers send their queued words in order. Each driver drives
-``valid`` high with the word at the head of its queue from the cycle in which
-it was pushed on, whatever ``ready`` is, and moves to the next word after the
-edge that transfers it. The ring host sends one queued packet at a time,
-starting with the first ring cycle after the previous packet has come back,
-and compares each returned packet with its ``RING`` line. The host never
-retries on its own: a refused packet is retried by a later ``RING`` line.
+An event offset is always less than the length of its step, and the events of a
+step are listed in the order of their offsets. In one cycle the bench applies
+resets before it pushes words and packets. The decoder and estimate drivers send
+their queued words in order. Each driver drives ``valid`` high with the word at
+the head of its queue from the cycle in which it was pushed on, whatever
+``ready`` is, and moves to the next word after the edge that transfers it. The
+ring host sends one queued packet at a time, starting with the first ring cycle
+after the previous packet has come back, and compares each returned packet with
+its ``RING`` line. The host never retries on its own: a refused packet is
+retried by a later ``RING`` line.
 
 Resets
 ~~~~~~
@@ -114,7 +277,8 @@ step that carries ``RESET CORE`` and ``RESET RING``. With the reset driven low
 from cycle ``o`` for ``n`` cycles, the first edge that samples it high is edge
 1 at cycle ``o + n`` of the step, and the reset has ended at edge 3, cycle
 ``o + n + 2``. The generator places the first beat of the next stream there or
-later, and places a ``BX`` step only at edge 2 or earlier.
+later, and places a ``BX`` step only at edge 2 or earlier. A ``RESET CORE`` in
+a ``B`` step is never in cycle 0, where it would meet the beat.
 
 At a core reset the bench empties the decoder and estimate queues of every
 word not yet transferred and drops the expected residuals of beats whose
@@ -129,6 +293,13 @@ checking it, and sends nothing until the reset has ended. The next queued
 packet then starts at edge 3, the first ring cycle that takes it. Core traffic
 is not affected.
 
+A ``RESETP`` reset can come after its packet has returned, when ``delay`` is
+longer than the round trip. The generator therefore follows every ``RESETP``
+packet with ``SYNC`` and an ``IDLE`` step of ``4 * (delay + cycles + 8) + 80``
+cycles before it queues the next packet, so that the reset has ended by then.
+The only exceptions are short delays (5 ring cycles or less), which always fall
+inside the packet.
+
 Checks
 ~~~~~~
 
@@ -141,10 +312,11 @@ a beat. At the end of the file the bench waits until every expected residual
 has appeared and every queue is empty, with a watchdog, and then prints
 ``BENCH PASS`` if nothing failed.
 
-A returned ring packet carries the command of the packet that was sent. For a
-read that is done (status 1) the data bytes hold the register value. Every
-other packet comes back with the data bytes that were sent, so ``expect`` is
-the sent data there.
+A returned ring packet carries the command and address of the packet that was
+sent, and a hop count 5 less (modulo 8), because each of the five nodes
+subtracts 1. For a read that is done (status 1) the data bytes hold the register
+value. Every other packet comes back with the data bytes that were sent, so
+``expect`` is the sent data there.
 
 Throughput figure
 ~~~~~~~~~~~~~~~~~
@@ -155,4 +327,95 @@ partition. The burst begins with a header and ends with a payload word, and
 ``count`` is its number of payload words. The bench notes the cycles in which
 the second word (the first payload word) and the last word of the burst are
 transferred at ``dec_``, and prints ``FIGURE combine_cycles X`` with ``X`` the
-difference divided by ``count - 1``.
+difference divided by ``count - 1``. Every slot of every partition regenerates
+during the burst.
+
+Generating the cases
+--------------------
+
+Write every case file with ``python3 model/gen_cases.py``, or name the runs to
+write only those. The frames run takes about 30 seconds, the others a second or
+two each. ``python3 model/gen_cases.py --check`` writes nothing, compares what
+it would write with the committed files, and fails if any differs. The case
+files are committed together with the generator that wrote them.
+
+Several times in a run are not fixed by the Interface document: when a header
+is taken by its partition, when a ring access reaches its register, and where a
+chip starts inside a partition. The generator gives each such event a window
+from its earliest to its latest possible time and runs the model three times,
+with every event at the start of its window, at the end, and at random points
+in between (in the order of its queue). A beat or a ring result that differs
+between the three is an error, so every compared value holds for any time in
+the windows. Only the random phases of ``min_resets`` turn such values into
+``x``.
+
+The windows rest on the following bounds, which the RTL must meet for the
+expected values to hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Earliest
+     - Latest
+   * - Decoder word accepted
+     - when pushed, one word a cycle, from edge 4 after a core reset
+     - 2 cycles for each word queued ahead of it and for itself
+   * - Header judged by scheduler and partition
+     - 30 cycles before its word is accepted
+     - 100 cycles after the latest acceptance of its message's last word
+   * - Ring access at its register
+     - 10 cycles before the host starts the packet
+     - 64 ring cycles (256 core cycles) after the packet starts
+   * - Estimate applied
+     - the chip after the even beat in whose cycles 1 to 7 it was pushed
+     - the same chip
+
+The 30 cycles cover the depth of the chip strobe pipeline, which the Interface
+document leaves open. The generator keeps ring accesses at least 40 cycles away
+from either edge of a core reset, sends a partition at most one estimate word
+every two chips, and sends jobs only after the first chip of a stream, so that
+the rules below never depend on the bounds.
+
+Decisions where the Interface leaves a choice
+---------------------------------------------
+
+The model follows these rules, and the RTL must match them wherever a run
+relies on them.
+
+* A forwarded failed job always leaves its stale bit clear, whether or not the
+  bit was set.
+* In a partition a job is judged late first, then busy, then short of queue
+  space, and counts in exactly one counter.
+* Between user chip 0 and 255 of frame ``n``, the job of frame ``n - 1`` keeps
+  the release count it had at user chip 38,399, and frees the rest at user
+  chip 256.
+* A slot's code generator is valid from its first restart (``k = 0``) after a
+  core reset or after its working user or delay last changed. The generator
+  never enables a slot where the contribution before its next restart would
+  depend on this.
+* Jobs are sent only after the first chip of a stream, because the Interface
+  document does not give the partition's frame count before its first
+  ``chip_start``.
+* ``CODE``, ``OFFSET`` and ``GAIN`` are written only while no written or
+  working slot copy that is enabled names the user.
+* ``ALIGN_DELAY`` is written only before a stream starts. A stream configured
+  after a core reset keeps the reset value 1.
+* Writable registers read back only their defined bits, with 0 elsewhere.
+  ``ALIGN_DELAY`` takes bits 8:0 and ignores a value of 0 there. ``OFFSET``
+  takes bits 15:0 and ignores a value above 38,399. ``SLOT[s]`` for ``s`` of
+  ``SLOTS`` or more is unmapped.
+* ``CHIP_COUNT`` and ``FRAME_COUNT`` are compared only after a stream has
+  stopped, where they hold the last chip started.
+* Estimate words for slots of ``SLOTS`` or more are paced like the others, so
+  whether they use up a chip's estimate is not tested.
+
+Run time
+--------
+
+On the RTL, the bench runs at about 3,800 core cycles a second with Verilator
+5.046 on one thread, in idle cycles as well as under traffic. The ten runs
+together take about 7 minutes, of which the frames run takes 5. The 40-second
+budget of the bench check needs about ten times that speed, because each short
+run spends at least 420 chips waiting for its users' frame 0 (a job for frame 0
+is on time only up to user chip 38,000 of frame -1).
