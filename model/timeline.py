@@ -262,7 +262,7 @@ def choose(windows, mode, generator):
     return times
 
 
-def simulate(run, timing, mode, seed=1):
+def simulate(timing, mode, seed=1):
     generator = random.Random(seed)
     actions = []
     for time, index, epoch, number in timing.beats:
@@ -322,7 +322,7 @@ class Expected:
         results = []
         for mode in modes:
             try:
-                results.append(simulate(run, self.timing, mode))
+                results.append(simulate(self.timing, mode))
             except Ambiguous as problem:
                 raise CaseError("%s (%s timing): %s" % (run.name, mode, problem))
         self.filtered = {}
@@ -351,7 +351,7 @@ class Expected:
             groups.setdefault(epoch, []).append(index)
         return [groups[e] for e in sorted(groups)]
 
-    def assign_samples(self, noise, signal=True, generator=None):
+    def assign_samples(self, noise, signal=True):
         """Give every beat its antenna samples, then its expected residual."""
         for indices in self.streams():
             previous = None
