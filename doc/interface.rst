@@ -318,7 +318,7 @@ holds one descriptor for each of frames ``n - 1``, ``n`` and ``n + 1``, where
 ``n`` is its current frame. The descriptor of frame ``n + 1`` is the one
 pending job. An on-time job fills it unless it is already filled, and a second
 job for the same frame counts in ``CNT_BUSY`` and leaves the first in place.
-A job that is not on time counts in ``CNT_LATE``. A failed job that is late or
+A job that is not on time, late or early, counts in ``CNT_LATE``. A failed job that is late or
 busy is still combined. A passed job that is late or busy is discarded.
 
 **Regeneration queue.** The queue holds 32 entries of 32 bits for each user. A
@@ -512,7 +512,8 @@ every byte on one ring cycle later. The target holds the packet, performs the
 access in the core clock domain, and sends the packet on with the status and,
 for a read, the register value in the data bytes. The host must send one
 packet at a time and wait until it has come back at ``ring_out_`` before the
-next. A packet returns within 64 ring cycles.
+next. A packet returns within 64 ring cycles, unless a core reset delays the
+access at its target.
 
 .. list-table:: Status
    :header-rows: 1
@@ -680,8 +681,8 @@ the first word that those links can transfer is sampled at edge 4.
      - Minimum length
      - What it clears
    * - ``core_rst_n`` alone
-     - 16 ``core_clk`` cycles (138.9 ns), so the ring side sees it for at
-       least four ring cycles
+     - 16 ``core_clk`` cycles (138.9 ns), so the ring side samples it on at
+       least three ring edges
      - every core register: chip timer, scheduler queues, descriptors, soft
        combining, ring registers (their reset values), counters, stale bits
        (all set). The soft buffer and queue contents stay. The antenna source
