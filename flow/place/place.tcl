@@ -1,0 +1,78 @@
+# Global and detailed placement
+
+source [file join [file dirname [info script]] .. floorplan load.tcl]
+read_design_state $::env(INPUT)
+set block [ord::get_db_block]
+set reports [file join [file dirname $::env(OUTPUT)] reports]
+set start [clock seconds]
+
+proc elapsed { step } {
+  puts [format "time: %s at %d s" $step [expr {[clock seconds] - $::start}]]
+}
+
+# Give each tied pin its own tie cell
+repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
+repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
+
+# Place globally without timing, which stalls on this kit with scan flops
+global_placement -density $::env(PLACE_DENSITY) -routability_driven -pad_left 1 -pad_right 1
+elapsed global_placement
+
+# Stitch the chains by location, one clock per chain
+source [file join [file dirname [info script]] scan.tcl]
+elapsed scan
+
+# Repair slew, capacitance and fanout with the production buffers
+estimate_parasitics -placement
+repair_design
+elapsed repair_design
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+elapsed detailed_placement
+
+# Report at the slow corner with ideal clocks
+#
+# SRAM input hold is left to the tree stage, where clock arrival is known.
+estimate_parasitics -placement
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+report_design_area
+report_checks -corner slow -path_delay max -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $reports/3_setup_paths.rpt
+report_tns -digits 3 > $reports/3_setup_summary.rpt
+report_wns -digits 3 >> $reports/3_setup_summary.rpt
+report_worst_slack -max -digits 3 >> $reports/3_setup_summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_drv.rpt
+report_design_area > $reports/3_area.rpt
+
+# Report utilization as the specification defines it
+set cell_area 0.0
+set macro_area 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![$master isFiller] && ![string match *decap* [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set utilization [format "utilization: %.1f%% (cells %.0f um2, core %.0f um2, macros %.0f um2, %d instances)" \
+  [expr {100.0 * $cell_area / ($core_area - $macro_area)}] $cell_area $core_area $macro_area [llength [$block getInsts]]]
+puts $utilization
+set report [open $reports/3_utilization.rpt w]
+puts $report $utilization
+close $report
+foreach file {3_setup_summary.rpt 3_drv.rpt} {
+  puts [read [open $reports/$file]]
+}
+report_checks -corner slow -path_delay max -group_path_count 5 -format end -digits 3
+
+write_db $::env(OUTPUT)
+elapsed write_db

@@ -1,0 +1,104 @@
+# Floorplan, placement and abstract rules
+
+BUILD ?= build
+NUM_THREADS ?= 4
+OPENROAD ?= openroad
+TECH ?= $(BUILD)/tech
+PNR_FLOW := flow
+PNR_SCRIPTS := scripts
+
+# Technology set-up
+export TECH_DIR = $(TECH)
+export EXTRA_LEFS =
+export EXTRA_LIBS_SLOW =
+export EXTRA_LIBS_TYP =
+export EXTRA_LIBS_FAST =
+export CORNERS = slow fast
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Floorplan sizing
+export HOLD_CELLS_PER_INPUT = 2
+export TREE_REPAIR_GROWTH = 0.18
+export CORE_MARGIN = 10
+
+# Partition settings
+REGEN := $(BUILD)/ic_regen
+$(REGEN)/%: export DESIGN = ic_regen
+$(REGEN)/%: export NETLIST = $(REGEN)/synth.v
+$(REGEN)/%: export SDC_FILE = constraints/ic_regen.sdc
+$(REGEN)/%: export UTILIZATION = 0.52
+$(REGEN)/%: export CORE_ASPECT = 0.42
+$(REGEN)/%: export PIN_HALO = 40
+$(REGEN)/%: export SIDE_HALO = 20
+$(REGEN)/%: export MACRO_GAP = 2.4
+$(REGEN)/%: export PIN_FIELD = 200
+$(REGEN)/%: export PIN_PITCH = 0.96
+$(REGEN)/%: export PIN_CORNER = 10
+$(REGEN)/%: export MIN_BAND = 150
+$(REGEN)/%: export PLACE_DENSITY = 0.65
+
+# Top settings
+TOP := $(BUILD)/ic_top
+REGEN_VIEWS := $(REGEN)/views/ic_regen.lef $(foreach corner,slow typ fast,$(REGEN)/views/ic_regen_$(corner).lib)
+$(TOP)/%: export DESIGN = ic_top
+$(TOP)/%: export NETLIST = $(TOP)/synth.v
+$(TOP)/%: export SDC_FILE = constraints/ic_top.sdc
+$(TOP)/%: export EXTRA_LEFS = $(REGEN)/views/ic_regen.lef
+$(TOP)/%: export EXTRA_LIBS_SLOW = $(REGEN)/views/ic_regen_slow.lib
+$(TOP)/%: export EXTRA_LIBS_TYP = $(REGEN)/views/ic_regen_typ.lib
+$(TOP)/%: export EXTRA_LIBS_FAST = $(REGEN)/views/ic_regen_fast.lib
+$(TOP)/%: export UTILIZATION = 0.52
+$(TOP)/%: export CHANNEL = 40
+$(TOP)/%: export MIN_SPINE = 270
+$(TOP)/%: export PIN_HALO = 40
+$(TOP)/%: export SIDE_HALO = 20
+$(TOP)/%: export PIN_PITCH = 0.96
+$(TOP)/%: export PLACE_DENSITY = 0.60
+
+PNR_RUN = $(OPENROAD) -no_init -exit
+PNR_PYTHON = $(OPENROAD) -python -exit
+
+# Floorplan
+$(BUILD)/%/2_1_init.odb: $(BUILD)/%/synth.v $(TECH)/tech.tcl $(PNR_FLOW)/floorplan/init.tcl $(PNR_FLOW)/floorplan/load.tcl
+	mkdir -p $(@D)/logs $(@D)/reports
+	OUTPUT=$@ $(PNR_RUN) -log $(@D)/logs/2_1_init.log $(PNR_FLOW)/floorplan/init.tcl
+
+$(BUILD)/%/2_2_layout.odb: $(BUILD)/%/2_1_init.odb $(PNR_FLOW)/floorplan/%.py $(PNR_FLOW)/floorplan/layout.py
+	PYTHONPATH=$(PNR_FLOW)/floorplan $(PNR_PYTHON) $(PNR_FLOW)/floorplan/$*.py $< $@ 2>&1 | tee $(@D)/logs/2_2_layout.log; test -f $@
+
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_2_layout.odb $(PNR_FLOW)/floorplan/power.tcl
+	INPUT=$< OUTPUT=$@ $(PNR_RUN) -log $(@D)/logs/2_3_power.log $(PNR_FLOW)/floorplan/power.tcl
+
+$(TOP)/2_1_init.odb: $(REGEN_VIEWS)
+
+# Placement
+$(BUILD)/%/3_place.odb: $(BUILD)/%/2_floorplan.odb $(PNR_FLOW)/place/place.tcl
+	INPUT=$< OUTPUT=$@ $(PNR_RUN) -log $(@D)/logs/3_place.log $(PNR_FLOW)/place/place.tcl
+
+# Partition abstract, one corner a session
+$(REGEN)/views/ic_regen.lef: $(REGEN)/3_place.odb $(PNR_FLOW)/abstract/abstract.tcl
+	mkdir -p $(@D)
+	grep -v set_driving_cell $(SDC_FILE) > $(@D)/abstract.sdc
+	for corner in fast typ slow; do \
+	  CORNERS=$$corner INPUT=$< SDC_FILE=$(@D)/abstract.sdc VIEWS=$(@D) \
+	    $(OPENROAD) -no_init -exit -log $(REGEN)/logs/4_abstract_$$corner.log \
+	    $(PNR_FLOW)/abstract/abstract.tcl || exit 1; \
+	done
+
+$(REGEN)/views/ic_regen_%.lib: $(REGEN)/views/ic_regen.lef
+	test -f $@
+
+# Floorplan check
+check-floorplan-%: $(BUILD)/%/3_place.odb
+	PYTHONPATH=$(PNR_FLOW)/floorplan $(OPENROAD) -python -exit $(PNR_SCRIPTS)/check_floorplan.py $< \
+	  2>&1 | tee $(BUILD)/$*/reports/check_floorplan.txt; \
+	  grep -q "^floorplan check: PASS" $(BUILD)/$*/reports/check_floorplan.txt
+
+floorplan-%: $(BUILD)/%/2_floorplan.odb ;
+place-%: $(BUILD)/%/3_place.odb ;
+abstract-ic_regen: $(REGEN)/views/ic_regen.lef
+pnr: check-floorplan-ic_regen abstract-ic_regen check-floorplan-ic_top
+
+.PHONY: pnr abstract-ic_regen
+.PRECIOUS: $(BUILD)/%/2_1_init.odb $(BUILD)/%/2_2_layout.odb $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_place.odb
