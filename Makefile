@@ -1,0 +1,89 @@
+# Canceller build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+BUILD ?= build
+PYTHON ?= python3
+YOSYS ?= yosys
+OPENROAD ?= openroad
+
+# Pin the thread count so that every run repeats exactly
+NUM_THREADS ?= 4
+export NUM_THREADS
+export TMPDIR := /tmp
+
+# Content stamps
+# Make compares dates, so each stage depends on a stamp that holds the hashes of
+# its input files and the text of its settings. flow/stamp.py runs on every call
+# and rewrites the stamp only when one of them changed. A file that is touched
+# or checked out again with the same content reruns nothing, an edit reruns the
+# stages that read it, and a stage whose output is missing runs again.
+STAMP = $(PYTHON) flow/stamp.py
+
+# Technology set-up
+TECH := $(BUILD)/tech
+KIT := $(PDK_ROOT)/ihp-sg13g2
+MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+CELL_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+MACRO_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C
+KIT_FILES := $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
+             $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+             $(foreach corner,$(CELL_CORNERS),$(KIT)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$(corner).lib) \
+             $(foreach macro,$(MACROS),$(KIT)/libs.ref/sg13g2_sram/lef/$(macro).lef) \
+             $(foreach macro,$(MACROS),$(foreach corner,$(MACRO_CORNERS),$(KIT)/libs.ref/sg13g2_sram/lib/$(macro)_$(corner).lib)) \
+             $(foreach set,IHP_rcx_patterns.rules ihp-sg13g2.nom.magic.rules ihp-sg13g2.max.magic.rules ihp-sg13g2.min.magic.rules,$(KIT)/libs.tech/librelane/openrcx/$(set))
+TECH_OUTPUTS := $(TECH)/tech.tcl $(TECH)/dont_use.list $(TECH)/liberty.slow.list $(TECH)/rc.tcl
+
+$(TECH)/tech.stamp: FORCE
+	@$(STAMP) $@ --files flow/tech/setup.py $(KIT_FILES) --settings "macros=$(MACROS)"
+
+$(TECH_OUTPUTS) &: $(TECH)/tech.stamp
+	$(PYTHON) flow/tech/setup.py --out $(TECH) --macros $(MACROS) | tee $(TECH)/setup.log
+
+# Synthesis
+# Each level is synthesized alone. At the top the partition is a black box,
+# and its own netlist is placed as a hardened block.
+PERIOD_PS := 8680
+SYNTH_SCRIPTS := flow/synth/synth.tcl flow/synth/abc.script flow/synth/count_cells.py
+BLACKBOXES_ic_regen :=
+BLACKBOXES_ic_top := ic_regen
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+$(BUILD)/%/synth.stamp: $(TECH_OUTPUTS) FORCE
+	@$(STAMP) $@ --files designs/$*.json $(SYNTH_SCRIPTS) $(TECH_OUTPUTS) $(shell cat $(TECH)/liberty.slow.list) \
+	  $(call design_files,$*) --settings "blackboxes=$(BLACKBOXES_$*)" "period_ps=$(PERIOD_PS)" "threads=$(NUM_THREADS)"
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
+	@echo "synth: $* from $(words $(call design_files,$*)) files, log in $(@D)/synth.log"
+	@SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_FILES="$(call design_files,$*)" SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" \
+	  SYNTH_PERIOD_PS=$(PERIOD_PS) TECH_DIR=$(TECH) ABC_SCRIPT=flow/synth/abc.script \
+	  $(YOSYS) -q -l $(@D)/synth.log -c flow/synth/synth.tcl
+	@$(PYTHON) flow/synth/count_cells.py $@ --liberty $$(cat $(TECH)/liberty.slow.list) \
+	  --json $(@D)/cells.json | tee $(@D)/cells.txt
+
+# Early sign-off of constraints on the synthesized netlist
+early-regen: $(BUILD)/ic_regen/synth.v
+	signoff run signoff/ic_regen.toml --early $<
+
+early-top: $(BUILD)/ic_top/synth.v
+	signoff run signoff/ic_top.toml --early $<
+
+# Targets
+tech: $(TECH_OUTPUTS)
+synth-regen: $(BUILD)/ic_regen/synth.v
+synth-top: $(BUILD)/ic_top/synth.v
+synth: synth-regen synth-top
+
+count: synth
+	@cat $(BUILD)/ic_regen/cells.txt $(BUILD)/ic_top/cells.txt
+
+FORCE:
+
+.PHONY: tech synth-regen synth-top synth early-regen early-top count FORCE
+.PRECIOUS: $(BUILD)/%/synth.stamp
+
+# Floorplan, power grid, macro and pin placement, placement
+-include flow/pnr.mk

@@ -1,0 +1,3 @@
+# Regenerator partition, scan shift mode
+set sdc_mode shift
+source [file join [file dirname [info script]] ic_regen.sdc]

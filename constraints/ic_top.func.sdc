@@ -1,0 +1,3 @@
+# Canceller top level, functional mode
+set sdc_mode func
+source [file join [file dirname [info script]] ic_top.sdc]
