@@ -34,17 +34,15 @@ module stream_sum (
   end
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_channel
-    logic signed [17:0] total;
+    logic signed [15:0] part [4];
 
-    always_comb begin
-      total = 18'sd0;
-      for (int partition = 0; partition < 4; partition++) begin
-        total += 18'($signed(input_samples[partition][63-16*channel -: 16]));
-      end
-    end
+    assign part[0] = input_samples[0][63-16*channel -: 16];
+    assign part[1] = input_samples[1][63-16*channel -: 16];
+    assign part[2] = input_samples[2][63-16*channel -: 16];
+    assign part[3] = input_samples[3][63-16*channel -: 16];
 
     always_ff @(posedge clk) begin
-      sum_samples[71-18*channel -: 18] <= total;
+      sum_samples[71-18*channel -: 18] <= 18'(part[0]) + 18'(part[1]) + 18'(part[2]) + 18'(part[3]);
     end
   end
 
