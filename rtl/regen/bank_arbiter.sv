@@ -20,8 +20,8 @@ module bank_arbiter (
 
   output logic [2:0] bank_enable,
   output logic [2:0] bank_write,
-  output logic [2:0][8:0] bank_address,
-  output logic [2:0][63:0] bank_write_data
+  output logic [8:0] bank_address [3],
+  output logic [63:0] bank_write_data [3]
 );
 
   // Give the fetch any bank that the combiner leaves free

@@ -8,7 +8,7 @@ module code_gen
   input  logic rst_n,
   input  logic test_mode,
 
-  input  logic [LOCAL_USERS-1:0][23:0] user_code,
+  input  logic [23:0] user_code [LOCAL_USERS],
 
   input  logic [SLOT_BITS-1:0] slot_c,
 
@@ -27,8 +27,8 @@ module code_gen
   output logic ovsf_negative_e
 );
 
-  logic [SLOTS-1:0][24:0] x_state;
-  logic [SLOTS-1:0][24:0] y_state;
+  logic [24:0] x_state [SLOTS];
+  logic [24:0] y_state [SLOTS];
   logic [SLOTS-1:0] c2_held;
 
   // Stage C: read the slot's sequences

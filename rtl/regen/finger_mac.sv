@@ -13,7 +13,7 @@ module finger_mac
   input  logic estimate_apply,
   output logic bad_slot,
 
-  input  logic [LOCAL_USERS-1:0][7:0] user_gain,
+  input  logic [7:0] user_gain [LOCAL_USERS],
 
   input  logic valid_e,
   input  logic [SLOT_BITS-1:0] slot_e,
@@ -30,7 +30,7 @@ module finger_mac
   output logic valid_h,
   output logic first_h,
   output logic last_h,
-  output logic [1:0][1:0][24:0] product_h
+  output logic [24:0] product_h [4]
 );
 
   // Take estimate words
@@ -70,30 +70,48 @@ module finger_mac
   end
 
   // Estimate of every slot and antenna
-  logic [SLOTS-1:0][1:0][23:0] estimate;
+  logic [47:0] estimate [SLOTS];
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    for (genvar a = 0; a < 2; a++) begin : g_antenna
-      logic estimate_clk;
-      logic [23:0] value;
+    logic [1:0] apply_here;
+    logic [1:0] estimate_clk;
+    logic [23:0] antenna0;
+    logic [23:0] antenna1;
 
-      clock_gate u_estimate_gate (
-        .clk(clk),
-        .enable(apply_valid & (apply_word[29:25] == SLOT_BITS'(s)) & (apply_word[24] == 1'(a))),
-        .test_enable(test_mode),
-        .gated_clk(estimate_clk)
-      );
+    assign apply_here[0] = apply_valid & (apply_word[29:25] == SLOT_BITS'(s)) & ~apply_word[24];
+    assign apply_here[1] = apply_valid & (apply_word[29:25] == SLOT_BITS'(s)) & apply_word[24];
 
-      always_ff @(posedge estimate_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          value <= '0;
-        end else begin
-          value <= apply_word[23:0];
-        end
+    clock_gate u_antenna0_gate (
+      .clk(clk),
+      .enable(apply_here[0]),
+      .test_enable(test_mode),
+      .gated_clk(estimate_clk[0])
+    );
+
+    clock_gate u_antenna1_gate (
+      .clk(clk),
+      .enable(apply_here[1]),
+      .test_enable(test_mode),
+      .gated_clk(estimate_clk[1])
+    );
+
+    always_ff @(posedge estimate_clk[0] or negedge rst_n) begin
+      if (!rst_n) begin
+        antenna0 <= '0;
+      end else begin
+        antenna0 <= apply_word[23:0];
       end
-
-      assign estimate[s][a] = value;
     end
+
+    always_ff @(posedge estimate_clk[1] or negedge rst_n) begin
+      if (!rst_n) begin
+        antenna1 <= '0;
+      end else begin
+        antenna1 <= apply_word[23:0];
+      end
+    end
+
+    assign estimate[s] = {antenna1, antenna0};
   end
 
   // Stage E: spread and scramble the symbol, read the estimates
@@ -103,7 +121,7 @@ module finger_mac
   logic [2:0] user_f;
   logic signed [4:0] spread_f;
   logic sigma_negative_f;
-  logic [1:0][23:0] estimate_f;
+  logic [47:0] estimate_f;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -135,18 +153,22 @@ module finger_mac
   // Because t_q is t_i or its negative, each output needs one product of
   // t_i with a sum of the estimate's parts.
   logic signed [11:0] gained;
-  logic [1:0][1:0][12:0] weight;
+  logic [12:0] weight [4];
+  logic [12:0] h_i [2];
+  logic [12:0] h_q [2];
 
   assign gained = 12'(spread_f * $signed({1'b0, user_gain[user_f]}));
 
   always_comb begin
     for (int a = 0; a < 2; a++) begin
+      h_i[a] = {estimate_f[24 * a + 23], estimate_f[24 * a + 12 +: 12]};
+      h_q[a] = {estimate_f[24 * a + 11], estimate_f[24 * a +: 12]};
       if (sigma_negative_f) begin
-        weight[a][0] = {estimate_f[a][23], estimate_f[a][23:12]} + {estimate_f[a][11], estimate_f[a][11:0]};
-        weight[a][1] = {estimate_f[a][11], estimate_f[a][11:0]} - {estimate_f[a][23], estimate_f[a][23:12]};
+        weight[2 * a] = h_i[a] + h_q[a];
+        weight[2 * a + 1] = h_q[a] - h_i[a];
       end else begin
-        weight[a][0] = {estimate_f[a][23], estimate_f[a][23:12]} - {estimate_f[a][11], estimate_f[a][11:0]};
-        weight[a][1] = {estimate_f[a][11], estimate_f[a][11:0]} + {estimate_f[a][23], estimate_f[a][23:12]};
+        weight[2 * a] = h_i[a] - h_q[a];
+        weight[2 * a + 1] = h_q[a] + h_i[a];
       end
     end
   end
@@ -155,7 +177,7 @@ module finger_mac
   logic first_g;
   logic last_g;
   logic signed [11:0] gained_g;
-  logic [1:0][1:0][12:0] weight_g;
+  logic [12:0] weight_g [4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -163,13 +185,17 @@ module finger_mac
       first_g <= 1'b0;
       last_g <= 1'b0;
       gained_g <= '0;
-      weight_g <= '0;
+      for (int n = 0; n < 4; n++) begin
+        weight_g[n] <= '0;
+      end
     end else begin
       valid_g <= valid_f;
       first_g <= first_f;
       last_g <= last_f;
       gained_g <= gained;
-      weight_g <= weight;
+      for (int n = 0; n < 4; n++) begin
+        weight_g[n] <= weight[n];
+      end
     end
   end
 
@@ -179,15 +205,15 @@ module finger_mac
       valid_h <= 1'b0;
       first_h <= 1'b0;
       last_h <= 1'b0;
-      product_h <= '0;
+      for (int n = 0; n < 4; n++) begin
+        product_h[n] <= '0;
+      end
     end else begin
       valid_h <= valid_g;
       first_h <= first_g;
       last_h <= last_g;
-      for (int a = 0; a < 2; a++) begin
-        for (int c = 0; c < 2; c++) begin
-          product_h[a][c] <= 25'(gained_g * $signed(weight_g[a][c]));
-        end
+      for (int n = 0; n < 4; n++) begin
+        product_h[n] <= 25'(gained_g * $signed(weight_g[n]));
       end
     end
   end

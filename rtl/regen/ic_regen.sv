@@ -145,12 +145,12 @@ module ic_regen
   logic count_queue_full;
   logic count_busy;
   logic count_bad_slot;
-  logic [LOCAL_USERS-1:0][23:0] user_code;
-  logic [LOCAL_USERS-1:0][15:0] user_offset;
-  logic [LOCAL_USERS-1:0][7:0] user_gain;
+  logic [23:0] user_code [LOCAL_USERS];
+  logic [15:0] user_offset [LOCAL_USERS];
+  logic [7:0] user_gain [LOCAL_USERS];
   logic [SLOTS-1:0] slot_enable;
-  logic [SLOTS-1:0][2:0] slot_user;
-  logic [SLOTS-1:0][7:0] slot_delay;
+  logic [2:0] slot_user [SLOTS];
+  logic [7:0] slot_delay [SLOTS];
 
   regen_regs u_regs (
     .clk(core_clk),
@@ -174,15 +174,15 @@ module ic_regen
   );
 
   // Slot sequence
-  logic [LOCAL_USERS-1:0][3:0] desc_valid;
-  logic [LOCAL_USERS-1:0][3:0] desc_passed;
-  logic [LOCAL_USERS-1:0][3:0][1:0] desc_sf;
-  logic [LOCAL_USERS-1:0][3:0][7:0] desc_ovsf;
-  logic [LOCAL_USERS-1:0][3:0][1:0] desc_process;
-  logic [LOCAL_USERS-1:0][3:0][4:0] desc_start;
-  logic [LOCAL_USERS-1:0][3:0] desc_first_bit;
-  logic [LOCAL_USERS-1:0][15:0] user_chip;
-  logic [LOCAL_USERS-1:0][3:0] user_frame;
+  logic [31:0] desc_valid;
+  logic [31:0] desc_passed;
+  logic [1:0] desc_sf [32];
+  logic [7:0] desc_ovsf [32];
+  logic [1:0] desc_process [32];
+  logic [4:0] desc_start [32];
+  logic [31:0] desc_first_bit;
+  logic [15:0] user_chip [LOCAL_USERS];
+  logic [3:0] user_frame [LOCAL_USERS];
   logic chip_tick;
   logic estimate_apply;
   logic [SLOT_BITS-1:0] slot_c;
@@ -388,9 +388,9 @@ module ic_regen
   logic fetch_grant;
   logic [2:0] bank_enable;
   logic [2:0] bank_write;
-  logic [2:0][8:0] bank_address;
-  logic [2:0][63:0] bank_write_data;
-  logic [2:0][63:0] bank_read_data;
+  logic [8:0] bank_address [3];
+  logic [63:0] bank_write_data [3];
+  logic [63:0] bank_read_data [3];
 
   soft_combiner u_soft_combiner (
     .clk(core_clk),
@@ -531,8 +531,8 @@ module ic_regen
   logic valid_h;
   logic first_h;
   logic last_h;
-  logic [1:0][1:0][24:0] product_h;
-  logic [1:0][1:0][15:0] strm;
+  logic [24:0] product_h [4];
+  logic [15:0] strm [4];
 
   finger_mac u_finger_mac (
     .clk(core_clk),
@@ -571,9 +571,9 @@ module ic_regen
     .strm(strm)
   );
 
-  assign strm_a0_i = strm[0][0];
-  assign strm_a0_q = strm[0][1];
-  assign strm_a1_i = strm[1][0];
-  assign strm_a1_q = strm[1][1];
+  assign strm_a0_i = strm[0];
+  assign strm_a0_q = strm[1];
+  assign strm_a1_i = strm[2];
+  assign strm_a1_q = strm[3];
 
 endmodule

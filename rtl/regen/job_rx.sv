@@ -10,17 +10,17 @@ module job_rx
   input  logic [63:0] job_data,
   output logic job_afull,
 
-  input  logic [LOCAL_USERS-1:0][15:0] user_chip,
-  input  logic [LOCAL_USERS-1:0][3:0] user_frame,
+  input  logic [15:0] user_chip [LOCAL_USERS],
+  input  logic [3:0] user_frame [LOCAL_USERS],
   input  logic chip_tick,
 
-  output logic [LOCAL_USERS-1:0][3:0] desc_valid,
-  output logic [LOCAL_USERS-1:0][3:0] desc_passed,
-  output logic [LOCAL_USERS-1:0][3:0][1:0] desc_sf,
-  output logic [LOCAL_USERS-1:0][3:0][7:0] desc_ovsf,
-  output logic [LOCAL_USERS-1:0][3:0][1:0] desc_process,
-  output logic [LOCAL_USERS-1:0][3:0][4:0] desc_start,
-  output logic [LOCAL_USERS-1:0][3:0] desc_first_bit,
+  output logic [31:0] desc_valid,
+  output logic [31:0] desc_passed,
+  output logic [1:0] desc_sf [32],
+  output logic [7:0] desc_ovsf [32],
+  output logic [1:0] desc_process [32],
+  output logic [4:0] desc_start [32],
+  output logic [31:0] desc_first_bit,
 
   output logic soft_valid,
   input  logic soft_ready,
@@ -192,7 +192,7 @@ module job_rx
   logic fits;
   logic accept;
 
-  assign busy = desc_valid[header_user][header_index];
+  assign busy = desc_valid[{header_user, header_index}];
   assign fits = (check_free >= {1'b0, header_entries});
   assign accept = header_valid & header_on_time & ~busy & (~header_passed | fits);
 
@@ -248,7 +248,11 @@ module job_rx
       word_row <= '0;
       position <= '0;
     end else if (take_header) begin
-      kind <= head_data[40] ? KIND_WAIT : KIND_SOFT;
+      if (head_data[40]) begin
+        kind <= KIND_WAIT;
+      end else begin
+        kind <= KIND_SOFT;
+      end
       context_user <= head_data[53:51];
       context_process <= head_data[50:49];
       context_index <= head_data[20:19];
@@ -258,7 +262,11 @@ module job_rx
       word_row <= '0;
     end else begin
       if (header_valid & header_passed) begin
-        kind <= accept ? KIND_QUEUE : KIND_DROP;
+        if (accept) begin
+          kind <= KIND_QUEUE;
+        end else begin
+          kind <= KIND_DROP;
+        end
         position <= check_position;
       end
       if (take_soft | take_queue) begin
@@ -300,6 +308,7 @@ module job_rx
     assign clear_index = user_frame[u][1:0] + 2'd2;
 
     for (genvar i = 0; i < 4; i++) begin : g_frame
+      localparam int D = 4 * u + i;
       logic fill;
       logic desc_clk;
       logic passed;
@@ -312,11 +321,11 @@ module job_rx
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          desc_valid[u][i] <= 1'b0;
+          desc_valid[D] <= 1'b0;
         end else if (fill) begin
-          desc_valid[u][i] <= 1'b1;
+          desc_valid[D] <= 1'b1;
         end else if (clear & (clear_index == 2'(i))) begin
-          desc_valid[u][i] <= 1'b0;
+          desc_valid[D] <= 1'b0;
         end
       end
 
@@ -343,18 +352,18 @@ module job_rx
         end
       end
 
-      assign desc_passed[u][i] = passed;
-      assign desc_sf[u][i] = sf;
-      assign desc_ovsf[u][i] = ovsf;
-      assign desc_process[u][i] = harq_process;
-      assign desc_start[u][i] = start;
+      assign desc_passed[D] = passed;
+      assign desc_sf[D] = sf;
+      assign desc_ovsf[D] = ovsf;
+      assign desc_process[D] = harq_process;
+      assign desc_start[D] = start;
 
       // Keep bit 0 of a passed job for its restart chip
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          desc_first_bit[u][i] <= 1'b0;
+          desc_first_bit[D] <= 1'b0;
         end else if (take_queue & context_first & (context_user == 3'(u)) & (context_index == 2'(i))) begin
-          desc_first_bit[u][i] <= head_data[0];
+          desc_first_bit[D] <= head_data[0];
         end
       end
     end

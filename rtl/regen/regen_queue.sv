@@ -6,7 +6,7 @@ module regen_queue
   input  logic rst_n,
   input  logic test_mode,
 
-  input  logic [LOCAL_USERS-1:0][15:0] user_chip,
+  input  logic [15:0] user_chip [LOCAL_USERS],
   input  logic chip_tick,
 
   input  logic [2:0] check_user,
@@ -30,12 +30,10 @@ module regen_queue
 );
 
   // Entries held by the previous, running and pending job of each user
-  logic [LOCAL_USERS-1:0][4:0] previous_left;
-  logic [LOCAL_USERS-1:0][4:0] running_left;
-  logic [LOCAL_USERS-1:0][1:0] running_sf;
-  logic [LOCAL_USERS-1:0][4:0] pending_left;
-  logic [LOCAL_USERS-1:0][1:0] pending_sf;
-  logic [LOCAL_USERS-1:0][4:0] write_position;
+  logic [4:0] previous_left [LOCAL_USERS];
+  logic [4:0] running_left [LOCAL_USERS];
+  logic [4:0] pending_left [LOCAL_USERS];
+  logic [4:0] write_position [LOCAL_USERS];
 
   for (genvar u = 0; u < LOCAL_USERS; u++) begin : g_user
     logic boundary;
@@ -43,6 +41,12 @@ module regen_queue
     logic release_step;
     logic reserve_here;
     logic [15:0] chip_here;
+    logic [4:0] previous;
+    logic [4:0] running;
+    logic [1:0] running_sf;
+    logic [4:0] pending;
+    logic [1:0] pending_sf;
+    logic [4:0] position;
 
     assign chip_here = user_chip[u];
     assign boundary = chip_tick & (chip_here == 16'd0);
@@ -51,7 +55,7 @@ module regen_queue
 
     // Release one running entry every 32 symbols after user chip 256
     always_comb begin
-      case (running_sf[u])
+      case (running_sf)
         2'd0: release_step = (chip_here[10:0] == 11'd256) & (chip_here[15:11] != '0);
         2'd1: release_step = (chip_here[11:0] == 12'd256) & (chip_here[15:12] != '0);
         default: release_step = (chip_here[12:0] == 13'd256) & (chip_here[15:13] != '0);
@@ -60,36 +64,41 @@ module regen_queue
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        previous_left[u] <= '0;
-        running_left[u] <= '0;
-        running_sf[u] <= '0;
-        pending_left[u] <= '0;
-        pending_sf[u] <= '0;
-        write_position[u] <= '0;
+        previous <= '0;
+        running <= '0;
+        running_sf <= '0;
+        pending <= '0;
+        pending_sf <= '0;
+        position <= '0;
       end else begin
         if (boundary) begin
-          previous_left[u] <= running_left[u];
+          previous <= running;
         end else if (previous_done) begin
-          previous_left[u] <= '0;
+          previous <= '0;
         end
 
         if (boundary) begin
-          running_left[u] <= pending_left[u];
-          running_sf[u] <= pending_sf[u];
-        end else if (chip_tick & release_step & (running_left[u] != '0)) begin
-          running_left[u] <= running_left[u] - 5'd1;
+          running <= pending;
+          running_sf <= pending_sf;
+        end else if (chip_tick & release_step & (running != '0)) begin
+          running <= running - 5'd1;
         end
 
         // A job reserved in a boundary cycle is the next pending one.
         if (reserve_here) begin
-          pending_left[u] <= reserve_entries;
-          pending_sf[u] <= reserve_sf;
-          write_position[u] <= write_position[u] + reserve_entries;
+          pending <= reserve_entries;
+          pending_sf <= reserve_sf;
+          position <= position + reserve_entries;
         end else if (boundary) begin
-          pending_left[u] <= '0;
+          pending <= '0;
         end
       end
     end
+
+    assign previous_left[u] = previous;
+    assign running_left[u] = running;
+    assign pending_left[u] = pending;
+    assign write_position[u] = position;
   end
 
   // Free entries of the checked user

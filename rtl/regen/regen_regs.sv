@@ -17,13 +17,13 @@ module regen_regs
   input  logic count_busy,
   input  logic count_bad_slot,
 
-  output logic [LOCAL_USERS-1:0][23:0] user_code,
-  output logic [LOCAL_USERS-1:0][15:0] user_offset,
-  output logic [LOCAL_USERS-1:0][7:0] user_gain,
+  output logic [23:0] user_code [LOCAL_USERS],
+  output logic [15:0] user_offset [LOCAL_USERS],
+  output logic [7:0] user_gain [LOCAL_USERS],
 
   output logic [SLOTS-1:0] slot_enable,
-  output logic [SLOTS-1:0][2:0] slot_user,
-  output logic [SLOTS-1:0][7:0] slot_delay
+  output logic [2:0] slot_user [SLOTS],
+  output logic [7:0] slot_delay [SLOTS]
 );
 
   localparam logic [7:0] ADDRESS_ID = 8'h00;
@@ -36,7 +36,7 @@ module regen_regs
 
   // Event counters, in address order from CNT_LATE
   logic [3:0] count_event;
-  logic [3:0][15:0] counter;
+  logic [15:0] counter [4];
 
   assign count_event = {count_bad_slot, count_busy, count_queue_full, count_late};
 

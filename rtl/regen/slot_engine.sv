@@ -11,22 +11,22 @@ module slot_engine
   input  logic chip_start,
   input  logic frame_start,
 
-  input  logic [LOCAL_USERS-1:0][15:0] user_offset,
+  input  logic [15:0] user_offset [LOCAL_USERS],
 
   input  logic [SLOTS-1:0] slot_enable,
-  input  logic [SLOTS-1:0][2:0] slot_user,
-  input  logic [SLOTS-1:0][7:0] slot_delay,
+  input  logic [2:0] slot_user [SLOTS],
+  input  logic [7:0] slot_delay [SLOTS],
 
-  input  logic [LOCAL_USERS-1:0][3:0] desc_valid,
-  input  logic [LOCAL_USERS-1:0][3:0] desc_passed,
-  input  logic [LOCAL_USERS-1:0][3:0][1:0] desc_sf,
-  input  logic [LOCAL_USERS-1:0][3:0][7:0] desc_ovsf,
-  input  logic [LOCAL_USERS-1:0][3:0][1:0] desc_process,
-  input  logic [LOCAL_USERS-1:0][3:0][4:0] desc_start,
-  input  logic [LOCAL_USERS-1:0][3:0] desc_first_bit,
+  input  logic [31:0] desc_valid,
+  input  logic [31:0] desc_passed,
+  input  logic [1:0] desc_sf [32],
+  input  logic [7:0] desc_ovsf [32],
+  input  logic [1:0] desc_process [32],
+  input  logic [4:0] desc_start [32],
+  input  logic [31:0] desc_first_bit,
 
-  output logic [LOCAL_USERS-1:0][15:0] user_chip,
-  output logic [LOCAL_USERS-1:0][3:0] user_frame,
+  output logic [15:0] user_chip [LOCAL_USERS],
+  output logic [3:0] user_frame [LOCAL_USERS],
   output logic chip_tick,
   output logic estimate_apply,
 
@@ -91,7 +91,7 @@ module slot_engine
   end
 
   // Derive user chips and frames
-  logic [LOCAL_USERS-1:0][16:0] user_difference;
+  logic [16:0] user_difference [LOCAL_USERS];
 
   always_comb begin
     for (int u = 0; u < LOCAL_USERS; u++) begin
@@ -103,8 +103,10 @@ module slot_engine
   // slot of a chip still reads the old values when SLOTS is 30.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      user_chip <= '0;
-      user_frame <= '0;
+      for (int u = 0; u < LOCAL_USERS; u++) begin
+        user_chip[u] <= '0;
+        user_frame[u] <= '0;
+      end
       boundary_ahead <= '0;
     end else begin
       for (int u = 0; u < LOCAL_USERS; u++) begin
@@ -142,8 +144,8 @@ module slot_engine
 
   // Working copies of the slot configuration
   logic [SLOTS-1:0] work_enable;
-  logic [SLOTS-1:0][2:0] work_user;
-  logic [SLOTS-1:0][7:0] work_delay;
+  logic [2:0] work_user [SLOTS];
+  logic [7:0] work_delay [SLOTS];
   logic [SLOTS-1:0] code_valid;
   logic valid_c;
   logic restart_c;
@@ -272,10 +274,12 @@ module slot_engine
   logic before_delay;
   logic [15:0] slot_chip_c;
   logic [1:0] job_index_c;
+  logic [4:0] job_c;
 
   assign before_delay = offset_chip_c[16];
   assign slot_chip_c = before_delay ? offset_chip_c[15:0] + 16'(CHIPS_PER_FRAME) : offset_chip_c[15:0];
   assign job_index_c = user_frame_c - {1'b0, before_delay};
+  assign job_c = {user_c, job_index_c};
   assign restart_c = (offset_chip_c == 17'd0);
 
   // Stage D: job descriptor of the slot
@@ -317,13 +321,13 @@ module slot_engine
       restart_d <= restart_c;
       parity_d <= offset_chip_c[0];
       slot_chip_d <= slot_chip_c;
-      job_valid_d <= desc_valid[user_c][job_index_c];
-      passed_d <= desc_passed[user_c][job_index_c];
-      sf_d <= desc_sf[user_c][job_index_c];
-      ovsf_d <= desc_ovsf[user_c][job_index_c];
-      process_d <= desc_process[user_c][job_index_c];
-      start_d <= desc_start[user_c][job_index_c];
-      first_bit_d <= desc_first_bit[user_c][job_index_c];
+      job_valid_d <= desc_valid[job_c];
+      passed_d <= desc_passed[job_c];
+      sf_d <= desc_sf[job_c];
+      ovsf_d <= desc_ovsf[job_c];
+      process_d <= desc_process[job_c];
+      start_d <= desc_start[job_c];
+      first_bit_d <= desc_first_bit[job_c];
       first_d <= (slot_c == '0);
       last_d <= (slot_c == SLOT_BITS'(SLOTS - 1));
     end

@@ -23,7 +23,7 @@ module soft_combiner (
   output logic [8:0] write_row,
   output logic [63:0] write_data,
 
-  input  logic [2:0][63:0] soft_read_data,
+  input  logic [63:0] soft_read_data [3],
 
   output logic first_write,
   output logic [2:0] first_user,
@@ -53,7 +53,7 @@ module soft_combiner (
 
   // Hold two payload words while their reads are in flight
   logic payload_select;
-  logic [1:0][63:0] payload;
+  logic [63:0] payload [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -121,7 +121,7 @@ module soft_combiner (
   logic [63:0] stored;
   logic [63:0] incoming;
   logic [63:0] combined;
-  logic [15:0][4:0] total;
+  logic [4:0] total [16];
 
   assign stored = soft_read_data[stage_bank[2]];
   assign incoming = payload[stage_select[2]];

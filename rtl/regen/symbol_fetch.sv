@@ -36,7 +36,7 @@ module symbol_fetch
   output logic [1:0] fetch_bank,
   output logic [8:0] fetch_row,
   input  logic fetch_grant,
-  input  logic [2:0][63:0] soft_read_data,
+  input  logic [63:0] soft_read_data [3],
 
   output logic queue_read_enable,
   output logic [7:0] queue_read_address,
@@ -45,8 +45,8 @@ module symbol_fetch
 
   localparam int FIFO_DEPTH = 4;
 
-  logic [SLOTS-1:0][4:0] current_symbol;
-  logic [SLOTS-1:0][4:0] next_symbol;
+  logic [4:0] current_symbol [SLOTS];
+  logic [4:0] next_symbol [SLOTS];
   logic [SLOTS-1:0] next_valid;
   logic [SLOTS-1:0] next_pending;
   logic [SLOTS-1:0] next_stale;
@@ -60,7 +60,7 @@ module symbol_fetch
   // First soft value of every process
   // A copy of nibble 0 of word 0 is kept here because a finger needs
   // symbol 0 in its restart chip, too soon after a slot change to fetch it.
-  logic [LOCAL_USERS-1:0][PROCESSES-1:0][3:0] first_soft;
+  logic [3:0] first_soft [LOCAL_USERS * PROCESSES];
 
   for (genvar u = 0; u < LOCAL_USERS; u++) begin : g_user
     for (genvar p = 0; p < PROCESSES; p++) begin : g_process
@@ -82,7 +82,7 @@ module symbol_fetch
         end
       end
 
-      assign first_soft[u][p] = value;
+      assign first_soft[u * PROCESSES + p] = value;
     end
   end
 
@@ -108,7 +108,7 @@ module symbol_fetch
       if (passed_d) begin
         first_amplitude_e <= first_bit_d ? 5'b11000 : 5'b01000;
       end else begin
-        first_amplitude_e <= {first_soft[user_d][process_d][3], first_soft[user_d][process_d]};
+        first_amplitude_e <= {first_soft[{user_d, process_d}][3], first_soft[{user_d, process_d}]};
       end
     end
   end
@@ -326,35 +326,32 @@ module symbol_fetch
 
   // Follow each read until its data arrives
   logic [2:0] read_valid;
-  logic [2:0][SLOT_BITS-1:0] read_slot;
-  logic [2:0] read_queue;
-  logic [2:0][1:0] read_bank;
-  logic [2:0][4:0] read_select;
+  fetch_request_t read_request [3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= '0;
-      read_slot <= '0;
-      read_queue <= '0;
-      read_bank <= '0;
-      read_select <= '0;
+      for (int i = 0; i < 3; i++) begin
+        read_request[i] <= '0;
+      end
     end else begin
       read_valid <= {read_valid[1:0], pop};
-      read_slot <= {read_slot[1:0], head.slot};
-      read_queue <= {read_queue[1:0], head.from_queue};
-      read_bank <= {read_bank[1:0], head.bank};
-      read_select <= {read_select[1:0], head.select};
+      read_request[0] <= head;
+      read_request[1] <= read_request[0];
+      read_request[2] <= read_request[1];
     end
   end
 
   // Pick the symbol from the read word
+  fetch_request_t arrived;
   logic [63:0] bank_word;
   logic [3:0] soft_value;
   logic queue_bit;
 
-  assign bank_word = soft_read_data[read_bank[2]];
-  assign soft_value = bank_word[4 * read_select[2][3:0] +: 4];
-  assign queue_bit = queue_read_data[read_select[2]];
+  assign arrived = read_request[2];
+  assign bank_word = soft_read_data[arrived.bank];
+  assign soft_value = bank_word[4 * arrived.select[3:0] +: 4];
+  assign queue_bit = queue_read_data[arrived.select];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -363,8 +360,8 @@ module symbol_fetch
       return_value <= '0;
     end else begin
       return_valid <= read_valid[2];
-      return_slot <= read_slot[2];
-      if (read_queue[2]) begin
+      return_slot <= arrived.slot;
+      if (arrived.from_queue) begin
         return_value <= queue_bit ? 5'b11000 : 5'b01000;
       end else begin
         return_value <= {soft_value[3], soft_value};
