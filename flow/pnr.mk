@@ -37,6 +37,13 @@ $(REGEN)/%: export PIN_PITCH = 0.96
 $(REGEN)/%: export PIN_CORNER = 10
 $(REGEN)/%: export MIN_BAND = 150
 $(REGEN)/%: export PLACE_DENSITY = 0.65
+$(REGEN)/%: export FLOORPLAN_CHECKS = utilization keepouts orientations pins layers chains
+$(REGEN)/%: export UTILIZATION_WINDOW = 0.08 0.02
+$(REGEN)/%: export KEEPOUT_MASTERS = RM_IHPSG13_.*
+$(REGEN)/%: export MACRO_PLACEMENT = u_soft0=R0:north,west u_soft1=R0:north u_soft2=MX:south,west u_queue=MX:south
+$(REGEN)/%: export PIN_SIDES = south:.*
+$(REGEN)/%: export SCAN_CHAINS = 0:core_clk 1:core_clk 2:ring_clk
+$(REGEN)/%: export SYNC_FIRST_STAGE = (^|[.])meta[$$]
 
 # Top settings
 TOP := $(BUILD)/ic_top
@@ -89,8 +96,18 @@ $(REGEN)/views/ic_regen.lef: $(REGEN)/3_place.odb $(PNR_FLOW)/abstract/abstract.
 $(REGEN)/views/ic_regen_%.lib: $(REGEN)/views/ic_regen.lef
 	test -f $@
 
-# Floorplan check
-check-floorplan-%: $(BUILD)/%/3_place.odb
+# Floorplan check and picture
+$(BUILD)/%/reports/check_floorplan.txt: $(BUILD)/%/3_place.odb $(PNR_SCRIPTS)/check_floorplan.py
+	$(PNR_PYTHON) $(PNR_SCRIPTS)/check_floorplan.py $< | tee $@.tmp
+	mv $@.tmp $@
+
+$(BUILD)/%/reports/3_place.png: $(BUILD)/%/3_place.odb $(PNR_FLOW)/place/layout_boxes.py $(PNR_FLOW)/place/layout_image.py
+	$(PNR_PYTHON) $(PNR_FLOW)/place/layout_boxes.py $< $(@D)/3_place.boxes
+	klayout -b -r $(PNR_FLOW)/place/layout_image.py -rd boxes=$(@D)/3_place.boxes -rd png=$@
+
+check-floorplan-%: $(BUILD)/%/reports/check_floorplan.txt ;
+image-%: $(BUILD)/%/reports/3_place.png ;
+floorplan-%: $(BUILD)/%/3_place.odb
 	PYTHONPATH=$(PNR_FLOW)/floorplan $(OPENROAD) -python -exit $(PNR_SCRIPTS)/check_floorplan.py $< \
 	  2>&1 | tee $(BUILD)/$*/reports/check_floorplan.txt; \
 	  grep -q "^floorplan check: PASS" $(BUILD)/$*/reports/check_floorplan.txt
@@ -101,4 +118,5 @@ abstract-ic_regen: $(REGEN)/views/ic_regen.lef
 pnr: check-floorplan-ic_regen abstract-ic_regen check-floorplan-ic_top
 
 .PHONY: pnr abstract-ic_regen
-.PRECIOUS: $(BUILD)/%/2_1_init.odb $(BUILD)/%/2_2_layout.odb $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_place.odb
+.PRECIOUS: $(BUILD)/%/2_1_init.odb $(BUILD)/%/2_2_layout.odb $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_place.odb \
+  $(BUILD)/%/reports/check_floorplan.txt $(BUILD)/%/reports/3_place.png

@@ -20,7 +20,7 @@ execute_dft_plan
 set block [ord::get_db_block]
 set ring_registers {}
 foreach cell [all_registers -clock ring_clk -edge_triggered] {
-  lappend ring_registers [get_full_name $cell]
+  lappend ring_registers [[sta::sta_to_db_inst $cell] getName]
 }
 set ring_chain -1
 for {set bit 0} {$bit < 3} {incr bit} {
