@@ -20,7 +20,8 @@ export TMPDIR := /tmp
 # its input files and the text of its settings. flow/stamp.py runs on every call
 # and rewrites the stamp only when one of them changed. A file that is touched
 # or checked out again with the same content reruns nothing, an edit reruns the
-# stages that read it, and a stage whose output is missing runs again.
+# stages that read it, and a stage whose output is missing runs again. The stamp
+# recipes are marked to run under make -n as well, so a dry run is exact.
 STAMP = $(PYTHON) flow/stamp.py
 
 # Technology set-up
@@ -38,7 +39,7 @@ KIT_FILES := $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
 TECH_OUTPUTS := $(TECH)/tech.tcl $(TECH)/dont_use.list $(TECH)/liberty.slow.list $(TECH)/rc.tcl
 
 $(TECH)/tech.stamp: FORCE
-	@$(STAMP) $@ --files flow/tech/setup.py $(KIT_FILES) --settings "macros=$(MACROS)"
+	+@$(STAMP) $@ --files flow/tech/setup.py $(KIT_FILES) --settings "macros=$(MACROS)"
 
 $(TECH_OUTPUTS) &: $(TECH)/tech.stamp
 	$(PYTHON) flow/tech/setup.py --out $(TECH) --macros $(MACROS) | tee $(TECH)/setup.log
@@ -53,7 +54,7 @@ BLACKBOXES_ic_top := ic_regen
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
 $(BUILD)/%/synth.stamp: $(TECH_OUTPUTS) FORCE
-	@$(STAMP) $@ --files designs/$*.json $(SYNTH_SCRIPTS) $(TECH_OUTPUTS) $(shell cat $(TECH)/liberty.slow.list) \
+	+@$(STAMP) $@ --files designs/$*.json $(SYNTH_SCRIPTS) $(TECH_OUTPUTS) $(shell cat $(TECH)/liberty.slow.list) \
 	  $(call design_files,$*) --settings "blackboxes=$(BLACKBOXES_$*)" "period_ps=$(PERIOD_PS)" "threads=$(NUM_THREADS)"
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
@@ -86,4 +87,4 @@ FORCE:
 .PRECIOUS: $(BUILD)/%/synth.stamp
 
 # Floorplan, power grid, macro and pin placement, placement
--include flow/pnr.mk
+include flow/pnr.mk

@@ -279,18 +279,6 @@ def main():
         "set tie_high {sg13g2_tiehi L_HI}",
         "set tie_low {sg13g2_tielo L_LO}",
     ])
-    write(out / "tech.mk", [
-        "# Technology set-up",
-        f"TECH_LEF := {tech_lef}",
-        f"CELL_LEF := {cell_lef}",
-        f"MACRO_LEFS := {tcl(macro_lefs)}",
-        *[f"LIBERTY_{role.upper()} := {tcl(files)}" for role, files in liberty.items()],
-        f"DONT_USE_CELLS := {tcl(dont_use)}",
-        f"HOLD_CELLS := {tcl(delays)}",
-        f"CLOCK_BUFFERS := {tcl(clock_buffers)}",
-        f"CLOCK_ROOT_BUFFER := {root_buffer}",
-        f"CLOCK_GATE_CELL := {CLOCK_GATE}",
-    ])
     print("tech: done")
 
 
