@@ -47,20 +47,21 @@ $(TECH_OUTPUTS) &: $(TECH)/tech.stamp
 # Synthesis
 # Each level is synthesized alone. At the top the partition is a black box,
 # and its own netlist is placed as a hardened block.
-PERIOD_PS := 8680
 SYNTH_SCRIPTS := flow/synth/synth.tcl flow/synth/abc.script flow/synth/count_cells.py
 BLACKBOXES_ic_regen :=
 BLACKBOXES_ic_top := ic_regen
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
-$(BUILD)/%/synth.stamp: $(TECH_OUTPUTS) FORCE
-	+@$(STAMP) $@ --files designs/$*.json $(SYNTH_SCRIPTS) $(TECH_OUTPUTS) $(shell cat $(TECH)/liberty.slow.list) \
-	  $(call design_files,$*) --settings "blackboxes=$(BLACKBOXES_$*)" "period_ps=$(PERIOD_PS)" "threads=$(NUM_THREADS)"
+SYNTH_TECH := $(TECH)/tech.tcl $(TECH)/liberty.slow.list
+
+$(BUILD)/%/synth.stamp: $(SYNTH_TECH) FORCE
+	+@$(STAMP) $@ --files designs/$*.json $(SYNTH_SCRIPTS) $(SYNTH_TECH) $(shell cat $(TECH)/liberty.slow.list) \
+	  $(call design_files,$*) --settings "blackboxes=$(BLACKBOXES_$*)" "threads=$(NUM_THREADS)"
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	@echo "synth: $* from $(words $(call design_files,$*)) files, log in $(@D)/synth.log"
 	@SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_FILES="$(call design_files,$*)" SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" \
-	  SYNTH_PERIOD_PS=$(PERIOD_PS) TECH_DIR=$(TECH) ABC_SCRIPT=flow/synth/abc.script \
+	  TECH_DIR=$(TECH) ABC_SCRIPT=flow/synth/abc.script \
 	  $(YOSYS) -q -l $(@D)/synth.log -c flow/synth/synth.tcl
 	@$(PYTHON) flow/synth/count_cells.py $@ --liberty $$(cat $(TECH)/liberty.slow.list) \
 	  --json $(@D)/cells.json | tee $(@D)/cells.txt

@@ -70,8 +70,7 @@ set file [open $constraints w]
 puts $file "set_driving_cell sg13g2_buf_4"
 puts $file "set_load 6.0"
 close $file
-abc -liberty $cell_liberty {*}$dont_use_args -D $::env(SYNTH_PERIOD_PS) \
-  -constr $constraints -script $::env(ABC_SCRIPT)
+abc -liberty $cell_liberty {*}$dont_use_args -constr $constraints -script $::env(ABC_SCRIPT)
 opt_clean -purge
 
 # Tie constants
