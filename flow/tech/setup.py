@@ -176,8 +176,10 @@ def main():
         fail(f"{CLOCK_GATE} is no clock gate in {liberty['slow'][0].name}")
 
     # Find the weakest drive of each family
-    # A cell is as strong as its largest allowed load. The weakest buffer and inverter
-    # allow half the load of the next drive and double its slew, so they only add stages.
+    # Drive is read as the largest load that the Liberty allows. The weakest buffer and
+    # inverter allow half the load of the next drive and reach about twice its slew
+    # (200 ps into 30 fF at the slow corner), for 1.8 um2 less, so repair would only
+    # have to replace them.
     weakest = []
     for family in (buffers, inverters):
         least = min(max_capacitance(cells[name]) for name in family)
@@ -214,6 +216,10 @@ def main():
     # Resistance is the rules' own for a minimum-width wire. Capacitance is a minimum-width
     # wire over the layer below, with its neighbour on each side half the time on the next
     # track and otherwise two tracks away. Correlation with extracted nets replaces both.
+    # The platform's setRC.tcl is a fit to other designs and is not used: it gives Metal1
+    # no capacitance because the fit came out negative there, Metal5 less than an isolated
+    # wire, and resistances 1.4 to 12 times the rules' because the fit folds vias into
+    # wires. Its Metal2 to Metal4 capacitance lies about 11% below the values derived here.
     rules = read_rules(need(rules_dir / "IHP_rcx_patterns.rules"))
     geometry = lef_layers(tech_lef)
     rc_lines = []
@@ -239,8 +245,8 @@ def main():
     print(f"tech: capacitance factor slow {scale['slow']:.3f}, fast {scale['fast']:.3f}")
 
     # Average the lower routing layers for net estimates before layer assignment
-    signal = [layer_rc[layer] for layer in ("Metal2", "Metal3")]
-    clock = [layer_rc[layer] for layer in ("Metal4", "Metal5")]
+    # Clock nets take the same estimate, since the tree is routed on the same layers.
+    lower = [layer_rc[layer] for layer in ("Metal2", "Metal3")]
     mean = lambda pairs, item: sum(pair[item] for pair in pairs) / len(pairs)
 
     rc_lines.append("# Wire and via parasitics for estimates")
@@ -250,12 +256,12 @@ def main():
         for layer, (resistance, capacitance) in layer_rc.items():
             rc_lines.append(f"set_layer_rc -corner {role} -layer {layer} "
                             f"-resistance {resistance:.6g} -capacitance {capacitance * factor:.6g}")
+        # The rules hold no via resistance, so vias take the technology LEF's
         for cut in CUTS:
             rc_lines.append(f"set_layer_rc -corner {role} -via {cut} -resistance {geometry[cut]['resistance'] / 1000:.6g}")
-        rc_lines.append(f"set_wire_rc -corner {role} -signal "
-                        f"-resistance {mean(signal, 0):.6g} -capacitance {mean(signal, 1) * factor:.6g}")
-        rc_lines.append(f"set_wire_rc -corner {role} -clock "
-                        f"-resistance {mean(clock, 0):.6g} -capacitance {mean(clock, 1) * factor:.6g}")
+        for kind in ("-signal", "-clock"):
+            rc_lines.append(f"set_wire_rc -corner {role} {kind} "
+                            f"-resistance {mean(lower, 0):.6g} -capacitance {mean(lower, 1) * factor:.6g}")
     write(out / "rc.tcl", rc_lines)
 
     # Write the OpenROAD includes
