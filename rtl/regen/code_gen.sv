@@ -10,7 +10,7 @@ module code_gen
 
   input  logic [23:0] user_code [LOCAL_USERS],
 
-  input  logic [SLOT_BITS-1:0] slot_c,
+  input  logic [SLOTS-1:0] select_c,
 
   input  logic valid_d,
   input  logic [SLOT_BITS-1:0] slot_d,
@@ -32,9 +32,23 @@ module code_gen
   logic [SLOTS-1:0] c2_held;
 
   // Stage C: read the slot's sequences
+  logic [24:0] x_read;
+  logic [24:0] y_read;
+  logic c2_held_read;
   logic [24:0] x_d;
   logic [24:0] y_d;
   logic c2_held_d;
+
+  always_comb begin
+    x_read = '0;
+    y_read = '0;
+    c2_held_read = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      x_read = x_read | (x_state[s] & {25{select_c[s]}});
+      y_read = y_read | (y_state[s] & {25{select_c[s]}});
+      c2_held_read = c2_held_read | (c2_held[s] & select_c[s]);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -42,9 +56,9 @@ module code_gen
       y_d <= '0;
       c2_held_d <= 1'b0;
     end else begin
-      x_d <= x_state[slot_c];
-      y_d <= y_state[slot_c];
-      c2_held_d <= c2_held[slot_c];
+      x_d <= x_read;
+      y_d <= y_read;
+      c2_held_d <= c2_held_read;
     end
   end
 

@@ -16,7 +16,7 @@ module finger_mac
   input  logic [7:0] user_gain [LOCAL_USERS],
 
   input  logic valid_e,
-  input  logic [SLOT_BITS-1:0] slot_e,
+  input  logic [SLOTS-1:0] select_e,
   input  logic [2:0] user_e,
   input  logic first_e,
   input  logic last_e,
@@ -115,6 +115,15 @@ module finger_mac
   end
 
   // Stage E: spread and scramble the symbol, read the estimates
+  logic [47:0] estimate_read;
+
+  always_comb begin
+    estimate_read = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      estimate_read = estimate_read | (estimate[s] & {48{select_e[s]}});
+    end
+  end
+
   logic valid_f;
   logic first_f;
   logic last_f;
@@ -145,7 +154,7 @@ module finger_mac
         spread_f <= amplitude_e;
       end
       sigma_negative_f <= parity_e ^ c2_negative_e;
-      estimate_f <= estimate[slot_e];
+      estimate_f <= estimate_read;
     end
   end
 

@@ -185,7 +185,7 @@ module ic_regen
   logic [3:0] user_frame [LOCAL_USERS];
   logic chip_tick;
   logic estimate_apply;
-  logic [SLOT_BITS-1:0] slot_c;
+  logic [SLOTS-1:0] select_c;
   logic valid_d;
   logic [SLOT_BITS-1:0] slot_d;
   logic [2:0] user_d;
@@ -196,6 +196,7 @@ module ic_regen
   logic first_bit_d;
   logic valid_e;
   logic [SLOT_BITS-1:0] slot_e;
+  logic [SLOTS-1:0] select_e;
   logic [2:0] user_e;
   logic restart_e;
   logic parity_e;
@@ -234,7 +235,7 @@ module ic_regen
     .user_frame(user_frame),
     .chip_tick(chip_tick),
     .estimate_apply(estimate_apply),
-    .slot_c(slot_c),
+    .select_c(select_c),
     .valid_d(valid_d),
     .slot_d(slot_d),
     .user_d(user_d),
@@ -245,6 +246,7 @@ module ic_regen
     .first_bit_d(first_bit_d),
     .valid_e(valid_e),
     .slot_e(slot_e),
+    .select_e(select_e),
     .user_e(user_e),
     .restart_e(restart_e),
     .parity_e(parity_e),
@@ -513,7 +515,7 @@ module ic_regen
     .rst_n(core_reset_n),
     .test_mode(test_mode),
     .user_code(user_code),
-    .slot_c(slot_c),
+    .select_c(select_c),
     .valid_d(valid_d),
     .slot_d(slot_d),
     .user_d(user_d),
@@ -544,7 +546,7 @@ module ic_regen
     .bad_slot(count_bad_slot),
     .user_gain(user_gain),
     .valid_e(valid_e),
-    .slot_e(slot_e),
+    .select_e(select_e),
     .user_e(user_e),
     .first_e(first_e),
     .last_e(last_e),

@@ -128,15 +128,36 @@ module job_rx
     end
   end
 
+  // Keep the head's flags in registers
+  // Pops are decided from these, so the wide read mux of the buffer only
+  // feeds data registers.
   logic head_valid;
-  logic [64:0] head;
   logic head_header;
   logic [63:0] head_data;
+  logic [3:0] read_next;
+  logic [BUFFER_DEPTH-1:0] header_flag;
 
-  assign head_valid = (buffer_count != '0);
-  assign head = buffer[buffer_read];
-  assign head_header = head[64];
-  assign head_data = head[63:0];
+  for (genvar i = 0; i < BUFFER_DEPTH; i++) begin : g_flag
+    assign header_flag[i] = buffer[i][64];
+  end
+
+  assign read_next = buffer_read + {3'd0, pop};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      head_header <= 1'b0;
+    end else begin
+      head_valid <= (buffer_count_next != '0);
+      if (buffer_count == {4'd0, pop}) begin
+        head_header <= input_header;
+      end else begin
+        head_header <= header_flag[read_next];
+      end
+    end
+  end
+
+  assign head_data = buffer[buffer_read][63:0];
 
   // Take a header
   typedef enum logic [2:0] {

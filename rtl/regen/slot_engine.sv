@@ -30,7 +30,7 @@ module slot_engine
   output logic chip_tick,
   output logic estimate_apply,
 
-  output logic [SLOT_BITS-1:0] slot_c,
+  output logic [SLOTS-1:0] select_c,
 
   output logic valid_d,
   output logic [SLOT_BITS-1:0] slot_d,
@@ -43,6 +43,7 @@ module slot_engine
 
   output logic valid_e,
   output logic [SLOT_BITS-1:0] slot_e,
+  output logic [SLOTS-1:0] select_e,
   output logic [2:0] user_e,
   output logic restart_e,
   output logic parity_e,
@@ -148,6 +149,7 @@ module slot_engine
   logic [7:0] work_delay [SLOTS];
   logic [SLOTS-1:0] code_valid;
   logic valid_c;
+  logic [SLOT_BITS-1:0] slot_c;
   logic restart_c;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_work
@@ -244,6 +246,8 @@ module slot_engine
   end
 
   // Stage C: user chip less the finger delay
+  // The slot is also decoded one-hot here and in stage E, because those
+  // stages read the widest per-slot state.
   logic enable_c;
   logic [2:0] user_c;
   logic code_valid_c;
@@ -254,6 +258,7 @@ module slot_engine
     if (!rst_n) begin
       valid_c <= 1'b0;
       slot_c <= '0;
+      select_c <= '0;
       enable_c <= 1'b0;
       user_c <= '0;
       code_valid_c <= 1'b0;
@@ -262,6 +267,9 @@ module slot_engine
     end else begin
       valid_c <= valid_b;
       slot_c <= slot_b;
+      for (int s = 0; s < SLOTS; s++) begin
+        select_c[s] <= valid_b & (slot_b == SLOT_BITS'(s));
+      end
       enable_c <= enable_b;
       user_c <= user_b;
       code_valid_c <= code_valid_b;
@@ -363,6 +371,7 @@ module slot_engine
     if (!rst_n) begin
       valid_e <= 1'b0;
       slot_e <= '0;
+      select_e <= '0;
       user_e <= '0;
       restart_e <= 1'b0;
       parity_e <= 1'b0;
@@ -382,6 +391,9 @@ module slot_engine
     end else begin
       valid_e <= valid_d;
       slot_e <= slot_d;
+      for (int s = 0; s < SLOTS; s++) begin
+        select_e[s] <= valid_d & (slot_d == SLOT_BITS'(s));
+      end
       user_e <= user_d;
       restart_e <= restart_d;
       parity_e <= parity_d;

@@ -325,8 +325,15 @@ module symbol_fetch
   end
 
   // Follow each read until its data arrives
+  typedef struct packed {
+    logic [SLOT_BITS-1:0] slot;
+    logic from_queue;
+    logic [1:0] bank;
+    logic [4:0] select;
+  } read_request_t;
+
   logic [2:0] read_valid;
-  fetch_request_t read_request [3];
+  read_request_t read_request [3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -336,14 +343,14 @@ module symbol_fetch
       end
     end else begin
       read_valid <= {read_valid[1:0], pop};
-      read_request[0] <= head;
+      read_request[0] <= {head.slot, head.from_queue, head.bank, head.select};
       read_request[1] <= read_request[0];
       read_request[2] <= read_request[1];
     end
   end
 
   // Pick the symbol from the read word
-  fetch_request_t arrived;
+  read_request_t arrived;
   logic [63:0] bank_word;
   logic [3:0] soft_value;
   logic queue_bit;
