@@ -36,7 +36,9 @@ KIT_FILES := $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
              $(foreach macro,$(MACROS),$(KIT)/libs.ref/sg13g2_sram/lef/$(macro).lef) \
              $(foreach macro,$(MACROS),$(foreach corner,$(MACRO_CORNERS),$(KIT)/libs.ref/sg13g2_sram/lib/$(macro)_$(corner).lib)) \
              $(foreach set,IHP_rcx_patterns.rules ihp-sg13g2.nom.magic.rules ihp-sg13g2.max.magic.rules ihp-sg13g2.min.magic.rules,$(KIT)/libs.tech/librelane/openrcx/$(set))
-TECH_OUTPUTS := $(TECH)/tech.tcl $(TECH)/dont_use.list $(TECH)/liberty.slow.list $(TECH)/rc.tcl
+TECH_OUTPUTS := $(TECH)/tech.tcl $(TECH)/dont_use.tcl $(TECH)/rc.tcl $(TECH)/lef.list \
+                $(foreach list,dont_use hold_cells clock_cells,$(TECH)/$(list).list) \
+                $(foreach role,slow typ fast,$(TECH)/liberty.$(role).list)
 
 $(TECH)/tech.stamp: FORCE
 	+@$(STAMP) $@ --files flow/tech/setup.py $(KIT_FILES) --settings "macros=$(MACROS)"
