@@ -7,6 +7,26 @@ synth = "build/ic_regen/synth.v"
 odb = "build/ic_regen/final.odb"
 gds = "build/ic_regen/final.gds"
 
+# partition port budgets: half the period on each side, every port registered on both sides
+[[timing.port]]
+name = "ring_in_*"
+input_ns = [0.0, 17.36]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "ring_out_*"
+output_ns = [0.0, 17.36]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 4.34]
+output_ns = [0.0, 4.34]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ic_regen.func.sdc"]

@@ -7,6 +7,22 @@ synth = "build/ic_top/synth.v"
 odb = "build/ic_top/final.odb"
 gds = "build/ic_top/final.gds"
 
+# scan ports in functional mode, then every port in shift mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.34]
+output_ns = [0.0, 4.34]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ic_top.func.sdc"]
