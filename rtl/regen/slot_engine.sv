@@ -282,13 +282,37 @@ module slot_engine
   logic before_delay;
   logic [15:0] slot_chip_c;
   logic [1:0] job_index_c;
-  logic [4:0] job_c;
 
   assign before_delay = offset_chip_c[16];
   assign slot_chip_c = before_delay ? offset_chip_c[15:0] + 16'(CHIPS_PER_FRAME) : offset_chip_c[15:0];
   assign job_index_c = user_frame_c - {1'b0, before_delay};
-  assign job_c = {user_c, job_index_c};
   assign restart_c = (offset_chip_c == 17'd0);
+
+  // Pick the user's four descriptors first
+  // The job index arrives last, from the sign of the subtraction, so it
+  // only drives the final 4:1 selection.
+  typedef struct packed {
+    logic valid;
+    logic passed;
+    logic [1:0] sf;
+    logic [7:0] ovsf;
+    logic [1:0] process;
+    logic [4:0] start;
+    logic first_bit;
+  } descriptor_t;
+
+  descriptor_t user_desc [4];
+  descriptor_t job_desc;
+
+  for (genvar i = 0; i < 4; i++) begin : g_user_desc
+    logic [4:0] entry;
+
+    assign entry = {user_c, 2'(i)};
+    assign user_desc[i] = {desc_valid[entry], desc_passed[entry], desc_sf[entry], desc_ovsf[entry],
+                           desc_process[entry], desc_start[entry], desc_first_bit[entry]};
+  end
+
+  assign job_desc = user_desc[job_index_c];
 
   // Stage D: job descriptor of the slot
   logic enable_d;
@@ -329,13 +353,13 @@ module slot_engine
       restart_d <= restart_c;
       parity_d <= offset_chip_c[0];
       slot_chip_d <= slot_chip_c;
-      job_valid_d <= desc_valid[job_c];
-      passed_d <= desc_passed[job_c];
-      sf_d <= desc_sf[job_c];
-      ovsf_d <= desc_ovsf[job_c];
-      process_d <= desc_process[job_c];
-      start_d <= desc_start[job_c];
-      first_bit_d <= desc_first_bit[job_c];
+      job_valid_d <= job_desc.valid;
+      passed_d <= job_desc.passed;
+      sf_d <= job_desc.sf;
+      ovsf_d <= job_desc.ovsf;
+      process_d <= job_desc.process;
+      start_d <= job_desc.start;
+      first_bit_d <= job_desc.first_bit;
       first_d <= (slot_c == '0);
       last_d <= (slot_c == SLOT_BITS'(SLOTS - 1));
     end
