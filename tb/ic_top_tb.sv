@@ -13,8 +13,9 @@ module ic_top_tb;
   localparam int MISMATCH_LIMIT = 5;
   localparam int FAILURE_LIMIT = 20;
   localparam int WAIT_LIMIT = 200000;
+  localparam int STALL_LIMIT = 4000;
   localparam longint RUN_LIMIT = 64'd20000000;
-  localparam int PROGRESS_BEATS = 4096;
+  localparam int PROGRESS_BEATS = 1000;
 
   // Clocks and resets
   real core_period_ns = 8.68;
@@ -134,6 +135,7 @@ module ic_top_tb;
   int mismatches = 0;
   longint core_cycle = 0;
   longint ring_cycle = 0;
+  longint link_progress = 0;
   int core_edge = 0;
   int ring_edge = 0;
   bit core_reset_acted = 1'b0;
@@ -207,8 +209,6 @@ module ic_top_tb;
   int burst_first = -1;
   int burst_last = -1;
   int burst_count = 0;
-  longint burst_first_cycle = -1;
-  longint burst_last_cycle = -1;
   longint burst_cycle[int];
 
   // Expected residuals
@@ -257,8 +257,6 @@ module ic_top_tb;
     end
     if (beat.compare[0] || beat.compare[1] || beat.compare[2] || beat.compare[3])
       beats_compared++;
-    if (beats_compared > 0 && beats_compared % PROGRESS_BEATS == 0 && !wrong)
-      $display("%0d beats compared", beats_compared);
     if (wrong) begin
       mismatches++;
       check_failed($sformatf("residual of beat %0d differs", beat.index));
@@ -279,6 +277,7 @@ module ic_top_tb;
     if (!core_rst_n) begin
       core_reset_acted = 1'b1;
       core_edge = 0;
+      link_progress = core_cycle;
       if (res_valid !== 1'b0)
         check_failed("res_valid not low in core reset");
       if (dec_ready !== 1'b0)
@@ -305,6 +304,7 @@ module ic_top_tb;
             dec_entry_t word;
             word = dec_queue.pop_front();
             dec_words++;
+            link_progress = core_cycle;
             if (burst_first >= 0 && word.order >= burst_first)
               burst_cycle[word.order] = core_cycle;
           end
@@ -317,7 +317,17 @@ module ic_top_tb;
           else begin
             void'(est_queue.pop_front());
             est_words++;
+            link_progress = core_cycle;
           end
+        end
+
+        // Fail when queued words stop moving
+        if (dec_queue.size() == 0 && est_queue.size() == 0)
+          link_progress = core_cycle;
+        if (core_cycle - link_progress > STALL_LIMIT) begin
+          check_failed($sformatf("watchdog: no link transfer for %0d cycles (dec %0d est %0d queued)",
+                                 STALL_LIMIT, dec_queue.size(), est_queue.size()));
+          finish_run();
         end
 
         // Match residuals with beats
@@ -825,6 +835,8 @@ module ic_top_tb;
     beat_queue.push_back(beat);
     beat_index++;
     beats_driven++;
+    if (beats_driven % PROGRESS_BEATS == 0)
+      $display("%0d beats driven, %0d compared", beats_driven, beats_compared);
   endtask
 
   // Play the case file
