@@ -36,6 +36,7 @@ $(REGEN)/%: export PIN_FIELD = 200
 $(REGEN)/%: export PIN_PITCH = 0.96
 $(REGEN)/%: export PIN_CORNER = 10
 $(REGEN)/%: export MIN_BAND = 150
+$(REGEN)/%: export CAPTURE_ROWS = 4
 $(REGEN)/%: export PLACE_DENSITY = 0.65
 $(REGEN)/%: export FLOORPLAN_CHECKS = utilization keepouts orientations pins layers chains
 $(REGEN)/%: export UTILIZATION_WINDOW = 0.08 0.02
@@ -61,6 +62,17 @@ $(TOP)/%: export MIN_SPINE = 270
 $(TOP)/%: export PIN_HALO = 40
 $(TOP)/%: export SIDE_HALO = 20
 $(TOP)/%: export PIN_PITCH = 0.96
+$(TOP)/%: export SIDE_PIN_PITCH = 0.84
+$(TOP)/%: export LINK_PIN_PITCH = 0.48
+$(TOP)/%: export MACRO_GAP = 2.4
+$(TOP)/%: export SPINE_EAST_LOGIC = 100
+$(TOP)/%: export CAPTURE_ROWS = 4
+$(TOP)/%: export FLOORPLAN_CHECKS = keepouts orientations pins layers channels
+$(TOP)/%: export KEEPOUT_MASTERS = RM_IHPSG13_.*
+$(TOP)/%: export MACRO_PLACEMENT = u_regen0=R0:north,west u_regen1=MY:north,east u_regen2=MX:south,west \
+  u_regen3=R180:south,east u_align0=R0 u_align1=R0
+$(TOP)/%: export PIN_SIDES = west:ant_.* east:res_.* north:(dec|est)_.* south:.*
+$(TOP)/%: export CHANNEL_PAIRS = u_regen0|u_regen1 u_regen2|u_regen3
 $(TOP)/%: export PLACE_DENSITY = 0.60
 
 PNR_RUN = $(OPENROAD) -no_init -exit
@@ -72,7 +84,9 @@ $(BUILD)/%/2_1_init.odb: $(BUILD)/%/synth.v $(TECH)/tech.tcl $(PNR_FLOW)/floorpl
 	OUTPUT=$@ $(PNR_RUN) -log $(@D)/logs/2_1_init.log $(PNR_FLOW)/floorplan/init.tcl
 
 $(BUILD)/%/2_2_layout.odb: $(BUILD)/%/2_1_init.odb $(PNR_FLOW)/floorplan/%.py $(PNR_FLOW)/floorplan/layout.py
-	PYTHONPATH=$(PNR_FLOW)/floorplan $(PNR_PYTHON) $(PNR_FLOW)/floorplan/$*.py $< $@ 2>&1 | tee $(@D)/logs/2_2_layout.log; test -f $@
+	rm -f $@
+	PYTHONPATH=$(PNR_FLOW)/floorplan $(PNR_PYTHON) $(PNR_FLOW)/floorplan/$*.py $< $@ 2>&1 | tee $(@D)/logs/2_2_layout.log
+	test -f $@
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_2_layout.odb $(PNR_FLOW)/floorplan/power.tcl
 	INPUT=$< OUTPUT=$@ $(PNR_RUN) -log $(@D)/logs/2_3_power.log $(PNR_FLOW)/floorplan/power.tcl

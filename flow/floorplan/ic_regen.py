@@ -34,6 +34,10 @@ layout.halo(soft1, (side_halo, pin_halo, side_halo, 0))
 layout.halo(soft2, (0, 0, side_halo, pin_halo))
 layout.halo(queue, (side_halo, 0, side_halo, pin_halo))
 
+# Put each macro's read data registers beside its pins
+for macro in (soft0, soft1, soft2, queue):
+    layout.capture_registers(macro, pin_halo, int(number("CAPTURE_ROWS")))
+
 # Block the gaps between abutting banks
 layout.blockage(core[0] + bank_width, core[3] - bank_height,
                 core[0] + bank_width + gap, core[3])

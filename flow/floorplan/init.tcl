@@ -34,6 +34,9 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + [master_area $master]}]
+    if {![string match RM_IHPSG13_* [$master getName]]} {
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -127,8 +130,12 @@ if {$design eq "ic_regen"} {
   }
 }
 
-# Snap the core to the site grid
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+# Snap the core to the site grid, never widening the top's channel
+if {$design eq "ic_regen"} {
+  set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+} else {
+  set core_width [expr {floor($core_width / $site_width) * $site_width}]
+}
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
@@ -139,6 +146,12 @@ puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um, macros %.0f um2,
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# Swap flops for scan flops before the macros' registers are placed and
+# before the grid exists, because scan_replace crashes on this kit once the
+# grid is built
+set_dft_config -clock_mixing no_mix
+scan_replace
 
 # Lay tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

@@ -84,6 +84,97 @@ class Layout:
         print(f"halo: {inst.getName()} west {widths[0]} south {widths[1]} "
               f"east {widths[2]} north {widths[3]} um")
 
+    def capture_registers(self, inst, halo, rows):
+        """Place the registers that capture inst's read data just outside the
+        halo on its pin edge, each in front of its data pin, and fix them.
+        Global placement ignores small fences, and a loose register costs the
+        read path a buffered wire."""
+        registers = []
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if not iterm.isOutputSignal() or net is None:
+                continue
+            pin = iterm.getBBox()
+            for load in net.getITerms():
+                master = load.getInst().getMaster()
+                if load.getMTerm().getName() == "D" and master.findMTerm("CLK") is not None:
+                    registers.append(((pin.xMin() + pin.xMax()) // 2, load.getInst()))
+        if not registers:
+            sys.exit(f"Error: no register captures {inst.getName()}")
+        box = inst.getBBox()
+        if inst.getOrient() in ("R0", "MY"):
+            candidates = [row for row in self.block.getRows() if row.getBBox().yMax() <= box.yMin() - self.um(halo)]
+            candidates.sort(key=lambda row: -row.getBBox().yMin())
+        else:
+            candidates = [row for row in self.block.getRows() if row.getBBox().yMin() >= box.yMax() + self.um(halo)]
+            candidates.sort(key=lambda row: row.getBBox().yMin())
+        for used in range(1, rows + 1):
+            placements = self.pack_registers(registers, candidates[:used], box)
+            if placements:
+                break
+        else:
+            sys.exit(f"Error: the registers of {inst.getName()} do not fit in {rows} rows")
+        for register, x, row in placements:
+            register.setOrient(row.getOrient())
+            register.setLocation(x, row.getBBox().yMin())
+            register.setPlacementStatus("FIRM")
+        rows = used
+        print(f"capture: {len(registers)} registers of {inst.getName()} in {rows} rows "
+              f"{halo:.0f} um from its pins")
+
+    def pack_registers(self, registers, rows, box):
+        """Pack registers into rows in the order of their pins, each as close
+        to its pin as the ones before allow, then push the end of each row
+        back inside the macro's width."""
+        spans = [self.free_span(row, box.xMin(), box.xMax()) for row in rows]
+        ends = [low for low, _ in spans]
+        placed = [[] for _ in rows]
+        for pin_x, register in sorted(registers, key=lambda entry: entry[0]):
+            width = register.getMaster().getWidth()
+            places = []
+            for index, row in enumerate(rows):
+                x = self.snap(row, max(pin_x - width // 2, ends[index]), up=True)
+                places.append((x, index))
+            x, index = min(places)
+            placed[index].append([register, x])
+            ends[index] = x + register.getMaster().getWidth()
+        placements = []
+        for row, members, (low, high) in zip(rows, placed, spans):
+            limit = high
+            for member in reversed(members):
+                member[1] = min(member[1], self.snap(row, limit - member[0].getMaster().getWidth(), up=False))
+                limit = member[1]
+            if members and members[0][1] < low:
+                return None
+            placements += [(register, x, row) for register, x in members]
+        return placements
+
+    def free_span(self, row, low, high):
+        """Widest stretch of row between low and high that no placement
+        blockage covers."""
+        bottom = row.getBBox().yMin()
+        top = row.getBBox().yMax()
+        cuts = sorted((blockage.getBBox().xMin(), blockage.getBBox().xMax())
+                      for blockage in self.block.getBlockages()
+                      if not blockage.isSoft()
+                      and blockage.getBBox().yMin() < top and blockage.getBBox().yMax() > bottom)
+        spans = []
+        start = low
+        for cut_low, cut_high in cuts:
+            if cut_low > start:
+                spans.append((start, min(cut_low, high)))
+            start = max(start, cut_high)
+        if start < high:
+            spans.append((start, high))
+        spans = [(a, b) for a, b in spans if b > a]
+        return max(spans, key=lambda span: span[1] - span[0]) if spans else (low, low)
+
+    def snap(self, row, x, up):
+        origin = row.getBBox().xMin()
+        site = row.getSite().getWidth()
+        steps = -(-(x - origin) // site) if up else (x - origin) // site
+        return origin + steps * site
+
     def bterms(self, patterns):
         """Block terminals in the order of the patterns, each group by name."""
         ordered = []

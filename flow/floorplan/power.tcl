@@ -5,11 +5,6 @@ read_design_state $::env(INPUT)
 set block [ord::get_db_block]
 set design [$block getName]
 
-# Swap flops for scan flops before the grid exists, because scan_replace
-# crashes on this kit once the grid is built
-set_dft_config -clock_mixing no_mix
-scan_replace
-
 # Cut the rows under the macros, and drop the short rows between abutting
 # macros, which no strap would reach
 cut_rows -row_min_width 20

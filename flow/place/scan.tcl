@@ -1,23 +1,34 @@
 # Scan chain stitching
 
+set block [ord::get_db_block]
 set core_flops [llength [all_registers -clock core_clk -edge_triggered]]
 set ring_flops [llength [all_registers -clock ring_clk -edge_triggered]]
 set max_length [expr {max(($core_flops + 1) / 2, $ring_flops)}]
 puts "scan: $core_flops core_clk flops, $ring_flops ring_clk flops, chains of at most $max_length"
 
+# Free the top's scan inputs from the first partition
+#
+# The RTL runs scan_in through the four partitions to scan_out. The top's own
+# chains go in front of them, so they start at scan_in and end on temporary
+# ports that are joined to the first partition below.
+set first_partition [$block findInst u_regen0]
+set out_pattern "scan_out\[{}\]"
+if {$first_partition ne "NULL"} {
+  for {set bit 0} {$bit < 3} {incr bit} {
+    [$first_partition findITerm "scan_in\[$bit\]"] disconnect
+  }
+  set out_pattern "scan_top_out\[{}\]"
+}
+
 # Stitch two core chains and one ring chain by location
 set_dft_config -clock_mixing no_mix -max_length $max_length \
   -scan_enable_name_pattern scan_en \
   -scan_in_name_pattern "scan_in\[{}\]" \
-  -scan_out_name_pattern "scan_out\[{}\]"
+  -scan_out_name_pattern $out_pattern
 report_dft_plan
 execute_dft_plan
 
-# Move the ring chain to bit 2
-#
-# The stitcher numbers chains in its own order, while bit 2 of scan_in and
-# scan_out is the ring_clk chain at both levels.
-set block [ord::get_db_block]
+# Find the ring chain
 set ring_registers {}
 foreach cell [all_registers -clock ring_clk -edge_triggered] {
   lappend ring_registers [[sta::sta_to_db_inst $cell] getName]
@@ -35,21 +46,66 @@ if {$ring_chain < 0} {
   puts "Error: no scan_in bit feeds the ring_clk chain"
   exit 1
 }
+
+# Move the ring chain to bit 2
+#
+# The stitcher numbers chains in its own order, while bit 2 of scan_in and
+# scan_out is the ring_clk chain at both levels.
+proc swap_ports { first second } {
+  set first_net [$first getNet]
+  set second_net [$second getNet]
+  $first disconnect
+  $second disconnect
+  $first connect $second_net
+  $second connect $first_net
+  if {[$first_net getName] eq [$first getName] && [$second_net getName] eq [$second getName]} {
+    $first_net rename "[$first getName].swap"
+    $second_net rename [$first getName]
+    $first_net rename [$second getName]
+  }
+}
 if {$ring_chain != 2} {
-  foreach port {scan_in scan_out} {
+  set ports {scan_in scan_out}
+  if {$first_partition ne "NULL"} {
+    set ports {scan_in scan_top_out}
+  }
+  foreach port $ports {
     set moved [$block findBTerm "$port\[$ring_chain\]"]
     set last [$block findBTerm "$port\[2\]"]
-    set moved_net [$moved getNet]
-    set last_net [$last getNet]
-    $moved disconnect
-    $last disconnect
-    $moved connect $last_net
-    $last connect $moved_net
-    if {[$moved_net getName] eq [$moved getName] && [$last_net getName] eq [$last getName]} {
-      $moved_net rename "$port.swap"
-      $last_net rename [$moved getName]
-      $moved_net rename [$last getName]
+    if {$moved ne "NULL" && $last ne "NULL"} {
+      swap_ports $moved $last
     }
   }
   puts "scan: ring_clk chain moved from bit $ring_chain to bit 2"
+}
+
+# Join the top's chain ends to the first partition
+#
+# The stitcher reuses a port already on the last flop's net instead of making
+# scan_top_out, so each chain is traced to its last flop here.
+proc chain_end { net } {
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        set next [[[$iterm getInst] findITerm Q] getNet]
+      }
+    }
+    if {$next eq ""} {
+      return $net
+    }
+    set net $next
+  }
+}
+if {$first_partition ne "NULL"} {
+  for {set bit 0} {$bit < 3} {incr bit} {
+    set end [chain_end [[$block findBTerm "scan_in\[$bit\]"] getNet]]
+    [$first_partition findITerm "scan_in\[$bit\]"] connect $end
+    puts "scan: chain $bit ends on [$end getName] into [$first_partition getName]"
+  }
+  foreach bterm [$block getBTerms] {
+    if {[string match scan_top_out* [$bterm getName]]} {
+      odb::dbBTerm_destroy $bterm
+    }
+  }
 }
