@@ -150,7 +150,7 @@ class Builder:
         return users
 
     def user(self, number, partition, local, offset, fingers=4, gain=(20, 40)):
-        slots = [(local * 4 + finger, self.random.randint(0, 255)) for finger in range(fingers)]
+        slots = [(local * fingers + finger, self.random.randint(0, 255)) for finger in range(fingers)]
         return User(number, partition, local, self.random.getrandbits(24), offset, self.random.randint(*gain), slots)
 
     def finger_estimates(self, users, scale=(40, 300)):
@@ -173,8 +173,8 @@ class Builder:
 def run_workload(seed):
     """Every slot active, failed and passed users mixed, a soft burst to one partition."""
     build = Builder("workload", seed)
-    offsets = [build.random.randint(470, 620) for _ in range(28)]
-    users = build.users(28, [0, 1, 2, 3], offsets, gain=(12, 28))
+    offsets = [build.random.randint(470, 620) for _ in range(m.SLOTS)]
+    users = build.users(m.SLOTS, [0, 1, 2, 3], offsets, gain=(12, 28))
     users[0].slots[0] = (users[0].slots[0][0], 0)
     users[1].slots[1] = (users[1].slots[1][0], 255)
     build.power_on()
@@ -221,9 +221,9 @@ def chip_of(user, frame, user_chip):
 def run_frames(seed):
     """About one frame: users at their own offsets, job changes at every boundary."""
     build = Builder("frames", seed)
-    p0 = build.users(7, [0], [440, 480, 520, 560, 600, 650, 700], gain=(10, 22))
+    p0 = build.users(7, [0], [440, 480, 520, 560, 600, 650, 700], fingers=2, gain=(10, 22))
     p0[0].slots[0] = (p0[0].slots[0][0], 255)
-    p0[6].slots[3] = (p0[6].slots[3][0], 0)
+    p0[6].slots[1] = (p0[6].slots[1][0], 0)
     others = [build.user(7, 1, 0, 38399), build.user(8, 2, 0, 11264), build.user(9, 3, 0, 20000),
               build.user(10, 3, 1, 30000), build.user(11, 1, 1, 5000)]
     users = p0 + others
@@ -371,13 +371,13 @@ def run_queue(seed):
 def run_late(seed):
     """Late and busy jobs, combining without regeneration, silent fingers."""
     build = Builder("late", seed)
-    late = build.user(16, 2, 0, 650)
-    summed = build.user(17, 2, 1, 600)
-    busy = build.user(18, 2, 2, 620)
-    idle = build.user(19, 2, 3, 550)
-    skipped = build.user(20, 2, 4, 580)
-    edge = build.user(21, 2, 5, 700)
-    early = build.user(22, 2, 6, 500)
+    late = build.user(16, 2, 0, 650, fingers=2)
+    summed = build.user(17, 2, 1, 600, fingers=2)
+    busy = build.user(18, 2, 2, 620, fingers=2)
+    idle = build.user(19, 2, 3, 550, fingers=2)
+    skipped = build.user(20, 2, 4, 580, fingers=2)
+    edge = build.user(21, 2, 5, 700, fingers=2)
+    early = build.user(22, 2, 6, 500, fingers=2)
     users = [late, summed, busy, idle, skipped, edge, early]
     build.power_on()
     build.configure(users)

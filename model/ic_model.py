@@ -3,7 +3,7 @@
 from functools import lru_cache
 
 FRAME = 38400
-SLOTS = 28
+SLOTS = 20
 PARTITIONS = 4
 LOCAL_USERS = 8
 USERS = 32

@@ -2,7 +2,7 @@
 package ic_pkg;
 
   // user-finger slots per partition
-  localparam int SLOTS = 28;
+  localparam int SLOTS = 20;
 
   localparam int CHIPS_PER_FRAME = 38400;
   localparam int CYCLES_PER_CHIP = 30;
