@@ -1,7 +1,4 @@
 # Floorplan check on a placed database
-#
-# Run as: openroad -python -exit scripts/check_floorplan.py PLACED.odb
-# with the level's flow settings in the environment (make check-floorplan-LEVEL).
 import os
 import re
 import sys

@@ -1,6 +1,4 @@
 # Placement picture
-#
-# Run as: klayout -b -r layout_image.py -rd boxes=X.txt -rd png=X.png
 import pya
 
 picture = pya.Layout()
