@@ -85,21 +85,24 @@ $(BUILD)/%/2_1_init.odb: $(BUILD)/%/synth.v $(TECH)/tech.tcl $(PNR_FLOW)/floorpl
 
 $(BUILD)/%/2_2_layout.odb: $(BUILD)/%/2_1_init.odb $(PNR_FLOW)/floorplan/%.py $(PNR_FLOW)/floorplan/layout.py
 	rm -f $@
+	mkdir -p $(@D)/logs
 	PYTHONPATH=$(PNR_FLOW)/floorplan $(PNR_PYTHON) $(PNR_FLOW)/floorplan/$*.py $< $@ 2>&1 | tee $(@D)/logs/2_2_layout.log
 	test -f $@
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_2_layout.odb $(PNR_FLOW)/floorplan/power.tcl
+	mkdir -p $(@D)/logs
 	INPUT=$< OUTPUT=$@ $(PNR_RUN) -log $(@D)/logs/2_3_power.log $(PNR_FLOW)/floorplan/power.tcl
 
 $(TOP)/2_1_init.odb: $(REGEN_VIEWS)
 
 # Placement
 $(BUILD)/%/3_place.odb: $(BUILD)/%/2_floorplan.odb $(PNR_FLOW)/place/place.tcl
+	mkdir -p $(@D)/logs $(@D)/reports
 	INPUT=$< OUTPUT=$@ $(PNR_RUN) -log $(@D)/logs/3_place.log $(PNR_FLOW)/place/place.tcl
 
 # Partition abstract, one corner a session
 $(REGEN)/views/ic_regen.lef: $(REGEN)/3_place.odb $(PNR_FLOW)/abstract/abstract.tcl
-	mkdir -p $(@D)
+	mkdir -p $(@D) $(REGEN)/logs
 	grep -v set_driving_cell $(SDC_FILE) > $(@D)/abstract.sdc
 	for corner in fast typ slow; do \
 	  CORNERS=$$corner INPUT=$< SDC_FILE=$(@D)/abstract.sdc VIEWS=$(@D) \
@@ -112,20 +115,17 @@ $(REGEN)/views/ic_regen_%.lib: $(REGEN)/views/ic_regen.lef
 
 # Floorplan check and picture
 $(BUILD)/%/reports/check_floorplan.txt: $(BUILD)/%/3_place.odb $(PNR_SCRIPTS)/check_floorplan.py
+	mkdir -p $(@D)
 	$(PNR_PYTHON) $(PNR_SCRIPTS)/check_floorplan.py $< | tee $@.tmp
 	mv $@.tmp $@
 
 $(BUILD)/%/reports/3_place.png: $(BUILD)/%/3_place.odb $(PNR_FLOW)/place/layout_boxes.py $(PNR_FLOW)/place/layout_image.py
+	mkdir -p $(@D)
 	$(PNR_PYTHON) $(PNR_FLOW)/place/layout_boxes.py $< $(@D)/3_place.boxes
 	klayout -b -r $(PNR_FLOW)/place/layout_image.py -rd boxes=$(@D)/3_place.boxes -rd png=$@
 
 check-floorplan-%: $(BUILD)/%/reports/check_floorplan.txt ;
 image-%: $(BUILD)/%/reports/3_place.png ;
-floorplan-%: $(BUILD)/%/3_place.odb
-	PYTHONPATH=$(PNR_FLOW)/floorplan $(OPENROAD) -python -exit $(PNR_SCRIPTS)/check_floorplan.py $< \
-	  2>&1 | tee $(BUILD)/$*/reports/check_floorplan.txt; \
-	  grep -q "^floorplan check: PASS" $(BUILD)/$*/reports/check_floorplan.txt
-
 floorplan-%: $(BUILD)/%/2_floorplan.odb ;
 place-%: $(BUILD)/%/3_place.odb ;
 abstract-ic_regen: $(REGEN)/views/ic_regen.lef
