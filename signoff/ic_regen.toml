@@ -41,6 +41,10 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# the top's alignment memory, needed only to build the bench around the partition
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
 # scan is stitched after synthesis
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
