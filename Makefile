@@ -91,3 +91,16 @@ FORCE:
 
 # Floorplan, power grid, macro and pin placement, placement
 include flow/pnr.mk
+
+# Placed design check: constraints of the functional mode, legal placement, supplies
+check-placed-%: $(BUILD)/%/3_place.odb scripts/check_placed.tcl
+	mkdir -p $(BUILD)/$*/reports
+	INPUT=$< MODE_SDC=constraints/$*.func.sdc CORNERS=slow TECH_DIR=$(TECH) EXTRA_LEFS= EXTRA_LIBS_SLOW= \
+	  $(OPENROAD) -no_init -exit -log $(BUILD)/$*/reports/check_placed.log scripts/check_placed.tcl
+	! grep -n "not found" $(BUILD)/$*/reports/check_placed.log
+
+# Continuous integration
+ci:
+	bash scripts/ci.sh
+
+.PHONY: ci

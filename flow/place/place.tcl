@@ -31,6 +31,9 @@ elapsed repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Connect the supplies of the cells that repair added
+global_connect
 elapsed detailed_placement
 
 # Report at the slow corner with ideal clocks
