@@ -75,7 +75,7 @@ $(TOP)/%: export PIN_SIDES = west:ant_.* east:res_.* north:(dec|est)_.* south:.*
 $(TOP)/%: export CHANNEL_PAIRS = u_regen0|u_regen1 u_regen2|u_regen3
 $(TOP)/%: export PLACE_DENSITY = 0.60
 
-PNR_RUN = $(OPENROAD) -no_init -exit
+PNR_RUN = $(OPENROAD) -no_init -exit </dev/null
 PNR_PYTHON = $(OPENROAD) -python -exit
 
 # Floorplan
