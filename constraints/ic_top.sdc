@@ -94,11 +94,16 @@ set_max_delay 8.680 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # Test controls in the flow
-# In the flow the test controls are left free. They are static during a test,
-# set many cycles ahead of the first shift, so they are bounded like the resets.
+# test_mode only selects the reset bypass and the clock gates' test enable, and
+# it is static in every mode, so the flow holds it at its functional value. The
+# shift mode's own SDC times the test paths.
+# scan_en is left free so that the flow sees the shift paths, and it changes only
+# with the shift clock at 25 MHz, so it is bounded by four core periods (34.72 ns,
+# inside the 40 ns shift period) and its hold is left to the shift mode.
 if {$sdc_mode eq "flow"} {
-  set_max_delay 8.680 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
-  set_false_path -hold -from [get_ports {scan_en test_mode}]
+  set_case_analysis 0 [get_ports test_mode]
+  set_max_delay [expr {4 * $core_period}] -ignore_clock_latency -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
 }
 
 # Ring to core crossing

@@ -1,0 +1,87 @@
+Runs
+====
+
+Each row is one run of the project's flow or testbench that decided something.
+Figures from placement are estimates: ideal clocks, placement parasitics, the
+slow corner with 5% OCV and 260 ps setup uncertainty. The partition's SRAMs
+have views at every corner, so no figure rests on a typical-only model. The top's
+runs rest on the partition's placement abstract. A record of each run that
+changed the design or the flow is linked in the last column.
+
+Synthesis
+---------
+
+Cells are the mapped netlist less buffers and ties, as ``make count`` prints
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - SLOTS
+     - Logic cells
+     - Flops
+     - Area (um2)
+     - Record
+   * - synth-1
+     - ``ic_regen``
+     - 28
+     - 31,276
+     - 8,344
+     - 629,342
+     - `SLOTS from the first synthesis <slots.rst>`_
+   * - synth-1
+     - ``ic_top`` (own logic)
+     - 
+     - 13,225
+     - 3,954
+     - 283,162
+     - 
+   * - synth-2
+     - ``ic_regen``
+     - 20
+     - 29,012
+     - 
+     - 
+     - `SLOTS from the first synthesis <slots.rst>`_
+
+Placement
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Utilization
+     - Die (um)
+     - Record
+   * - place-1
+     - ``ic_regen``, SLOTS 28
+     - placement
+     - -3.090
+     - -791
+     - not run
+     - not run
+     - not run
+     - 47.8%
+     - 2,352 x 1,002
+     - `Partition placement <ic_regen_place.rst>`_
+   * - place-1
+     - ``ic_top``
+     - placement
+     - -1.109
+     - -9.0
+     - not run
+     - not run
+     - not run
+     - 26.4% (macros and partitions aside)
+     - 4,764 x 2,381
+     - 
