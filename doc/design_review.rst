@@ -11,8 +11,8 @@ the Interface document.
 A finding is serious when the block gives a wrong output, stalls or loses data
 in a case that it must handle, and minor when it costs only margin or layout
 room. The covering runs are the testbench runs of the Verification document and
-the implementation runs recorded in ``runs/``. The status stays planned until
-the covering run has been seen to pass.
+the implementation runs recorded in ``runs/``. The status names the run that was
+seen to pass at ``SLOTS`` = 20, or what is still open.
 
 First review
 ------------
@@ -38,7 +38,7 @@ First review
        message whose word count does not match its spreading factor is dropped
        and counted.
      - messages
-     - planned
+     - passes (messages)
    * - R2
      - serious
      - The queue was one FIFO. Seven passed users switching at one frame
@@ -49,7 +49,7 @@ First review
        pointers and an early full flag (since replaced by the release rule of
        S2). Descriptors in flops, one pending job a user.
      - frames
-     - planned
+     - passes (frames)
    * - R3
      - serious
      - Jobs switched at the global frame boundary, but every user's frame
@@ -61,7 +61,7 @@ First review
        delay, and the old job stays until the latest finger has passed. The
        chip and frame counts can be read over the ring.
      - frames
-     - planned
+     - passes (frames)
    * - R4
      - serious
      - The header had no length, spreading factor or check. A 30-word message
@@ -71,7 +71,7 @@ First review
        word count and a check field. Framing rests on the count alone. A bad
        check, a wrong count or an unowned user drops the message, counted.
      - messages, frames
-     - planned
+     - passes (messages, frames)
    * - R5
      - serious
      - One 64-bit decoder link cannot feed four partitions at one soft word
@@ -82,7 +82,7 @@ First review
        and ``combine_cycles`` is taken over a burst to one partition while
        every slot of every partition regenerates.
      - workload
-     - planned
+     - open: the workload run passes but gives 2.008 cycles a word against 2.0
    * - R6
      - serious
      - A beat on a valid-only input (``ant_``, ``ring_in_``) in the first cycle
@@ -94,7 +94,7 @@ First review
        reset starts chip 0 of frame 0, and the antenna source restarts at a
        frame boundary.
      - core_reset
-     - planned
+     - passes (core_reset)
    * - R7
      - serious
      - A ring reset 10 ns after a write request cleared the held address and
@@ -103,7 +103,7 @@ First review
      - The held address and data have no reset. A ring reset clears only the
        request, and an interrupted write is done whole or not at all.
      - ring_reset
-     - planned
+     - passes (ring_reset)
    * - R8
      - serious
      - The partition outline assumed 18 um2 a placed cell and no halos. On this
@@ -115,7 +115,7 @@ First review
        1,880 x 800 um, top about 3,840 x 1,920 um. They are redone from the
        first synthesis and placement.
      - the first placed run of ``ic_regen`` (``runs/``)
-     - planned
+     - open: place-1 measured 47.8% in a larger outline, see runs/
    * - R9
      - minor
      - The east half of the spine, after the two alignment SRAMs and their
@@ -123,14 +123,14 @@ First review
      - The filter sits at or west of the spine centre, and its output runs east
        past the SRAMs with a pipeline register.
      - the first placed run of ``ic_top`` (``runs/``)
-     - planned
+     - open: ic_top is placed (place-1), the filter's position is not yet checked
    * - R10
      - minor
      - Neither limits file bounded the crossings' ``set_max_delay``, so a bound
        of 100 ns would have passed.
      - ``max_delay_ns = 8.680``, one core period, in both limits files.
      - every ``signoff`` run (check sdc)
-     - planned
+     - passes in signoff --early (sdc); whole run not made
    * - R11
      - serious
      - The locked cell count is twice the estimate at each level, and the size
@@ -142,7 +142,7 @@ First review
        and 14,000, from which ``SLOTS`` is set, and by the utilization check at
        placement.
      - the cell count report of every synthesis (``runs/``)
-     - planned
+     - done: runs/slots.rst
 
 Second reading
 --------------
@@ -168,7 +168,7 @@ Second reading
        the soft buffer. The next failed job goes out with ``new_data`` set and
        clears it (Interface document, section Scheduling).
      - messages
-     - planned
+     - passes (messages)
    * - S2
      - serious
      - One user's full queue region blocked the decoder link for every user,
@@ -181,7 +181,7 @@ Second reading
        arrival that always fits is stated (Interface document, section Partition job
        handling).
      - queue
-     - planned
+     - passes (queue)
    * - S3
      - serious
      - Jobs carried no frame number, so a late job shifted a user's
@@ -192,7 +192,7 @@ Second reading
        finger without a job for its frame adds zero (Interface document, sections
        Decoder link and Partition job handling).
      - late
-     - planned
+     - passes (late)
    * - S4
      - serious
      - A core reset in the middle of a decoder message lost the framing, with
@@ -201,7 +201,7 @@ Second reading
        drops the rest of the interrupted message (Interface document, sections Decoder
        link and Resets).
      - core_reset
-     - planned
+     - passes (core_reset)
    * - S5
      - serious
      - The ring accepted register writes during a core reset and lost them,
@@ -210,7 +210,7 @@ Second reading
        in reset or its crossing is busy, and changes nothing. The host retries
        (Interface document, section Register ring).
      - ring_refused
-     - planned
+     - passes (ring_refused)
    * - S6
      - serious
      - A finger delay written near the frame boundary made the finger miss its
@@ -220,7 +220,7 @@ Second reading
        changed slot adds zero until its first restart (Interface document, section Slot
        configuration).
      - slot_update
-     - planned
+     - passes (slot_update)
 
 The run ``min_resets`` is not tied to a single finding. It covers the minimum
 reset lengths given in the Interface document, section Resets.
