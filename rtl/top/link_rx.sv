@@ -14,35 +14,28 @@ module link_rx #(
   input  logic             out_take
 );
 
-  logic [WIDTH-1:0] word [2];
-  logic             write_index;
-  logic             read_index;
   logic [1:0]       count;
   logic [1:0]       count_next;
   logic             accept;
+  logic             head_load;
+  logic             spare_load;
+  logic [WIDTH-1:0] head;
+  logic [WIDTH-1:0] spare;
 
   assign accept = in_valid && in_ready;
   assign count_next = count + 2'(accept) - 2'(out_take);
 
-  // Track the two entries
+  // Count the two entries
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_index <= 1'b0;
-      read_index <= 1'b0;
       count <= 2'd0;
     end else begin
-      if (accept) begin
-        write_index <= !write_index;
-      end
-      if (out_take) begin
-        read_index <= !read_index;
-      end
       count <= count_next;
     end
   end
 
   // Drive ready from a register
-  // Ready lags the count by one edge, so the second entry holds the word
+  // Ready lags the count by one edge, so the spare entry holds the word
   // accepted in that cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -52,27 +45,39 @@ module link_rx #(
     end
   end
 
-  // Capture the pins into the entries
-  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
-    logic entry_clk;
+  // Keep the oldest word in the head register
+  // The head feeds the scheduler directly, so no read mux lies between the
+  // entries and the header decode. A word arriving at a full head waits in
+  // the spare register.
+  assign head_load = (count[1] && out_take) || (accept && (count == 2'd0 || out_take));
+  assign spare_load = accept && (count == 2'd1) && !out_take;
 
-    clock_gate u_gate (
-      .clk(clk),
-      .enable(accept && (write_index == 1'(entry))),
-      .test_enable(scan_en),
-      .gated_clk(entry_clk)
-    );
+  logic head_clk;
+  logic spare_clk;
 
-    logic [WIDTH-1:0] stored;
+  clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_load),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
 
-    always_ff @(posedge entry_clk) begin
-      stored <= in_data;
-    end
+  always_ff @(posedge head_clk) begin
+    head <= count[1] ? spare : in_data;
+  end
 
-    assign word[entry] = stored;
+  clock_gate u_spare_gate (
+    .clk(clk),
+    .enable(spare_load),
+    .test_enable(scan_en),
+    .gated_clk(spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare <= in_data;
   end
 
   assign out_valid = (count != 2'd0);
-  assign out_data = word[read_index];
+  assign out_data = head;
 
 endmodule

@@ -24,6 +24,10 @@ module pulse_filter (
   logic               run;
   logic [1:0]         channel;
 
+  logic               s0_valid;
+  logic [1:0]         s0_channel;
+  logic signed [17:0] s0_taps [7];
+
   logic               s1_valid;
   logic [1:0]         s1_channel;
   logic signed [18:0] s1_even_outer;
@@ -140,24 +144,42 @@ module pulse_filter (
     end
   end
 
+  // Select the channel's taps
+  // The selection has its own stage because the channel select fans out to
+  // every tap, which leaves no time for the pre-adder behind it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s0_valid <= 1'b0;
+    end else begin
+      s0_valid <= run;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s0_channel <= channel;
+    for (int tap = 0; tap < 7; tap++) begin
+      s0_taps[tap] <= taps[channel][tap];
+    end
+  end
+
   // Fold the symmetric taps
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
     end else begin
-      s1_valid <= run;
+      s1_valid <= s0_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s1_channel <= channel;
-    s1_even_outer <= 19'(taps[channel][0]) + 19'(taps[channel][6]);
-    s1_even_middle <= 19'(taps[channel][1]) + 19'(taps[channel][5]);
-    s1_even_inner <= 19'(taps[channel][2]) + 19'(taps[channel][4]);
-    s1_centre <= taps[channel][3];
-    s1_odd_outer <= 19'(taps[channel][0]) + 19'(taps[channel][5]);
-    s1_odd_middle <= 19'(taps[channel][1]) + 19'(taps[channel][4]);
-    s1_odd_inner <= 19'(taps[channel][2]) + 19'(taps[channel][3]);
+    s1_channel <= s0_channel;
+    s1_even_outer <= 19'(s0_taps[0]) + 19'(s0_taps[6]);
+    s1_even_middle <= 19'(s0_taps[1]) + 19'(s0_taps[5]);
+    s1_even_inner <= 19'(s0_taps[2]) + 19'(s0_taps[4]);
+    s1_centre <= s0_taps[3];
+    s1_odd_outer <= 19'(s0_taps[0]) + 19'(s0_taps[5]);
+    s1_odd_middle <= 19'(s0_taps[1]) + 19'(s0_taps[4]);
+    s1_odd_inner <= 19'(s0_taps[2]) + 19'(s0_taps[3]);
   end
 
   // Multiply by the coefficients
