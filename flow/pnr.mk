@@ -101,11 +101,15 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/2_floorplan.odb $(PNR_FLOW)/place/place.tcl
 	INPUT=$< OUTPUT=$@ $(PNR_RUN) -log $(@D)/logs/3_place.log $(PNR_FLOW)/place/place.tcl
 
 # Partition abstract, one corner a session
+#
+# The top's placement asks for these views, and make would hand the top's
+# settings down to them, so the recipe sets the partition's own.
 $(REGEN)/views/ic_regen.lef: $(REGEN)/3_place.odb $(PNR_FLOW)/abstract/abstract.tcl
 	mkdir -p $(@D) $(REGEN)/logs
-	grep -v set_driving_cell $(SDC_FILE) > $(@D)/abstract.sdc
+	grep -v set_driving_cell constraints/ic_regen.sdc > $(@D)/abstract.sdc
 	for corner in fast typ slow; do \
-	  CORNERS=$$corner INPUT=$< SDC_FILE=$(@D)/abstract.sdc VIEWS=$(@D) \
+	  CORNERS=$$corner INPUT=$< SDC_FILE=$(@D)/abstract.sdc VIEWS=$(@D) DESIGN=ic_regen \
+	    EXTRA_LEFS= EXTRA_LIBS_SLOW= EXTRA_LIBS_TYP= EXTRA_LIBS_FAST= \
 	    $(OPENROAD) -no_init -exit -log $(REGEN)/logs/4_abstract_$$corner.log \
 	    $(PNR_FLOW)/abstract/abstract.tcl || exit 1; \
 	done
