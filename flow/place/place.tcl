@@ -32,6 +32,15 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Size the drivers on the long paths
+#
+# repair_design leaves single-drive cells on nets of 0.1 to 0.3 pF, which
+# makes the placed slack a measure of sizing rather than of the logic.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap -max_passes 4
+detailed_placement
+elapsed repair_timing
+
 # Connect the supplies of the cells that repair added
 global_connect
 elapsed detailed_placement
