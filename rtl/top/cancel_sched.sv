@@ -171,8 +171,14 @@ module cancel_sched (
       if (stale_set) begin
         stale[stale_index] <= 1'b1;
       end
-      if (user_write) begin
-        stale[4*user_index +: 4] <= 4'hF;
+      // Set the bits of a written user
+      // Each user's bits are selected at a constant base: Yosys turns a
+      // variable base into a shift that, written back as Verilog, selects from
+      // a negative index, which Verilator reads as index zero.
+      for (int user = 0; user < 32; user++) begin
+        if (user_write && (user_index == 5'(user))) begin
+          stale[4*user +: 4] <= 4'hF;
+        end
       end
     end
   end
