@@ -11,11 +11,11 @@ module code_gen
   input  logic [23:0] user_code [LOCAL_USERS],
 
   input  logic [SLOTS-1:0] select_c,
+  input  logic [2:0] user_c,
+  input  logic restart_c,
 
   input  logic valid_d,
   input  logic [SLOT_BITS-1:0] slot_d,
-  input  logic [2:0] user_d,
-  input  logic restart_d,
   input  logic parity_d,
 
   input  logic [1:0] sf_e,
@@ -32,6 +32,8 @@ module code_gen
   logic [SLOTS-1:0] c2_held;
 
   // Stage C: read the slot's sequences
+  // A restart loads the user's initial state here, one stage ahead of the
+  // step, to keep the code mux off the path into the per-slot state.
   logic [24:0] x_read;
   logic [24:0] y_read;
   logic c2_held_read;
@@ -56,28 +58,29 @@ module code_gen
       y_d <= '0;
       c2_held_d <= 1'b0;
     end else begin
-      x_d <= x_read;
-      y_d <= y_read;
+      if (restart_c) begin
+        x_d <= {1'b1, user_code[user_c]};
+        y_d <= '1;
+      end else begin
+        x_d <= x_read;
+        y_d <= y_read;
+      end
       c2_held_d <= c2_held_read;
     end
   end
 
-  // Stage D: restart or continue, then step one chip
-  logic [24:0] x_now;
-  logic [24:0] y_now;
+  // Stage D: step one chip
   logic z1;
   logic z2;
   logic c2_even;
   logic [24:0] x_step;
   logic [24:0] y_step;
 
-  assign x_now = restart_d ? {1'b1, user_code[user_d]} : x_d;
-  assign y_now = restart_d ? '1 : y_d;
-  assign z1 = x_now[0] ^ y_now[0];
-  assign z2 = x_now[4] ^ x_now[7] ^ x_now[18] ^ y_now[4] ^ y_now[6] ^ y_now[17];
+  assign z1 = x_d[0] ^ y_d[0];
+  assign z2 = x_d[4] ^ x_d[7] ^ x_d[18] ^ y_d[4] ^ y_d[6] ^ y_d[17];
   assign c2_even = parity_d ? c2_held_d : z2;
-  assign x_step = {x_now[3] ^ x_now[0], x_now[24:1]};
-  assign y_step = {y_now[3] ^ y_now[2] ^ y_now[1] ^ y_now[0], y_now[24:1]};
+  assign x_step = {x_d[3] ^ x_d[0], x_d[24:1]};
+  assign y_step = {y_d[3] ^ y_d[2] ^ y_d[1] ^ y_d[0], y_d[24:1]};
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_state
     logic state_clk;

@@ -186,10 +186,11 @@ module ic_regen
   logic chip_tick;
   logic estimate_apply;
   logic [SLOTS-1:0] select_c;
+  logic [2:0] user_c;
+  logic restart_c;
   logic valid_d;
   logic [SLOT_BITS-1:0] slot_d;
   logic [2:0] user_d;
-  logic restart_d;
   logic parity_d;
   logic passed_d;
   logic [1:0] process_d;
@@ -236,10 +237,11 @@ module ic_regen
     .chip_tick(chip_tick),
     .estimate_apply(estimate_apply),
     .select_c(select_c),
+    .user_c(user_c),
+    .restart_c(restart_c),
     .valid_d(valid_d),
     .slot_d(slot_d),
     .user_d(user_d),
-    .restart_d(restart_d),
     .parity_d(parity_d),
     .passed_d(passed_d),
     .process_d(process_d),
@@ -516,10 +518,10 @@ module ic_regen
     .test_mode(test_mode),
     .user_code(user_code),
     .select_c(select_c),
+    .user_c(user_c),
+    .restart_c(restart_c),
     .valid_d(valid_d),
     .slot_d(slot_d),
-    .user_d(user_d),
-    .restart_d(restart_d),
     .parity_d(parity_d),
     .sf_e(sf_e),
     .ovsf_e(ovsf_e),

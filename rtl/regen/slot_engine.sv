@@ -31,11 +31,12 @@ module slot_engine
   output logic estimate_apply,
 
   output logic [SLOTS-1:0] select_c,
+  output logic [2:0] user_c,
+  output logic restart_c,
 
   output logic valid_d,
   output logic [SLOT_BITS-1:0] slot_d,
   output logic [2:0] user_d,
-  output logic restart_d,
   output logic parity_d,
   output logic passed_d,
   output logic [1:0] process_d,
@@ -150,7 +151,6 @@ module slot_engine
   logic [SLOTS-1:0] code_valid;
   logic valid_c;
   logic [SLOT_BITS-1:0] slot_c;
-  logic restart_c;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_work
     logic load;
@@ -249,7 +249,6 @@ module slot_engine
   // The slot is also decoded one-hot here and in stage E, because those
   // stages read the widest per-slot state.
   logic enable_c;
-  logic [2:0] user_c;
   logic code_valid_c;
   logic [16:0] offset_chip_c;
   logic [1:0] user_frame_c;
@@ -317,6 +316,7 @@ module slot_engine
   // Stage D: job descriptor of the slot
   logic enable_d;
   logic code_valid_d;
+  logic restart_d;
   logic [15:0] slot_chip_d;
   logic job_valid_d;
   logic [1:0] sf_d;
