@@ -79,7 +79,6 @@ module job_rx
   logic [3:0] buffer_write;
   logic [3:0] buffer_read;
   logic [4:0] buffer_count;
-  logic [4:0] buffer_count_next;
   logic [64:0] input_word;
   logic pop;
 
@@ -107,7 +106,14 @@ module job_rx
     assign buffer[i] = entry;
   end
 
-  assign buffer_count_next = buffer_count + {4'd0, job_valid} - {4'd0, pop};
+  // Form each next count for both outcomes of a pop
+  // Pop arrives last, from the combiner and queue handshakes, so it only
+  // selects between values that are ready before it.
+  logic [4:0] count_kept;
+  logic [4:0] count_popped;
+
+  assign count_kept = buffer_count + {4'd0, job_valid};
+  assign count_popped = count_kept - 5'd1;
 
   // Hold job_afull high through reset so that nothing is sent.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -122,9 +128,12 @@ module job_rx
       end
       if (pop) begin
         buffer_read <= buffer_read + 4'd1;
+        buffer_count <= count_popped;
+        job_afull <= (count_popped >= 5'd8);
+      end else begin
+        buffer_count <= count_kept;
+        job_afull <= (count_kept >= 5'd8);
       end
-      buffer_count <= buffer_count_next;
-      job_afull <= (buffer_count_next >= 5'd8);
     end
   end
 
@@ -134,26 +143,25 @@ module job_rx
   logic head_valid;
   logic head_header;
   logic [63:0] head_data;
-  logic [3:0] read_next;
   logic [BUFFER_DEPTH-1:0] header_flag;
+  logic header_after;
 
   for (genvar i = 0; i < BUFFER_DEPTH; i++) begin : g_flag
     assign header_flag[i] = buffer[i][64];
   end
 
-  assign read_next = buffer_read + {3'd0, pop};
+  assign header_after = header_flag[buffer_read + 4'd1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       head_header <= 1'b0;
+    end else if (pop) begin
+      head_valid <= (count_popped != '0);
+      head_header <= (buffer_count == 5'd1) ? input_header : header_after;
     end else begin
-      head_valid <= (buffer_count_next != '0);
-      if (buffer_count == {4'd0, pop}) begin
-        head_header <= input_header;
-      end else begin
-        head_header <= header_flag[read_next];
-      end
+      head_valid <= (count_kept != '0);
+      head_header <= head_valid ? head_header : input_header;
     end
   end
 
@@ -209,15 +217,34 @@ module job_rx
   end
 
   // Judge the job
-  logic busy;
-  logic fits;
+  // Busy and queue space are registered before the decision, so that the
+  // descriptor and queue lookups stay apart from the updates they decide.
+  logic judge_valid;
+  logic judge_busy;
+  logic judge_fits;
+  logic [4:0] judge_position;
   logic accept;
 
-  assign busy = desc_valid[{header_user, header_index}];
-  assign fits = (check_free >= {1'b0, header_entries});
-  assign accept = header_valid & header_on_time & ~busy & (~header_passed | fits);
-
   assign check_user = header_user;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      judge_valid <= 1'b0;
+      judge_busy <= 1'b0;
+      judge_fits <= 1'b0;
+      judge_position <= '0;
+    end else begin
+      judge_valid <= header_valid;
+      if (header_valid) begin
+        judge_busy <= desc_valid[{header_user, header_index}];
+        judge_fits <= (check_free >= {1'b0, header_entries});
+        judge_position <= check_position;
+      end
+    end
+  end
+
+  assign accept = judge_valid & header_on_time & ~judge_busy & (~header_passed | judge_fits);
+
   assign reserve_valid = accept & header_passed;
   assign reserve_user = header_user;
   assign reserve_entries = header_entries;
@@ -229,9 +256,9 @@ module job_rx
       count_busy <= 1'b0;
       count_queue_full <= 1'b0;
     end else begin
-      count_late <= header_valid & ~header_on_time;
-      count_busy <= header_valid & header_on_time & busy;
-      count_queue_full <= header_valid & header_on_time & ~busy & header_passed & ~fits;
+      count_late <= judge_valid & ~header_on_time;
+      count_busy <= judge_valid & header_on_time & judge_busy;
+      count_queue_full <= judge_valid & header_on_time & ~judge_busy & header_passed & ~judge_fits;
     end
   end
 
@@ -282,13 +309,13 @@ module job_rx
       word_bank <= '0;
       word_row <= '0;
     end else begin
-      if (header_valid & header_passed) begin
+      if (judge_valid & header_passed) begin
         if (accept) begin
           kind <= KIND_QUEUE;
         end else begin
           kind <= KIND_DROP;
         end
-        position <= check_position;
+        position <= judge_position;
       end
       if (take_soft | take_queue) begin
         context_first <= 1'b0;
@@ -369,7 +396,7 @@ module job_rx
           sf <= header_sf;
           ovsf <= header_ovsf;
           harq_process <= header_process;
-          start <= check_position;
+          start <= judge_position;
         end
       end
 
