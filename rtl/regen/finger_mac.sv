@@ -30,7 +30,8 @@ module finger_mac
   output logic valid_h,
   output logic first_h,
   output logic last_h,
-  output logic [24:0] product_h [4]
+  output logic [18:0] low_h [4],
+  output logic [17:0] high_h [4]
 );
 
   // Take estimate words
@@ -114,7 +115,7 @@ module finger_mac
     assign estimate[s] = {antenna1, antenna0};
   end
 
-  // Stage E: spread and scramble the symbol, read the estimates
+  // Stage E: spread and scramble the symbol, read the estimates and gain
   logic [47:0] estimate_read;
 
   always_comb begin
@@ -127,7 +128,7 @@ module finger_mac
   logic valid_f;
   logic first_f;
   logic last_f;
-  logic [2:0] user_f;
+  logic [7:0] gain_f;
   logic signed [4:0] spread_f;
   logic sigma_negative_f;
   logic [47:0] estimate_f;
@@ -137,7 +138,7 @@ module finger_mac
       valid_f <= 1'b0;
       first_f <= 1'b0;
       last_f <= 1'b0;
-      user_f <= '0;
+      gain_f <= '0;
       spread_f <= '0;
       sigma_negative_f <= 1'b0;
       estimate_f <= '0;
@@ -145,7 +146,7 @@ module finger_mac
       valid_f <= valid_e;
       first_f <= first_e;
       last_f <= last_e;
-      user_f <= user_e;
+      gain_f <= user_gain[user_e];
       if (!contribute_e) begin
         spread_f <= '0;
       end else if (c1_negative_e ^ ovsf_negative_e) begin
@@ -166,7 +167,7 @@ module finger_mac
   logic [12:0] h_i [2];
   logic [12:0] h_q [2];
 
-  assign gained = 12'(spread_f * $signed({1'b0, user_gain[user_f]}));
+  assign gained = 12'(spread_f * $signed({1'b0, gain_f}));
 
   always_comb begin
     for (int a = 0; a < 2; a++) begin
@@ -209,20 +210,25 @@ module finger_mac
   end
 
   // Stage G: multiply
+  // Each product leaves as two partial products, on the low seven and the
+  // high six bits of the weight, and the chip sum adds both. This splits the
+  // multiply over two stages without a cycle of latency.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_h <= 1'b0;
       first_h <= 1'b0;
       last_h <= 1'b0;
       for (int n = 0; n < 4; n++) begin
-        product_h[n] <= '0;
+        low_h[n] <= '0;
+        high_h[n] <= '0;
       end
     end else begin
       valid_h <= valid_g;
       first_h <= first_g;
       last_h <= last_g;
       for (int n = 0; n < 4; n++) begin
-        product_h[n] <= 25'(gained_g * $signed(weight_g[n]));
+        low_h[n] <= 19'(gained_g * $signed({1'b0, weight_g[n][6:0]}));
+        high_h[n] <= 18'(gained_g * $signed(weight_g[n][12:7]));
       end
     end
   end

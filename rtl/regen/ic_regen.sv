@@ -535,7 +535,8 @@ module ic_regen
   logic valid_h;
   logic first_h;
   logic last_h;
-  logic [24:0] product_h [4];
+  logic [18:0] low_h [4];
+  logic [17:0] high_h [4];
   logic [15:0] strm [4];
 
   finger_mac u_finger_mac (
@@ -561,7 +562,8 @@ module ic_regen
     .valid_h(valid_h),
     .first_h(first_h),
     .last_h(last_h),
-    .product_h(product_h)
+    .low_h(low_h),
+    .high_h(high_h)
   );
 
   chip_accum u_chip_accum (
@@ -570,7 +572,8 @@ module ic_regen
     .valid_h(valid_h),
     .first_h(first_h),
     .last_h(last_h),
-    .product_h(product_h),
+    .low_h(low_h),
+    .high_h(high_h),
     .strm_valid(strm_valid),
     .strm(strm)
   );
