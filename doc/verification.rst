@@ -79,22 +79,24 @@ counts them.
      - Beats
      - Cycles
    * - ``workload``
-     - All 28 slots of all four partitions regenerate 28 users (failed and
-       passed, SF 64 to 256) from their frame 0. During that, a burst of 14
-       failed SF 64 messages (532 payload words) goes to partition 0 between
-       ``MARK burst_begin`` and ``MARK burst_end``. Also the activity run for
-       power.
+     - All 20 slots of all four partitions regenerate 20 users (failed and
+       passed, SF 64 to 256, every HARQ process) from their frame 0. During
+       that, a burst of 10 failed SF 64 messages (380 payload words) goes to
+       partition 0 between ``MARK burst_begin`` and ``MARK burst_end``, into
+       processes that no running job reads. Also the activity run for power.
      - R5
      - 1,860
-     - 51,810
+     - 45,665
    * - ``frames``
-     - About one frame. Seven passed SF 64 users of partition 0 regenerate at
-       once while their frame 1 jobs arrive. Users at offsets 440 to 700,
-       5,000, 11,264, 20,000, 30,000 and 38,399, each with a job change at its
-       boundary, and SF changes between frames 0 and 1. A frame 1 job refused
-       at user chip 16,600 and taken at 16,645, and frame 2 jobs at user chip
-       100 that fit exactly or are refused. Every beat is compared near a
-       boundary and one beat in 16 elsewhere.
+     - About one frame. Eight passed users of partition 0 regenerate at once
+       while their frame 1 jobs arrive. Users at offsets 0, 440 to 740, 5,000,
+       11,264, 20,000, 30,000 and 38,399, each with a job change at its
+       boundary, and SF changes between frames 0 and 1. Four users with an SF 64
+       job running are each refused at user chip 16,600 and taken at 16,645.
+       Frame 2 jobs at user chip 100 fit exactly, fit only with the release
+       count of an SF 128 job, or are refused. Fingers moved after their
+       user's boundary keep their old delay through the global frame start.
+       Every beat is compared near a boundary and one beat in 16 elsewhere.
      - R2, R3, R4
      - 78,840
      - 1,194,220
@@ -124,12 +126,14 @@ counts them.
        without a job.
      - S3
      - 2,060
-     - 37,529
+     - 36,185
    * - ``core_reset``
      - Three core resets in mid-traffic that cut a 39-word message after about
        12 and 25 words or just after its end, a beat at edge 2 (ignored) and one at edge 3
        (chip 0), the first decoder word pushed in the last reset cycle, and a
-       clean restart configured during the stream.
+       clean restart configured during the stream. The top's drop counters
+       and the late, busy and bad-slot counters of partition 0 count before
+       the first reset, which must clear them.
      - R6, S4
      - 3,646
      - 57,542
@@ -142,13 +146,14 @@ counts them.
      - 1,800
      - 58,670
    * - ``ring_refused``
-     - Writes and reads to the top and to partitions during a core reset of
-       4,000 cycles come back refused. The registers then read their reset
-       values, and the writes retried afterwards take effect. Bad hop count and
-       no-operation packets.
+     - Every writable register of the top and of partition 0 is written before
+       a core reset of 4,000 cycles and reads its reset value after it. Writes
+       and reads to the top and to partitions during that reset come back
+       refused, and the writes retried afterwards take effect. Bad hop count
+       and no-operation packets.
      - S5
      - 1,300
-     - 28,300
+     - 43,273
    * - ``min_resets``
      - Random decoder words, messages, estimates and ring reads, then a ring
        reset of 3 ring cycles alone, a core reset of 16 cycles alone, both
@@ -413,9 +418,9 @@ relies on them.
 Run time
 --------
 
-On the RTL, the bench runs at about 3,800 core cycles a second with Verilator
+On the RTL, the bench runs at about 9,500 core cycles a second with Verilator
 5.046 on one thread, in idle cycles as well as under traffic. The ten runs
-together take about 7 minutes, of which the frames run takes 5. The 40-second
-budget of the bench check needs about ten times that speed, because each short
-run spends at least 420 chips waiting for its users' frame 0 (a job for frame 0
-is on time only up to user chip 38,000 of frame -1).
+together take about 165 seconds, of which the frames run takes 125. The
+40-second budget of the bench check needs about four times that speed, because
+each short run spends at least 420 chips waiting for its users' frame 0 (a job
+for frame 0 is on time only up to user chip 38,000 of frame -1).

@@ -185,16 +185,21 @@ def run_workload(seed):
     chips = 930
     build.start_stream(chips)
     build.spread_estimates(4, build.finger_estimates(users))
+    processes = {}
     for n, user in sorted(enumerate(users), key=lambda pair: pair[1].offset):
         sf = (0, 1, 2, 0)[n % 4]
-        build.send(3, build.message(user, 0, n % 2, 1, sf, 0))
+        processes[user.number] = n // 4 % 4
+        build.send(3, build.message(user, processes[user.number], n % 2, 1, sf, 0))
 
+    # Burst into the two processes after each user's running one
     burst = []
+    headers = 0
     for user in [u for u in users if u.partition == 0]:
-        for process in (1, 2):
-            burst += build.message(user, process, 0, process == 1, 0, 1)
+        for ahead in (1, 2):
+            burst += build.message(user, (processes[user.number] + ahead) % 4, 0, ahead == 1, 0, 1)
+            headers += 1
     step = build.beat(880)
-    build.run.mark(step, "burst_begin", len(burst) - 14)
+    build.run.mark(step, "burst_begin", len(burst) - headers)
     build.run.dec(step, 0, burst)
     build.run.mark(step, "burst_end")
 
@@ -221,43 +226,55 @@ def chip_of(user, frame, user_chip):
 def run_frames(seed):
     """About one frame: users at their own offsets, job changes at every boundary."""
     build = Builder("frames", seed)
-    p0 = build.users(7, [0], [440, 480, 520, 560, 600, 650, 700], fingers=2, gain=(10, 22))
+    p0 = build.users(8, [0], [440, 480, 520, 560, 600, 650, 700, 740], fingers=2, gain=(10, 22))
     p0[0].slots[0] = (p0[0].slots[0][0], 255)
     p0[6].slots[1] = (p0[6].slots[1][0], 0)
-    others = [build.user(7, 1, 0, 38399), build.user(8, 2, 0, 11264), build.user(9, 3, 0, 20000),
-              build.user(10, 3, 1, 30000), build.user(11, 1, 1, 5000)]
+    others = [build.user(8, 1, 0, 38399), build.user(9, 2, 0, 11264), build.user(10, 3, 0, 20000),
+              build.user(11, 3, 1, 30000), build.user(12, 1, 1, 5000), build.user(13, 2, 1, 0)]
     users = p0 + others
     build.power_on()
     build.configure(users)
     build.run.sync()
-    build.run.comments.append("partition 0 rebuilds seven passed users at once, frames 0 and 1")
+    build.run.comments.append("partition 0 rebuilds eight passed users at once, frames 0 and 1")
 
     chips = 39420
     build.start_stream(chips)
     build.spread_estimates(4, build.finger_estimates(users))
 
     # Frame 0 jobs
-    for user in p0:
-        build.send(2, build.message(user, 0, 1, 1, 0, 0))
+    # The SF 128 job goes last, so that a user that took the latest header's SF would release at the wrong rate.
+    for user in p0[:2] + p0[3:7] + p0[2:3]:
+        build.send(2, build.message(user, 0, 1, 1, 1 if user is p0[2] else 0, 0))
+    build.run.dec(build.beat(100), 1, build.message(p0[7], 0, 1, 1, 0, 0))
     build.send(3, build.message(others[0], 1, 0, 1, 1, 0))
     build.send(3, build.message(others[1], 2, 1, 1, 2, 0))
     build.send(3, build.message(others[2], 3, 0, 1, 0, 9, values=[7] * 300 + [-8] * 300))
     build.send(5000, build.message(others[2], 3, 0, 0, 0, 0))
     build.send(29000, build.message(others[3], 0, 1, 1, 0, 0))
+    build.send(1000, build.message(others[5], 1, 1, 1, 1, 1))
 
     # Frame 1 jobs while frame 0 regenerates
-    build.send(chip_of(p0[0], 0, 16600), build.message(p0[0], 1, 1, 1, 0, 1))
-    build.send(chip_of(p0[0], 0, 16645), build.message(p0[0], 1, 1, 1, 0, 1))
-    build.send(chip_of(p0[1], 0, 3000), build.message(p0[1], 1, 1, 1, 1, 1))
-    build.send(chip_of(p0[2], 0, 10000), build.message(p0[2], 1, 0, 1, 1, 1))
+    # Four users with an SF 64 job running are refused at user chip 16,600 and fit at 16,645.
+    for user in (p0[0], p0[1], p0[6], p0[7]):
+        build.send(chip_of(user, 0, 16600), build.message(user, 1, 1, 1, 0, 1))
+        build.send(chip_of(user, 0, 16645), build.message(user, 1, 1, 1, 0, 1))
+    build.send(chip_of(p0[2], 0, 10000), build.message(p0[2], 1, 1, 1, 0, 1))
     build.send(chip_of(p0[3], 0, 20000), build.message(p0[3], 1, 1, 1, 2, 1))
     build.send(chip_of(p0[4], 0, 25000), build.message(p0[4], 1, 1, 1, 0, 1))
-    build.send(chip_of(p0[5], 0, 37000), build.message(p0[5], 1, 1, 1, 0, 1))
+    build.send(chip_of(p0[5], 0, 37000), build.message(p0[5], 2, 0, 1, 1, 1))
     build.send(chip_of(p0[6], 0, 30000), build.message(p0[6], 1, 0, 1, 0, 1))
     build.send(chip_of(p0[6], 0, 38100), build.message(p0[6], 2, 1, 1, 0, 1))
 
+    # Move one finger of every user after its boundary
+    # Each move waits for the user's next boundary, after the global frame start.
+    for user in p0:
+        slot, delay = user.slots[0 if user is p0[6] else 1]
+        build.write(build.beat(chip_of(user, 0, 21000)), 1, 0x40 + slot, 1 << 16 | user.local << 8 | (delay + 97) % 256)
+
     # Frame 2 jobs before the frame 0 jobs have left the queue
+    # The SF 128 job of user 2 fits only with the release count of its SF 128 frame 0 job.
     build.send(chip_of(p0[0], 1, 100), build.message(p0[0], 2, 1, 1, 1, 2))
+    build.send(chip_of(p0[2], 1, 100), build.message(p0[2], 2, 1, 1, 1, 2))
     build.send(chip_of(p0[4], 1, 100), build.message(p0[4], 2, 1, 1, 0, 2))
 
     # Compare every beat near a boundary, one in 16 elsewhere
@@ -422,8 +439,13 @@ def run_core_reset(seed):
     build.run.sync()
 
     build.start_stream(681)
-    build.spread_estimates(4, build.finger_estimates(first))
+    build.spread_estimates(4, build.finger_estimates(first) + [(0, 25, 0, 1, 1)])
     build.send(3, build.message(first[0], 0, 0, 1, 0, 0) + build.message(first[1], 0, 1, 1, 1, 0))
+
+    # Count in the counters that the next reset must clear
+    build.send(12, build.message(first[0], 1, 1, 1, 0, 5) + build.message(first[0], 2, 0, 1, 0, 0)
+               + build.message(first[0], 3, 0, 1, 0, 0, number=9) + build.message(first[0], 3, 0, 1, 0, 0, words=39)
+               + build.message(first[0], 3, 0, 1, 0, 0, metric=THRESHOLD - 1))
     build.send(680, build.message(first[0], 1, 0, 1, 0, 1))
     build.run.reset(build.beat(680, 1), "CORE", 16, 10)
     step = restart_after_reset(build, 10, 16, ignored_beat=True)
@@ -518,6 +540,21 @@ def run_ring_refused(seed):
     build.configure([user])
     build.run.sync()
 
+    # Fill every writable register of the top and of partition 0
+    # Every second user is enabled, each on its own partition and local user.
+    step = build.run.idle(8)
+    filled = [(0, 0x01, 0xFF), (0, 0x02, 0x1FF)]
+    for number in range(32):
+        pair = number // 2
+        owned = 0x20 | (1 + pair % 3) << 3 | (1 + pair // 3)
+        filled.append((0, 0x20 + number, 0x1F if number % 2 else owned))
+    for local in range(8):
+        filled += [(1, 0x10 + local, 0xFFFFFF), (1, 0x18 + local, m.FRAME - 1), (1, 0x20 + local, 0xFF)]
+    filled += [(1, 0x40 + slot, 0x107FF) for slot in range(m.SLOTS)]
+    for hop, address, data in filled:
+        build.write(step, hop, address, data)
+    build.run.sync()
+
     step = build.run.idle(100)
     build.run.reset(step, "CORE", 4000, 2)
     step = build.run.idle(4000)
@@ -530,7 +567,7 @@ def run_ring_refused(seed):
     build.run.sync()
 
     step = build.run.idle(8)
-    for hop, address, _ in writes:
+    for hop, address, _ in writes + filled:
         build.read(step, hop, address)
     build.run.ring(step, 6, 1, 0x00, 0x12345678)
     build.run.ring(step, 0, 0, 0x01, 0x000000AA)
