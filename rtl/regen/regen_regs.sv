@@ -147,32 +147,36 @@ module regen_regs
 
   // Read back
   // The ring side samples the data in the reg_read cycle, so gate the
-  // mux with it to keep the bus quiet between accesses.
+  // mux with it to keep the bus quiet between accesses. The address ranges
+  // are disjoint, so the fields are merged by a flat OR rather than a
+  // priority chain.
   logic [2:0] user_index;
   logic [$clog2(SLOTS)-1:0] slot_index;
+  logic read_id;
+  logic read_slot_count;
+  logic read_counter;
+  logic read_code;
+  logic read_offset;
+  logic read_gain;
+  logic read_slot;
 
   assign user_index = reg_address[2:0];
   assign slot_index = reg_address[$clog2(SLOTS)-1:0];
 
-  always_comb begin
-    reg_read_data = '0;
-    if (reg_read) begin
-      if (reg_address == ADDRESS_ID) begin
-        reg_read_data = REGEN_ID;
-      end else if (reg_address == ADDRESS_SLOT_COUNT) begin
-        reg_read_data = 32'(SLOTS);
-      end else if (reg_address[7:2] == ADDRESS_CNT_LATE[7:2]) begin
-        reg_read_data = {16'd0, counter[reg_address[1:0]]};
-      end else if (reg_address[7:3] == ADDRESS_CODE[7:3]) begin
-        reg_read_data = {8'd0, user_code[user_index]};
-      end else if (reg_address[7:3] == ADDRESS_OFFSET[7:3]) begin
-        reg_read_data = {16'd0, user_offset[user_index]};
-      end else if (reg_address[7:3] == ADDRESS_GAIN[7:3]) begin
-        reg_read_data = {24'd0, user_gain[user_index]};
-      end else if ((reg_address[7:6] == ADDRESS_SLOT[7:6]) & (reg_address[5:0] < 6'(SLOTS))) begin
-        reg_read_data = {15'd0, slot_enable[slot_index], 5'd0, slot_user[slot_index], slot_delay[slot_index]};
-      end
-    end
-  end
+  assign read_id = reg_read & (reg_address == ADDRESS_ID);
+  assign read_slot_count = reg_read & (reg_address == ADDRESS_SLOT_COUNT);
+  assign read_counter = reg_read & (reg_address[7:2] == ADDRESS_CNT_LATE[7:2]);
+  assign read_code = reg_read & (reg_address[7:3] == ADDRESS_CODE[7:3]);
+  assign read_offset = reg_read & (reg_address[7:3] == ADDRESS_OFFSET[7:3]);
+  assign read_gain = reg_read & (reg_address[7:3] == ADDRESS_GAIN[7:3]);
+  assign read_slot = reg_read & (reg_address[7:6] == ADDRESS_SLOT[7:6]) & (reg_address[5:0] < 6'(SLOTS));
+
+  assign reg_read_data = ({32{read_id}} & REGEN_ID)
+                       | ({32{read_slot_count}} & 32'(SLOTS))
+                       | ({32{read_counter}} & {16'd0, counter[reg_address[1:0]]})
+                       | ({32{read_code}} & {8'd0, user_code[user_index]})
+                       | ({32{read_offset}} & {16'd0, user_offset[user_index]})
+                       | ({32{read_gain}} & {24'd0, user_gain[user_index]})
+                       | ({32{read_slot}} & {15'd0, slot_enable[slot_index], 5'd0, slot_user[slot_index], slot_delay[slot_index]});
 
 endmodule

@@ -67,6 +67,7 @@ module slot_engine
 
   logic [15:0] chip;
   logic [15:0] chip_next;
+  logic [15:0] chip_following;
   logic [3:0] frame;
   logic frame_seen;
   logic [LOCAL_USERS-1:0] boundary_ahead;
@@ -109,7 +110,6 @@ module slot_engine
         user_chip[u] <= '0;
         user_frame[u] <= '0;
       end
-      boundary_ahead <= '0;
     end else begin
       for (int u = 0; u < LOCAL_USERS; u++) begin
         if (user_difference[u][16]) begin
@@ -118,7 +118,21 @@ module slot_engine
           user_chip[u] <= user_difference[u][15:0];
         end
         user_frame[u] <= frame - {3'd0, user_difference[u][16]};
-        boundary_ahead[u] <= (chip_next == user_offset[u]);
+      end
+    end
+  end
+
+  // Find the users whose frame starts with the next chip
+  // The next chip count is registered before the compare, which settles two
+  // cycles after chip_start and is read at the next one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chip_following <= '0;
+      boundary_ahead <= '0;
+    end else begin
+      chip_following <= chip_next;
+      for (int u = 0; u < LOCAL_USERS; u++) begin
+        boundary_ahead[u] <= (chip_following == user_offset[u]);
       end
     end
   end
@@ -222,8 +236,11 @@ module slot_engine
   // Stage B: slot configuration
   logic valid_b;
   logic [SLOT_BITS-1:0] slot_b;
+  // The user is also decoded one-hot, because it selects the wide user chip
+  // in the next stage.
   logic enable_b;
   logic [2:0] user_b;
+  logic [LOCAL_USERS-1:0] user_select_b;
   logic [7:0] delay_b;
   logic code_valid_b;
 
@@ -233,6 +250,7 @@ module slot_engine
       slot_b <= '0;
       enable_b <= 1'b0;
       user_b <= '0;
+      user_select_b <= '0;
       delay_b <= '0;
       code_valid_b <= 1'b0;
     end else begin
@@ -240,8 +258,23 @@ module slot_engine
       slot_b <= slot_a;
       enable_b <= work_enable[slot_a];
       user_b <= work_user[slot_a];
+      for (int u = 0; u < LOCAL_USERS; u++) begin
+        user_select_b[u] <= (work_user[slot_a] == 3'(u));
+      end
       delay_b <= work_delay[slot_a];
       code_valid_b <= code_valid[slot_a];
+    end
+  end
+
+  logic [15:0] user_chip_b;
+  logic [1:0] user_frame_b;
+
+  always_comb begin
+    user_chip_b = '0;
+    user_frame_b = '0;
+    for (int u = 0; u < LOCAL_USERS; u++) begin
+      user_chip_b = user_chip_b | (user_chip[u] & {16{user_select_b[u]}});
+      user_frame_b = user_frame_b | (user_frame[u][1:0] & {2{user_select_b[u]}});
     end
   end
 
@@ -272,8 +305,8 @@ module slot_engine
       enable_c <= enable_b;
       user_c <= user_b;
       code_valid_c <= code_valid_b;
-      offset_chip_c <= {1'b0, user_chip[user_b]} - {9'd0, delay_b};
-      user_frame_c <= user_frame[user_b][1:0];
+      offset_chip_c <= {1'b0, user_chip_b} - {9'd0, delay_b};
+      user_frame_c <= user_frame_b;
     end
   end
 
