@@ -95,13 +95,14 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # Test controls in the flow
 # test_mode only selects the reset bypass and the clock gates' test enable, and
-# it is static in every mode, so the flow holds it at its functional value. The
+# it is static in every mode, so its paths are false in the flow. It is not held
+# by case analysis, because the resizer then leaves its net unbuffered. The
 # shift mode's own SDC times the test paths.
 # scan_en is left free so that the flow sees the shift paths, and it changes only
 # with the shift clock at 25 MHz, so it is bounded by four core periods (34.72 ns,
 # inside the 40 ns shift period) and its hold is left to the shift mode.
 if {$sdc_mode eq "flow"} {
-  set_case_analysis 0 [get_ports test_mode]
+  set_false_path -from [get_ports test_mode]
   set_max_delay [expr {4 * $core_period}] -ignore_clock_latency -from [get_ports scan_en]
   set_false_path -hold -from [get_ports scan_en]
 }

@@ -79,7 +79,7 @@ PNR_RUN = $(OPENROAD) -no_init -exit </dev/null
 PNR_PYTHON = $(OPENROAD) -python -exit
 
 # Floorplan
-$(BUILD)/%/2_1_init.odb: $(BUILD)/%/synth.v $(TECH)/tech.tcl $(PNR_FLOW)/floorplan/init.tcl $(PNR_FLOW)/floorplan/load.tcl
+$(BUILD)/%/2_1_init.odb: $(BUILD)/%/synth.v $(TECH)/tech.tcl $(PNR_FLOW)/floorplan/init.tcl $(PNR_FLOW)/floorplan/load.tcl constraints/%.sdc
 	mkdir -p $(@D)/logs $(@D)/reports
 	OUTPUT=$@ $(PNR_RUN) -log $(@D)/logs/2_1_init.log $(PNR_FLOW)/floorplan/init.tcl
 
@@ -96,7 +96,7 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_2_layout.odb $(PNR_FLOW)/floorplan/powe
 $(TOP)/2_1_init.odb: $(REGEN_VIEWS)
 
 # Placement
-$(BUILD)/%/3_place.odb: $(BUILD)/%/2_floorplan.odb $(PNR_FLOW)/place/place.tcl
+$(BUILD)/%/3_place.odb: $(BUILD)/%/2_floorplan.odb $(PNR_FLOW)/place/place.tcl $(PNR_FLOW)/place/scan.tcl constraints/%.sdc
 	mkdir -p $(@D)/logs $(@D)/reports
 	INPUT=$< OUTPUT=$@ $(PNR_RUN) -log $(@D)/logs/3_place.log $(PNR_FLOW)/place/place.tcl
 
