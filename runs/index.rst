@@ -85,3 +85,49 @@ Placement
      - 26.4% (macros and partitions aside)
      - 4,764 x 2,381
      - 
+   * - place-2
+     - ``ic_regen``, SLOTS 20
+     - placement with timing repair
+     - -0.029
+     - -0.04
+     - not run
+     - not run
+     - not run
+     - 47.6%
+     - 2,249.8 x 960.1
+     - `Placement with driver sizing <place_repair.rst>`_
+   * - place-2
+     - ``ic_top``
+     - placement with timing repair
+     - 0.000 (worst +0.514)
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 30.3% (macros and partitions aside)
+     - 4,559.5 x 2,279.3
+     - `Placement with driver sizing <place_repair.rst>`_
+
+Testbench and mutants
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Result
+     - Record
+   * - bench-1
+     - both, SLOTS 20
+     - 10 of 10 runs pass, ``combine_cycles`` 2.008, 143 s in all
+     - 
+   * - mutants-1
+     - ``ic_regen``
+     - 21 of 30 caught (70%), control 14 of 20
+     - `Mutants, first run <mutants.rst>`_
+   * - mutants-1
+     - ``ic_top``
+     - stopped: the messages run fails on the RTL as Yosys reads it
+     - `Mutants, first run <mutants.rst>`_
+
