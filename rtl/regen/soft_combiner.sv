@@ -144,9 +144,21 @@ module soft_combiner (
   assign write_row = stage_row[2];
   assign write_data = combined;
 
-  assign first_write = stage_valid[2] & stage_first[2];
-  assign first_user = stage_user[2];
-  assign first_process = stage_process[2];
-  assign first_value = combined[3:0];
+  // Register the first soft value for the symbol fetch's copy
+  // The copy is written in the same cycle as the bank, and the register
+  // keeps the combining adder off the wires to the 32 copies.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_write <= 1'b0;
+      first_user <= '0;
+      first_process <= '0;
+      first_value <= '0;
+    end else begin
+      first_write <= stage_valid[2] & stage_first[2];
+      first_user <= stage_user[2];
+      first_process <= stage_process[2];
+      first_value <= combined[3:0];
+    end
+  end
 
 endmodule
