@@ -47,7 +47,20 @@ Each survivor is answered by a better test, and the design is left as it is.
 The miss stands in ``signoff/pending`` until the check passes.
 
 The same check at the top level stopped before drawing any mutant, because the
-``messages`` run fails on the RTL as Yosys reads it (one residual sample one
-step off at beat 1,550) while it passes on the RTL as written. A reading of the
-top's RTL that differs between the simulator and synthesis is a design fault,
-and it is open.
+``messages`` run failed on the RTL as Yosys reads it (one residual sample one
+step off at beat 1,550) while it passed on the RTL as written. The cause was a
+write of a user's four stale bits at a base that follows the user number
+(``stale[4*user_index +: 4] <= 4'hF`` in ``cancel_sched``). Yosys turns it into
+a shift whose part-select starts at a negative index, and Verilator reads such a
+select from bit 0, so a ``USER`` write cleared the stale bits of every user but
+user 0 in the synthesis reading. The write now sets each user's bits at a fixed
+base, which both tools read alike, and the check then ran to its end:
+
+.. code-block:: text
+
+   all: 80 % (at least 85), 24 of 30 caught
+
+The control draw passed. One survivor makes a ``USER`` write also set the stale
+bits of every other user, which no run notices yet: a run that writes
+``USER[u]`` and then sends a failed job for another user whose bit is clear
+would catch it.

@@ -41,7 +41,7 @@ step cases python3 model/gen_cases.py --check
 
 # Bench at both levels, the partition where it stands, with its mutants
 step bench-regen signoff run signoff/ic_regen.toml --only lock,design,bench,mutants --out build/signoff/ci-regen
-step bench-top signoff run signoff/ic_top.toml --only lock,design,bench --out build/signoff/ci-top
+step bench-top signoff run signoff/ic_top.toml --only lock,design,bench,mutants --out build/signoff/ci-top
 step xcheck bash scripts/xcheck.sh
 
 # Partition through placement, then its checks
