@@ -152,10 +152,12 @@ module cancel_sched (
   end
 
   // Apply the stale rule
+  // A forwarded failed job clears its bit whether or not it was set, which
+  // keeps the 128-bit read off the path into the stale bits.
   assign stale_index = judge_word[55:49];
   assign stale_now = stale[stale_index];
   assign judge_failed = !judge_word[40];
-  assign stale_clear = judge_leave && judge_header && judge_forward && judge_failed && stale_now;
+  assign stale_clear = judge_leave && judge_header && judge_forward && judge_failed;
   assign stale_set = judge_leave && judge_header && judge_word[39]
                   && !judge_fail[RULE_CHECK] && !judge_fail[RULE_OWNER]
                   && !(judge_forward && judge_failed);
