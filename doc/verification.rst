@@ -107,7 +107,8 @@ counts them.
        valid header, and all counters. The stale bit after a first
        transmission dropped below threshold, after a passed first
        transmission, and after a ``USER`` write, each followed by a failing
-       retransmission, and a control user whose retransmission is combined.
+       retransmission, and a control user whose retransmission is combined
+       although another user's ``USER`` write comes between.
      - R1, R4, S1
      - 2,150
      - 40,797
@@ -146,14 +147,15 @@ counts them.
      - 1,800
      - 58,670
    * - ``ring_refused``
-     - Every writable register of the top and of partition 0 is written before
-       a core reset of 4,000 cycles and reads its reset value after it. Writes
+     - Every writable register of the top and of partition 0 is written and
+       read back before a core reset of 4,000 cycles and reads its reset value
+       after it. Writes
        and reads to the top and to partitions during that reset come back
        refused, and the writes retried afterwards take effect. Bad hop count
        and no-operation packets.
      - S5
      - 1,300
-     - 43,273
+     - 50,766
    * - ``min_resets``
      - Random decoder words, messages, estimates and ring reads, then a ring
        reset of 3 ring cycles alone, a core reset of 16 cycles alone, both

@@ -243,9 +243,10 @@ def run_frames(seed):
 
     # Frame 0 jobs
     # The SF 128 job goes last, so that a user that took the latest header's SF would release at the wrong rate.
-    for user in p0[:2] + p0[3:7] + p0[2:3]:
-        build.send(2, build.message(user, 0, 1, 1, 1 if user is p0[2] else 0, 0))
-    build.run.dec(build.beat(100), 1, build.message(p0[7], 0, 1, 1, 0, 0))
+    for user in p0[:2] + p0[3:7]:
+        build.send(2, build.message(user, 0, 1, 1, 0, 0))
+    build.run.dec(build.beat(100), 1, build.message(p0[7], 0, 1, 1, 0, 0) + build.message(p0[2], 0, 1, 1, 1, 0))
+    build.send(10, build.message(others[4], 2, 1, 1, 0, 0))
     build.send(3, build.message(others[0], 1, 0, 1, 1, 0))
     build.send(3, build.message(others[1], 2, 1, 1, 2, 0))
     build.send(3, build.message(others[2], 3, 0, 1, 0, 9, values=[7] * 300 + [-8] * 300))
@@ -343,10 +344,13 @@ def run_messages(seed):
     queue += build.message(u[5], 3, 0, 0, 0, 0)
     queue += build.message(u[6], 1, 0, 1, 0, 9)
     queue += build.message(u[7], 2, 0, 1, 0, 9, values=[6] * 600)
-    queue += build.message(u[7], 2, 0, 0, 0, 0, values=[build.random.randint(-3, 7) for _ in range(600)])
+    control = build.message(u[7], 2, 0, 0, 0, 0, values=[build.random.randint(-3, 7) for _ in range(600)])
     build.send(3, queue)
     build.write(build.beat(60), 0, 0x20 + u[6].number, 0x20 | u[6].partition << 3 | u[6].local)
     build.send(80, build.message(u[6], 1, 0, 0, 0, 0))
+
+    # Combine the control user's retransmission after another user's USER write
+    build.send(82, control)
 
     build.finish(counter_reads())
     expected = Expected(build.run)
@@ -553,6 +557,8 @@ def run_ring_refused(seed):
     filled += [(1, 0x40 + slot, 0x107FF) for slot in range(m.SLOTS)]
     for hop, address, data in filled:
         build.write(step, hop, address, data)
+    for hop, address, _ in filled:
+        build.read(step, hop, address)
     build.run.sync()
 
     step = build.run.idle(100)
