@@ -130,4 +130,16 @@ Testbench and mutants
      - ``ic_top``
      - stopped: the messages run fails on the RTL as Yosys reads it
      - `Mutants, first run <mutants.rst>`_
+   * - mutants-2
+     - ``ic_regen``, better runs
+     - 23 of 30 caught (77%), control 17 of 20
+     - `Mutants, first run <mutants.rst>`_
+   * - mutants-2
+     - ``ic_top``, after the Yosys-reading fix
+     - 24 of 30 caught (80%), control 17 of 20
+     - `Mutants, first run <mutants.rst>`_
+   * - bench-2
+     - both, corrected burst count
+     - 10 of 10 runs pass, ``combine_cycles`` 1.987, 164 s in all
+     - 
 
