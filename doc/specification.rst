@@ -705,24 +705,36 @@ block nearest to 86,000. The cell count of every synthesis is recorded in
 Measured figures
 ~~~~~~~~~~~~~~~~
 
+The first synthesis and placement replaced the estimates as below (runs
+synth-1, synth-2 and place-2 in ``runs/``). Placement figures are estimates
+with ideal clocks and placement parasitics.
+
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Estimate
      - Measured
-   * - partition cells, placed
-     - 18,000
-     - see ``runs/``
-   * - top's own cells, placed
-     - 14,000
-     - see ``runs/``
-   * - partition utilization
-     - 51% (target 52%)
-     - see ``runs/``
-   * - partition density outside the halos
-     - 61%
-     - see ``runs/``
    * - ``SLOTS``
      - 28
-     - set from the first synthesis, see ``runs/``
+     - 20, the nearest to the planned size in the accepted range
+   * - partition logic cells, synthesis
+     - 18,000 placed
+     - 29,012 (buffers and ties aside), about 60% over
+   * - top's own logic cells, synthesis
+     - 14,000 placed
+     - 13,225 (buffers and ties aside)
+   * - partition outline
+     - 1,880 x 800 um
+     - 2,250 x 960 um, computed from the netlist area
+   * - partition utilization at placement
+     - 51% (target 52%)
+     - 47.6%, before the clock tree and hold cells
+   * - top outline
+     - 3,840 x 1,920 um
+     - 4,560 x 2,279 um
+
+Most of the partition's excess is state that the Interface document requires
+for every slot and user (long-code state, estimates, working and written
+configuration, descriptors of three frames and the job input buffer), so it
+does not shrink with ``SLOTS``.
