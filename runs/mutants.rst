@@ -64,3 +64,44 @@ The control draw passed. One survivor makes a ``USER`` write also set the stale
 bits of every other user, which no run notices yet: a run that writes
 ``USER[u]`` and then sends a failed job for another user whose bit is clear
 would catch it.
+
+Second run, with better runs
+----------------------------
+
+The runs were extended from the survivors: every user of partition 0 in the
+frames run now passes the queue release edge (refused at user chip 16,600 and
+taken at 16,645), one user runs an SF 128 job, every user moves a finger after
+its boundary, a user at offset 0 was added, every writable register is filled
+and read back around a core reset, and the counters count before a reset that
+must clear them. The workload's burst count had been written for 28 slots, so
+``combine_cycles`` read 2.008; counted right it is 1.987.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+   * - ``ic_regen``
+     - 23 of 30 (77%)
+     - 17 of 20 (85%)
+   * - ``ic_top``
+     - 24 of 30 (80%)
+     - 17 of 20 (85%)
+
+Survivors that no run within the bench's time can show, each with its reason:
+
+- a repeated ring access with the same address and data, or read data taken a
+  few cycles later, of a register that does not change in that window
+  (``ring_regs``)
+- registers whose reset was removed but that follow an input which is 0 in
+  reset, or are reloaded every cycle (``job_valid_q``, ``slot_f``,
+  ``bank_enable``, the request synchronizer's first stage)
+- the working user of slot 26, which does not exist at ``SLOTS`` = 20 although
+  the select is 32 entries wide
+- the descriptors of user frames 2 and 3, which need two and three frames of
+  stream (about 2.3 and 4.6 million cycles more)
+
+Survivors that a short run can still reach are listed in
+``signoff/pending`` until better runs catch them. The last commit of runs
+aimed at four of them was not measured again.
