@@ -107,6 +107,28 @@ Placement
      - 30.3% (macros and partitions aside)
      - 4,559.5 x 2,279.3
      - `Placement with driver sizing <place_repair.rst>`_
+   * - place-3
+     - ``ic_regen``, RTL pipelined (c71354a)
+     - placement with timing repair
+     - 0.000 (worst +0.683)
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 47.6%
+     - 2,257.9 x 963.9
+     - `RTL pipelining <rtl_pipelining.rst>`_
+   * - place-3
+     - ``ic_top``, RTL pipelined (c71354a)
+     - placement with timing repair
+     - 0.000 (worst +0.090)
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 30.1% (macros and partitions aside)
+     - 4,575.8 x 2,286.9
+     - `RTL pipelining <rtl_pipelining.rst>`_
 
 Testbench and mutants
 ---------------------

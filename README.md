@@ -28,13 +28,13 @@ Figures below come from the runs named, which are listed in `runs/index.rst`.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| core clock 115.2 MHz (8.680 ns), slow corner, 5% OCV, 260 ps | placed WNS -0.029 ns (`ic_regen`), worst slack +0.514 ns (`ic_top`), estimates with ideal clocks; not routed | place-2 |
-| placed slack within 5% of the period | met at both levels | place-2 |
+| core clock 115.2 MHz (8.680 ns), slow corner, 5% OCV, 260 ps | placed worst slack +0.683 ns (`ic_regen`), +0.090 ns (`ic_top`), estimates with ideal clocks; not routed | place-3 |
+| placed slack within 5% of the period | met at both levels | place-3 |
 | `combine_cycles` at most 2.0 | 1.987 | bench, workload run |
 | partition about 18,000 cells, `SLOTS` 20 to 30 | 29,012 logic cells at `SLOTS` = 20; over, see `runs/slots.rst` | synth-2 |
 | top's own logic about 14,000 cells | 13,225 logic cells | synth-1 |
-| partition utilization 52% | 47.6% at placement (outline 2,250 x 960 um from the netlist area) | place-2 |
-| plain channels at most 40 um | 40 um | place-2 |
+| partition utilization 52% | 47.6% at placement (outline 2,258 x 964 um from the netlist area) | place-3 |
+| plain channels at most 40 um | 40 um | place-3 |
 | partition output to filter input at most 5 cycles | 3 cycles (by construction) | RTL |
 | alignment SRAM read to residual pins at most 5 cycles | 3 cycles (by construction) | RTL |
 | testbench runs under 40 s together | about 160 s; not met | bench |
