@@ -82,7 +82,7 @@ First review
        and ``combine_cycles`` is taken over a burst to one partition while
        every slot of every partition regenerates.
      - workload
-     - open: the workload run passes but gives 2.008 cycles a word against 2.0
+     - passes (workload, 1.987 cycles a word)
    * - R6
      - serious
      - A beat on a valid-only input (``ant_``, ``ring_in_``) in the first cycle
