@@ -1,4 +1,4 @@
-# Macro, halo and pin placement helpers
+# Macro, halo and pin placement
 import os
 import re
 import sys
