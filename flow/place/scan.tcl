@@ -79,6 +79,50 @@ if {$ring_chain != 2} {
   puts "scan: ring_clk chain moved from bit $ring_chain to bit 2"
 }
 
+# Keep chain ends off synchronizer first stages
+#
+# A chain that ends on a synchronizer's first stage breaks the crossing rules,
+# and the stitcher orders flops by location alone, so where that happens the
+# last two flops of the chain change places.
+proc chain_flops { net } {
+  set flops {}
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend flops [$iterm getInst]
+        set next [[[$iterm getInst] findITerm Q] getNet]
+      }
+    }
+    if {$next eq ""} {
+      return $flops
+    }
+    set net $next
+  }
+}
+for {set bit 0} {$bit < 3} {incr bit} {
+  set flops [chain_flops [[$block findBTerm "scan_in\[$bit\]"] getNet]]
+  set last [lindex $flops end]
+  if {[llength $flops] < 2 || ![regexp {(^|[.])meta[$]} [$last getName]]} {
+    continue
+  }
+  set previous [lindex $flops end-1]
+  set into_previous [[$previous findITerm SCD] getNet]
+  set previous_out [[$previous findITerm Q] getNet]
+  set last_out [[$last findITerm Q] getNet]
+  [$last findITerm SCD] disconnect
+  [$previous findITerm SCD] disconnect
+  [$last findITerm SCD] connect $into_previous
+  [$previous findITerm SCD] connect $last_out
+  foreach bterm [$last_out getBTerms] {
+    if {[string match scan_*out* [$bterm getName]]} {
+      $bterm disconnect
+      $bterm connect $previous_out
+    }
+  }
+  puts "scan: chain $bit now ends on [$previous getName] instead of [$last getName]"
+}
+
 # Join the top's chain ends to the first partition
 #
 # The stitcher reuses a port already on the last flop's net instead of making
