@@ -160,6 +160,10 @@ Testbench and mutants
      - ``ic_top``, after the Yosys-reading fix
      - 24 of 30 caught (80%), control 17 of 20
      - `Mutants, first run <mutants.rst>`_
+   * - mutants-3
+     - both, CI run of 19cc78b
+     - ``ic_regen`` 23 of 30 (77%), ``ic_top`` 25 of 30 (83%); control draws pass; 35 minutes for the whole CI run on 8 threads
+     - `Mutants, first run <mutants.rst>`_
    * - bench-2
      - both, corrected burst count
      - 10 of 10 runs pass, ``combine_cycles`` 1.987, 164 s in all

@@ -38,7 +38,7 @@ Figures below come from the runs named, which are listed in `runs/index.rst`.
 | partition output to filter input at most 5 cycles | 3 cycles (by construction) | RTL |
 | alignment SRAM read to residual pins at most 5 cycles | 3 cycles (by construction) | RTL |
 | testbench runs under 40 s together | about 160 s; not met | bench |
-| mutants: 85% of 30, 70% of 20 in control logic | partition 23 of 30, top 24 of 30; control met at both | mutants-1, mutants-2 |
+| mutants: 85% of 30, 70% of 20 in control logic | partition 23 of 30, top 25 of 30; control met at both | mutants-3 |
 | static IR drop 1.5% per level | not measured | |
 | SIGNOFF PASS at both levels | not run | |
 
