@@ -108,10 +108,12 @@ counts them.
        transmission dropped below threshold, after a passed first
        transmission, and after a ``USER`` write, each followed by a failing
        retransmission, and a control user whose retransmission is combined
-       although another user's ``USER`` write comes between.
+       although another user's ``USER`` write comes between. At the end some
+       counters of the top and of partitions 0 and 2 are cleared by a write
+       and the top's count again.
      - R1, R4, S1
      - 2,150
-     - 40,797
+     - 42,533
    * - ``queue``
      - A passed job that lacks region space is discarded and counted while the
        jobs behind it arrive on time. Users without slots take jobs and a
@@ -171,10 +173,15 @@ counts them.
        same values, and a write that names a user whose boundary comes later.
        Estimate updates between chips and words for slots above ``SLOTS``.
        Register reads of ignored writes (``OFFSET`` above 38,399,
-       ``ALIGN_DELAY`` of 0).
+       ``ALIGN_DELAY`` of 0) and of unmapped top addresses. A user of
+       partition 0 with nine fingers at full gain and estimate saturates that
+       partition's chip sum in every chip, while a copy of it in partition 1
+       with eight negated fingers brings the sum back to about 143. Until
+       partition 1's estimates are loaded, the pulse filter's output exceeds
+       the residual's range in both directions.
      - S6
      - 2,500
-     - 40,961
+     - 43,937
 
 Case files
 ----------

@@ -351,8 +351,17 @@ def run_messages(seed):
 
     # Combine the control user's retransmission after another user's USER write
     build.send(82, control)
-
     build.finish(counter_reads())
+
+    # Clear some counters by writing, then count again
+    step = build.run.idle(8)
+    for hop, address in ((0, 0x09), (0, 0x0B), (1, 0x08), (3, 0x08)):
+        build.write(step, hop, address, 0x1234)
+    build.run.sync()
+    step = build.run.idle(8)
+    build.run.dec(step, 0, build.message(u[3], 0, 0, 1, 0, 0, number=30)
+                  + [m.header_word(u[1].number, 0, 0x90, 0, 1, 0, 0, 0, 0, check=0x00)])
+    build.finish(counter_reads((0, 1, 3)))
     expected = Expected(build.run)
     expected.assign_samples(build.noise())
     return build.run, expected
@@ -678,14 +687,29 @@ def run_slot_update(seed):
     second.slots = [(4, 5), (5, 100)]
     spare = build.user(23, 0, 0, 0, fingers=0)
     users = [first, second]
+
+    # Pair two users that cancel, one with a saturated chip sum
+    # Partition 0 sums nine fingers at full gain and estimate, partition 1 eight negated ones, so the
+    # sum is about 143 while partition 0 clamps, and far off wherever a clamp is missed.
+    code = build.random.getrandbits(24)
+    loud = User(24, 0, 1, code, 540, 255, [(slot, 10) for slot in range(9)])
+    quiet = User(25, 1, 1, code, 540, 255, [(slot, 10) for slot in range(8)])
     build.power_on()
-    build.configure(users + [spare])
+    build.configure(users + [spare, loud, quiet])
     build.run.sync()
 
     chips = 1250
     build.start_stream(chips)
-    build.spread_estimates(4, build.finger_estimates(users, scale=(200, 600)))
+    build.spread_estimates(4, build.finger_estimates(users, scale=(200, 600))
+                           + [(0, slot, antenna, 2047, 0) for antenna in (0, 1) for slot, _ in loud.slots])
     build.send(3, build.message(first, 0, 1, 1, 0, 0) + build.message(second, 1, 0, 1, 1, 0))
+    bits = [build.random.randint(0, 1) for _ in range(m.FRAME // 64)]
+    ovsf = build.random.randrange(64)
+    build.send(5, build.message(loud, 0, 1, 1, 0, 0, ovsf=ovsf, values=bits)
+               + build.message(quiet, 0, 1, 1, 0, 0, ovsf=ovsf, values=bits))
+
+    # Load the negated estimates after the restart, so that the filter clamps meanwhile
+    build.spread_estimates(552, [(1, slot, antenna, -2047, 0) for antenna in (0, 1) for slot, _ in quiet.slots])
 
     def slot(enable, user, delay):
         return enable << 16 | user.local << 8 | delay
@@ -715,7 +739,8 @@ def run_slot_update(seed):
     build.read(step, 4, 0x1F)
     build.read(step, 0, 0x02)
     build.read(step, 1, 0x20)
-    build.finish(counter_reads((0, 4)) + [(4, 0x00), (4, 0x01), (0, 0x00), (4, 0x40 + m.SLOTS)])
+    unmapped = [(0, address) for address in (0x05, 0x07, 0x0C, 0x1F, 0x40, 0xFF)]
+    build.finish(counter_reads((0, 4)) + [(4, 0x00), (4, 0x01), (0, 0x00), (4, 0x40 + m.SLOTS)] + unmapped)
     expected = Expected(build.run)
     expected.assign_samples(build.noise())
     return build.run, expected
