@@ -61,28 +61,24 @@ module symbol_fetch
   // A copy of nibble 0 of word 0 is kept here because a finger needs
   // symbol 0 in its restart chip, too soon after a slot change to fetch it.
   logic [3:0] first_soft [LOCAL_USERS * PROCESSES];
+  logic first_clk;
+
+  clock_gate u_first_gate (
+    .clk(clk),
+    .enable(first_write),
+    .test_enable(test_mode),
+    .gated_clk(first_clk)
+  );
 
   for (genvar u = 0; u < LOCAL_USERS; u++) begin : g_user
     for (genvar p = 0; p < PROCESSES; p++) begin : g_process
-      logic first_clk;
-      logic [3:0] value;
-
-      clock_gate u_first_gate (
-        .clk(clk),
-        .enable(first_write & (first_user == 3'(u)) & (first_process == 2'(p))),
-        .test_enable(test_mode),
-        .gated_clk(first_clk)
-      );
-
       always_ff @(posedge first_clk or negedge rst_n) begin
         if (!rst_n) begin
-          value <= '0;
-        end else begin
-          value <= first_value;
+          first_soft[u * PROCESSES + p] <= '0;
+        end else if ((first_user == 3'(u)) & (first_process == 2'(p))) begin
+          first_soft[u * PROCESSES + p] <= first_value;
         end
       end
-
-      assign first_soft[u * PROCESSES + p] = value;
     end
   end
 
@@ -129,52 +125,52 @@ module symbol_fetch
   assign request_e = valid_e & job_valid_e & symbol_more_e & ~pending_e & (symbol_start_e | ~next_valid_e);
 
   // Per-slot symbol registers
+  // One gate serves the current symbols of every slot and one the next
+  // symbols, because each register is only 5 bits wide.
+  logic visit_any;
+  logic current_clk;
+  logic next_clk;
+
+  assign visit_any = valid_e & symbol_start_e;
+
+  clock_gate u_current_gate (
+    .clk(clk),
+    .enable(visit_any),
+    .test_enable(test_mode),
+    .gated_clk(current_clk)
+  );
+
+  clock_gate u_next_gate (
+    .clk(clk),
+    .enable(return_valid),
+    .test_enable(test_mode),
+    .gated_clk(next_clk)
+  );
+
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic visit_start;
     logic requested;
     logic returned;
-    logic current_clk;
-    logic next_clk;
-    logic [4:0] current;
-    logic [4:0] next;
 
-    assign visit_start = valid_e & symbol_start_e & (slot_e == SLOT_BITS'(s));
+    assign visit_start = visit_any & (slot_e == SLOT_BITS'(s));
     assign requested = push & (slot_f == SLOT_BITS'(s));
     assign returned = return_valid & (return_slot == SLOT_BITS'(s));
 
-    clock_gate u_current_gate (
-      .clk(clk),
-      .enable(visit_start),
-      .test_enable(test_mode),
-      .gated_clk(current_clk)
-    );
-
     always_ff @(posedge current_clk or negedge rst_n) begin
       if (!rst_n) begin
-        current <= '0;
-      end else begin
-        current <= amplitude_e;
+        current_symbol[s] <= '0;
+      end else if (slot_e == SLOT_BITS'(s)) begin
+        current_symbol[s] <= amplitude_e;
       end
     end
-
-    assign current_symbol[s] = current;
-
-    clock_gate u_next_gate (
-      .clk(clk),
-      .enable(returned),
-      .test_enable(test_mode),
-      .gated_clk(next_clk)
-    );
 
     always_ff @(posedge next_clk or negedge rst_n) begin
       if (!rst_n) begin
-        next <= '0;
-      end else begin
-        next <= return_value;
+        next_symbol[s] <= '0;
+      end else if (return_slot == SLOT_BITS'(s)) begin
+        next_symbol[s] <= return_value;
       end
     end
-
-    assign next_symbol[s] = next;
 
     // A fetch still in flight when the symbol starts is marked stale and
     // its data dropped, so that a restart never takes an old symbol.
