@@ -1,4 +1,4 @@
-# Floorplan, placement and abstract rules
+# Floorplan, placement, clock tree, routing and view rules
 
 BUILD ?= build
 NUM_THREADS ?= 4
@@ -21,6 +21,21 @@ export MAX_ROUTING_LAYER = Metal5
 export HOLD_CELLS_PER_INPUT = 2
 export TREE_REPAIR_GROWTH = 0.18
 export CORE_MARGIN = 10
+
+# Clock tree
+#
+# Liberty's fanout limit of 8 holds on clock nets, so leaves take at most eight
+# sinks. Buffers 250 um apart on the trunk gave 0.5 ns less latency than 100 um.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_MACRO_DIAMETER = 150
+export CTS_BUF_DISTANCE = 250
+
+# Stage margins
+export CTS_SETUP_MARGIN = 0.10
+export CTS_HOLD_MARGIN = 0.05
+export GRT_SETUP_MARGIN = 0.0
+export GRT_HOLD_MARGIN = 0.03
 
 # Partition settings
 REGEN := $(BUILD)/ic_regen
@@ -56,6 +71,7 @@ $(TOP)/%: export EXTRA_LEFS = $(REGEN)/views/ic_regen.lef
 $(TOP)/%: export EXTRA_LIBS_SLOW = $(REGEN)/views/ic_regen_slow.lib
 $(TOP)/%: export EXTRA_LIBS_TYP = $(REGEN)/views/ic_regen_typ.lib
 $(TOP)/%: export EXTRA_LIBS_FAST = $(REGEN)/views/ic_regen_fast.lib
+$(TOP)/%: export EXTRA_GDS = $(REGEN)/final.gds
 $(TOP)/%: export UTILIZATION = 0.52
 $(TOP)/%: export CHANNEL = 40
 $(TOP)/%: export MIN_SPINE = 270
@@ -78,40 +94,138 @@ $(TOP)/%: export PLACE_DENSITY = 0.60
 PNR_RUN = $(OPENROAD) -no_init -exit </dev/null
 PNR_PYTHON = $(OPENROAD) -python -exit
 
+RCX_DIR := $(KIT)/libs.tech/librelane/openrcx
+
+# Stage stamps
+#
+# Each stage depends on a stamp that holds the hashes of its input files and
+# the values of its settings, as synthesis does, so a stage reruns when the
+# content of an input changes and not when only its date does.
+stage_settings = $(foreach name,$(1),"$(name)=$($(name))")
+LOAD_FILES = $(PNR_FLOW)/floorplan/load.tcl $(TECH)/tech.tcl $(TECH)/rc.tcl $(TECH)/dont_use.tcl \
+  constraints/$*.sdc $(EXTRA_LEFS) $(EXTRA_LIBS_SLOW) $(EXTRA_LIBS_TYP) $(EXTRA_LIBS_FAST)
+LOAD_SETTINGS := CORNERS EXTRA_LEFS EXTRA_LIBS_SLOW EXTRA_LIBS_TYP EXTRA_LIBS_FAST SDC_FILE DESIGN
+INIT_SETTINGS := NETLIST UTILIZATION CORE_ASPECT CORE_MARGIN HOLD_CELLS_PER_INPUT TREE_REPAIR_GROWTH \
+  PIN_HALO PIN_FIELD MIN_BAND CHANNEL MIN_SPINE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+LAYOUT_SETTINGS := PIN_HALO SIDE_HALO MACRO_GAP PIN_FIELD PIN_PITCH PIN_CORNER SIDE_PIN_PITCH LINK_PIN_PITCH \
+  SPINE_EAST_LOGIC CAPTURE_ROWS MACRO_PLACEMENT PIN_SIDES CHANNEL_PAIRS
+PLACE_SETTINGS := PLACE_DENSITY
+CTS_SETTINGS := CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_DIAMETER CTS_BUF_DISTANCE CTS_SETUP_MARGIN CTS_HOLD_MARGIN
+GRT_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_SETUP_MARGIN GRT_HOLD_MARGIN
+ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
 # Floorplan
-$(BUILD)/%/2_1_init.odb: $(BUILD)/%/synth.v $(TECH)/tech.tcl $(PNR_FLOW)/floorplan/init.tcl $(PNR_FLOW)/floorplan/load.tcl constraints/%.sdc
+$(BUILD)/%/2_1_init.stamp: $(BUILD)/%/synth.v $(TECH)/tech.tcl FORCE
+	+@$(STAMP) $@ --files $(BUILD)/$*/synth.v $(LOAD_FILES) $(PNR_FLOW)/floorplan/init.tcl \
+	  --settings $(call stage_settings,$(LOAD_SETTINGS) $(INIT_SETTINGS))
+
+$(BUILD)/%/2_1_init.odb: $(BUILD)/%/2_1_init.stamp
 	mkdir -p $(@D)/logs $(@D)/reports
 	OUTPUT=$@ $(PNR_RUN) -log $(@D)/logs/2_1_init.log $(PNR_FLOW)/floorplan/init.tcl
 
-$(BUILD)/%/2_2_layout.odb: $(BUILD)/%/2_1_init.odb $(PNR_FLOW)/floorplan/%.py $(PNR_FLOW)/floorplan/layout.py
+$(BUILD)/%/2_2_layout.stamp: $(BUILD)/%/2_1_init.odb FORCE
+	+@$(STAMP) $@ --files $(BUILD)/$*/2_1_init.odb $(PNR_FLOW)/floorplan/$*.py $(PNR_FLOW)/floorplan/layout.py \
+	  --settings $(call stage_settings,$(LAYOUT_SETTINGS))
+
+$(BUILD)/%/2_2_layout.odb: $(BUILD)/%/2_2_layout.stamp
 	rm -f $@
 	mkdir -p $(@D)/logs
-	PYTHONPATH=$(PNR_FLOW)/floorplan $(PNR_PYTHON) $(PNR_FLOW)/floorplan/$*.py $< $@ 2>&1 | tee $(@D)/logs/2_2_layout.log
+	PYTHONPATH=$(PNR_FLOW)/floorplan $(PNR_PYTHON) $(PNR_FLOW)/floorplan/$*.py $(@D)/2_1_init.odb $@ 2>&1 \
+	  | tee $(@D)/logs/2_2_layout.log
 	test -f $@
 
-$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_2_layout.odb $(PNR_FLOW)/floorplan/power.tcl
-	mkdir -p $(@D)/logs
-	INPUT=$< OUTPUT=$@ $(PNR_RUN) -log $(@D)/logs/2_3_power.log $(PNR_FLOW)/floorplan/power.tcl
+$(BUILD)/%/2_floorplan.stamp: $(BUILD)/%/2_2_layout.odb FORCE
+	+@$(STAMP) $@ --files $(BUILD)/$*/2_2_layout.odb $(LOAD_FILES) $(PNR_FLOW)/floorplan/power.tcl \
+	  --settings $(call stage_settings,$(LOAD_SETTINGS))
 
-$(TOP)/2_1_init.odb: $(REGEN_VIEWS)
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.stamp
+	mkdir -p $(@D)/logs
+	INPUT=$(@D)/2_2_layout.odb OUTPUT=$@ $(PNR_RUN) -log $(@D)/logs/2_3_power.log $(PNR_FLOW)/floorplan/power.tcl
+
+$(TOP)/2_1_init.stamp: $(REGEN_VIEWS)
+$(TOP)/final.gds: $(REGEN)/final.gds
 
 # Placement
-$(BUILD)/%/3_place.odb: $(BUILD)/%/2_floorplan.odb $(PNR_FLOW)/place/place.tcl $(PNR_FLOW)/place/scan.tcl constraints/%.sdc
-	mkdir -p $(@D)/logs $(@D)/reports
-	INPUT=$< OUTPUT=$@ $(PNR_RUN) -log $(@D)/logs/3_place.log $(PNR_FLOW)/place/place.tcl
+$(BUILD)/%/3_place.stamp: $(BUILD)/%/2_floorplan.odb FORCE
+	+@$(STAMP) $@ --files $(BUILD)/$*/2_floorplan.odb $(LOAD_FILES) $(PNR_FLOW)/place/place.tcl $(PNR_FLOW)/place/scan.tcl \
+	  --settings $(call stage_settings,$(LOAD_SETTINGS) $(PLACE_SETTINGS))
 
-# Partition abstract, one corner a session
+$(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.stamp
+	mkdir -p $(@D)/logs $(@D)/reports
+	INPUT=$(@D)/2_floorplan.odb OUTPUT=$@ $(PNR_RUN) -log $(@D)/logs/3_place.log $(PNR_FLOW)/place/place.tcl
+
+# Clock tree
+$(BUILD)/%/4_cts.stamp: $(BUILD)/%/3_place.odb FORCE
+	+@$(STAMP) $@ --files $(BUILD)/$*/3_place.odb $(LOAD_FILES) $(PNR_FLOW)/cts/cts.tcl $(PNR_FLOW)/report/record.tcl \
+	  --settings $(call stage_settings,$(LOAD_SETTINGS) $(CTS_SETTINGS))
+
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.stamp
+	mkdir -p $(@D)/logs $(@D)/reports
+	INPUT=$(@D)/3_place.odb OUTPUT=$@ $(PNR_RUN) -log $(@D)/logs/4_cts.log $(PNR_FLOW)/cts/cts.tcl
+
+# Global route with antenna repair, then detailed route
+$(BUILD)/%/5_1_grt.stamp: $(BUILD)/%/4_cts.odb FORCE
+	+@$(STAMP) $@ --files $(BUILD)/$*/4_cts.odb $(LOAD_FILES) $(PNR_FLOW)/route/global_route.tcl $(PNR_FLOW)/report/record.tcl \
+	  --settings $(call stage_settings,$(LOAD_SETTINGS) $(GRT_SETTINGS))
+
+$(BUILD)/%/5_1_grt.odb: $(BUILD)/%/5_1_grt.stamp
+	mkdir -p $(@D)/logs $(@D)/reports
+	INPUT=$(@D)/4_cts.odb OUTPUT=$@ $(PNR_RUN) -log $(@D)/logs/5_1_grt.log $(PNR_FLOW)/route/global_route.tcl
+
+$(BUILD)/%/5_2_route.stamp: $(BUILD)/%/5_1_grt.odb FORCE
+	+@$(STAMP) $@ --files $(BUILD)/$*/5_1_grt.odb $(LOAD_FILES) $(PNR_FLOW)/route/detail_route.tcl \
+	  --settings $(call stage_settings,$(LOAD_SETTINGS) $(ROUTE_SETTINGS) NUM_THREADS)
+
+$(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_2_route.stamp
+	mkdir -p $(@D)/logs $(@D)/reports
+	INPUT=$(@D)/5_1_grt.odb OUTPUT=$@ $(PNR_RUN) -log $(@D)/logs/5_2_route.log $(PNR_FLOW)/route/detail_route.tcl
+
+# Filler, final database, netlist and GDS
+$(BUILD)/%/final.stamp: $(BUILD)/%/5_2_route.odb FORCE
+	+@$(STAMP) $@ --files $(BUILD)/$*/5_2_route.odb $(LOAD_FILES) $(PNR_FLOW)/final/final.tcl $(PNR_FLOW)/report/record.tcl \
+	  --settings $(call stage_settings,$(LOAD_SETTINGS))
+
+$(BUILD)/%/final.odb: $(BUILD)/%/final.stamp
+	mkdir -p $(@D)/logs
+	INPUT=$(@D)/5_2_route.odb OUTPUT=$@ $(PNR_RUN) -log $(@D)/logs/6_final.log $(PNR_FLOW)/final/final.tcl
+
+# Extract the final layout at the slow and fast corners for the stage records
+$(BUILD)/%/reports/6_endpoints_fast.tsv: $(BUILD)/%/final.odb $(PNR_FLOW)/final/record.tcl
+	mkdir -p $(@D)
+	for pair in slow:max fast:min; do \
+	  CORNERS=$${pair%:*} INPUT=$< RCX_RULES=$(RCX_DIR)/ihp-sg13g2.$${pair#*:}.magic.rules \
+	    $(PNR_RUN) -log $(BUILD)/$*/logs/6_record_$${pair%:*}.log $(PNR_FLOW)/final/record.tcl || exit 1; \
+	done
+
+GDS_LYT := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
+GDS_CELLS := $(KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT)/libs.ref/sg13g2_sram/gds/$(macro).gds)
+$(BUILD)/%/final.gds: $(BUILD)/%/final.odb $(PNR_FLOW)/final/gds.py
+	klayout -b -r $(PNR_FLOW)/final/gds.py -rd def_file=$(@D)/final.def -rd top=$* -rd lyt=$(GDS_LYT) \
+	  -rd lefs="$$(cat $(TECH)/lef.list) $(EXTRA_LEFS)" -rd gds="$(GDS_CELLS) $(EXTRA_GDS)" -rd out=$@ \
+	  2>&1 | tee $(@D)/logs/6_gds.log
+	test -f $@
+
+# Partition hand-off views, one corner a session
 #
-# The top's placement asks for these views, and make would hand the top's
-# settings down to them, so the recipe sets the partition's own.
-$(REGEN)/views/ic_regen.lef: $(REGEN)/3_place.odb $(PNR_FLOW)/abstract/abstract.tcl
+# With several corners loaded, the fast view gets the slow corner's
+# clock-to-output, which hides hold misses at the top. The top's placement asks
+# for these views, and make would hand the top's settings down to them, so the
+# recipe sets the partition's own.
+$(REGEN)/views/ic_regen.stamp: $(REGEN)/final.odb FORCE
+	+@$(STAMP) $@ --files $(REGEN)/final.odb $(PNR_FLOW)/floorplan/load.tcl $(TECH)/tech.tcl $(TECH)/rc.tcl \
+	  $(TECH)/dont_use.tcl constraints/ic_regen.sdc $(PNR_FLOW)/views/views.tcl $(RCX_DIR)/ihp-sg13g2.min.magic.rules \
+	  $(RCX_DIR)/ihp-sg13g2.nom.magic.rules $(RCX_DIR)/ihp-sg13g2.max.magic.rules
+
+$(REGEN)/views/ic_regen.lef: $(REGEN)/views/ic_regen.stamp
 	mkdir -p $(@D) $(REGEN)/logs
-	grep -v set_driving_cell constraints/ic_regen.sdc > $(@D)/abstract.sdc
-	for corner in fast typ slow; do \
-	  CORNERS=$$corner INPUT=$< SDC_FILE=$(@D)/abstract.sdc VIEWS=$(@D) DESIGN=ic_regen \
+	grep -v set_driving_cell constraints/ic_regen.sdc > $(@D)/view.sdc
+	for pair in fast:min typ:nom slow:max; do \
+	  corner=$${pair%:*}; \
+	  CORNERS=$$corner INPUT=$(REGEN)/final.odb SDC_FILE=$(@D)/view.sdc VIEWS=$(@D) DESIGN=ic_regen \
+	    RCX_RULES=$(RCX_DIR)/ihp-sg13g2.$${pair#*:}.magic.rules \
 	    EXTRA_LEFS= EXTRA_LIBS_SLOW= EXTRA_LIBS_TYP= EXTRA_LIBS_FAST= \
-	    $(OPENROAD) -no_init -exit -log $(REGEN)/logs/4_abstract_$$corner.log \
-	    $(PNR_FLOW)/abstract/abstract.tcl || exit 1; \
+	    $(OPENROAD) -no_init -exit -log $(REGEN)/logs/7_views_$$corner.log \
+	    $(PNR_FLOW)/views/views.tcl || exit 1; \
 	done
 
 $(REGEN)/views/ic_regen_%.lib: $(REGEN)/views/ic_regen.lef
@@ -132,9 +246,15 @@ check-floorplan-%: $(BUILD)/%/reports/check_floorplan.txt ;
 image-%: $(BUILD)/%/reports/3_place.png ;
 floorplan-%: $(BUILD)/%/2_floorplan.odb ;
 place-%: $(BUILD)/%/3_place.odb ;
-abstract-ic_regen: $(REGEN)/views/ic_regen.lef
-pnr: check-floorplan-ic_regen abstract-ic_regen check-floorplan-ic_top
+cts-%: $(BUILD)/%/4_cts.odb ;
+grt-%: $(BUILD)/%/5_1_grt.odb ;
+route-%: $(BUILD)/%/5_2_route.odb ;
+gds-%: $(BUILD)/%/final.gds ;
+record-%: $(BUILD)/%/reports/6_endpoints_fast.tsv ;
+views-ic_regen: $(REGEN)/views/ic_regen.lef
+pnr: check-floorplan-ic_regen views-ic_regen check-floorplan-ic_top
 
-.PHONY: pnr abstract-ic_regen
-.PRECIOUS: $(BUILD)/%/2_1_init.odb $(BUILD)/%/2_2_layout.odb $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_place.odb \
+.PHONY: pnr views-ic_regen
+.NOTINTERMEDIATE: $(foreach stage,2_1_init 2_2_layout 2_floorplan 3_place 4_cts 5_1_grt 5_2_route final,$(BUILD)/%/$(stage).stamp)
+.PRECIOUS: $(BUILD)/%/final.odb $(BUILD)/%/final.gds $(BUILD)/%/5_2_route.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/4_cts.odb $(BUILD)/%/2_1_init.odb $(BUILD)/%/2_2_layout.odb $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_place.odb \
   $(BUILD)/%/reports/check_floorplan.txt $(BUILD)/%/reports/3_place.png
