@@ -83,7 +83,9 @@ counts them.
        passed, SF 64 to 256, every HARQ process) from their frame 0. During
        that, a burst of 10 failed SF 64 messages (380 payload words) goes to
        partition 0 between ``MARK burst_begin`` and ``MARK burst_end``, into
-       processes that no running job reads. Also the activity run for power.
+       processes that no running job reads. Slots 4 to 7 of every partition
+       belong to local user 6, and local user 4 runs at another offset. Also
+       the activity run for power.
      - R5
      - 1,860
      - 45,665

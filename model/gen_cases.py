@@ -177,6 +177,11 @@ def run_workload(seed):
     users = build.users(m.SLOTS, [0, 1, 2, 3], offsets, gain=(12, 28))
     users[0].slots[0] = (users[0].slots[0][0], 0)
     users[1].slots[1] = (users[1].slots[1][0], 255)
+
+    # Give slots 4 to 7 local user 6, so that a user select that drops bit 1 of the slot's user picks user 4
+    for user in users:
+        if user.local == 1:
+            user.local = 6
     build.power_on()
     build.configure(users)
     build.run.sync()
