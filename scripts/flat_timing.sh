@@ -83,9 +83,11 @@ for mode in "${modes[@]}"; do
   for corner in "${corners[@]}"; do
     result=$out/$mode/$corner/result.txt
     if [ -f "$result" ]; then
-      awk -v mode="$mode" -v corner="$corner" '{ value[$1] = $2 }
-        END { printf "flat: %-5s %-6s %8s %7s %10s %7s %10s %7s\n", mode, corner, value["setup_ns"], value["hold_ns"],
-              value["into_setup_ns"], value["into_hold_ns"], value["out_of_setup_ns"], value["out_of_hold_ns"] }' "$result"
+      awk -v mode="$mode" -v corner="$corner" '
+        function figure(name) { return name in value ? value[name] : "-" }
+        { value[$1] = $2 }
+        END { printf "flat: %-5s %-6s %8s %7s %10s %7s %10s %7s\n", mode, corner, figure("setup_ns"), figure("hold_ns"),
+              figure("into_setup_ns"), figure("into_hold_ns"), figure("out_of_setup_ns"), figure("out_of_hold_ns") }' "$result"
     else
       echo "flat: $mode $corner skipped"
       failed=1

@@ -114,14 +114,11 @@ foreach line [split $annotation "\n"] {
   if {$name eq "" || [string match "Found *" $name]} {
     continue
   }
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $name]
+  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  if {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
   }
-  set loads 0
-  if {$pin ne ""} {
-    set loads [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]]
-  }
+  set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
   if {$loads == 0} {
     incr unloaded
   } else {
