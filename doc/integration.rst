@@ -211,6 +211,126 @@ The SRAMs are not in the chains, and their BIST ports are tied off inside the
 block, so the memories can be tested only through functional access. The
 hand-off does not include test patterns.
 
+Scan shift and flat timing
+--------------------------
+
+The sign-off command judges each level on its own and does not trace scan
+chains, so two scripts of the repository check what it leaves out: that every
+chain shifts through the four partition copies, and that the top meets timing
+with the partition's netlist in place of its timing view. Both print their
+progress, end with a PASS or FAIL line and exit with a non-zero status on any
+failure, a missing input included.
+
+Scan shift simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+Run it from the repository root, with the netlists of both levels::
+
+    scripts/scan_shift.sh [PARTITION_NETLIST [TOP_NETLIST]]
+
+The netlists default to ``build/ic_regen/final.v`` and ``build/ic_top/final.v``.
+The cell models are built with Yosys from the kit's Liberty, the clock gate
+``sg13g2_slgcp_1`` gets a model of its own because Yosys leaves it out, and the
+SRAMs are black boxes. Each level is then simulated in Verilator with
+``scan_en``, ``test_mode`` and both resets at 1. Chains 0 and 1 shift on
+``core_clk`` and chain 2 on ``ring_clk``, each clock at 25 MHz and the two out
+of phase. At the top, the partition's netlist is used under all four copies.
+
+A random pattern goes into every ``scan_in`` bit for as many cycles as the level
+has scan flops, plus 256. A chain passes when its ``scan_out`` gives back the
+pattern delayed by the chain's length, which the script measures and prints. A
+level passes when every chain passes and the three lengths add up to its scan
+flops (at the top, its own and four times the partition's). The testbench, the
+models and the shift logs are written to ``build/scan_shift/`` (another folder
+can be named in ``SCAN_SHIFT_OUT``). A run takes about 8 minutes, most of it
+spent by Verilator on building the top.
+
+To see the check fail, give ``--cut ic_regen`` or ``--cut ic_top`` ahead of the
+netlists. The script then ties the scan input of one flop low in its copy of
+that level's netlist, and the chain through that flop must be reported broken.
+``SCAN_SHIFT_LEVELS=ic_regen`` limits a run to the partition.
+
+Flat timing
+~~~~~~~~~~~
+
+Run it from the repository root once both levels are signed off::
+
+    scripts/flat_timing.sh
+
+It starts one ``sta`` session for each mode (``func``, ``shift``) and corner
+(slow, fast). Each session reads the kit's Liberty of the corner, the partition's
+netlist and the top's netlist, and links ``ic_top`` so that ``u_regen0`` to
+``u_regen3`` are the partition's gates. It reads the top's SPEF and the
+partition's SPEF once under each instance path, then the mode's SDC
+(``constraints/ic_top.func.sdc`` or ``constraints/ic_top.shift.sdc``) with
+propagated clocks and derates of 5% early and late. The top's SDC cannot name
+cells inside the hardened block, so the partition's crossing exceptions are read
+from ``constraints/ic_regen.sdc`` and applied under each copy.
+
+.. list-table:: Inputs
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``FLAT_TOP_NETLIST``
+     - ``build/signoff/ic_top/layout/final.v``
+   * - ``FLAT_REGEN_NETLIST``
+     - ``build/signoff/ic_regen/layout/final.v``
+   * - ``FLAT_TOP_PARASITICS``
+     - ``build/signoff/ic_top/parasitics`` (``slow.spef``, ``fast.spef``)
+   * - ``FLAT_REGEN_PARASITICS``
+     - ``build/signoff/ic_regen/parasitics``
+   * - ``FLAT_OUT``
+     - ``build/flat_timing``
+   * - ``FLAT_ESTIMATED``
+     - 0
+
+.. list-table:: Checks
+   :header-rows: 1
+
+   * - Check
+     - Fails when
+   * - inputs
+     - a netlist, SPEF, SDC or Liberty file is missing, or a session ends
+       without its figures
+   * - linking
+     - a partition copy is not linked to the partition's netlist
+   * - annotation
+     - a driver whose net has a load has no parasitics or only part of them
+       (``report_parasitic_annotation``)
+   * - constraints
+     - the top's SDC names a net, a hierarchical pin or cell, or an object
+       that is not found
+   * - slack
+     - the worst setup or hold slack of the block, or of the paths into or out
+       of a partition, is negative
+
+Every session writes ``timing.rpt`` (worst paths of the block),
+``boundary.rpt`` (worst paths through the partitions' pins),
+``constraints.sdc`` (the constraints as read) and ``result.txt`` to
+``build/flat_timing/MODE/CORNER/``. The script ends with a table of the worst
+setup and hold slack of the block, into a partition and out of one.
+
+Before sign-off you can run it on placed databases. Write each level's netlist
+and parasitics estimated from placement in the same folder layout, and let the
+script accept them::
+
+    for level in ic_regen ic_top; do
+      INPUT=build/$level/3_place.odb OUT=build/flat_timing/placed/$level TECH_DIR=build/tech \
+        openroad -no_init -exit scripts/flat_timing_placed.tcl
+    done
+    FLAT_ESTIMATED=1 \
+      FLAT_TOP_NETLIST=build/flat_timing/placed/ic_top/layout/final.v \
+      FLAT_REGEN_NETLIST=build/flat_timing/placed/ic_regen/layout/final.v \
+      FLAT_TOP_PARASITICS=build/flat_timing/placed/ic_top/parasitics \
+      FLAT_REGEN_PARASITICS=build/flat_timing/placed/ic_regen/parasitics \
+      scripts/flat_timing.sh
+
+Each estimated SPEF begins with a comment that marks it, and the script refuses
+it unless ``FLAT_ESTIMATED`` is 1. In such a run the clocks stay ideal, because
+a placed database has no clock tree, and every line and the final PASS or FAIL
+are marked as an estimate. Its figures are never sign-off figures.
+
 Open items
 ----------
 
