@@ -167,6 +167,7 @@ def check_level(directory, margins, verdicts, table):
                 verdicts.append((False, f"{label}: {error}"))
                 continue
             table.append((level, name, check) + row)
+            failures.sort(key=lambda failure: -failure[1])
             for endpoint, stage_slack, final_slack in failures[:SHOWN_FAILURES]:
                 say(f"{label}: {endpoint} met {margin:.2f} ns with {stage_slack:.3f} ns "
                     f"and ends at {final_slack:.3f} ns")
