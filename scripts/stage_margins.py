@@ -51,9 +51,14 @@ def read_slacks(path, columns):
     """Return {endpoint: {column: slack}}, INF standing for an unconstrained endpoint."""
     if not path.is_file():
         raise InputError(f"{path} is missing")
-    lines = path.read_text().splitlines()
-    if not lines:
+    text = path.read_text()
+    if not text:
         raise InputError(f"{path} is empty")
+
+    # Reject a record cut short, whose last number may still parse
+    if not text.endswith("\n"):
+        raise InputError(f"{path}: the last line has no end, so the record is cut short")
+    lines = text.splitlines()
     header = lines[0].split("\t")
     for name in ["endpoint"] + columns:
         if name not in header:
