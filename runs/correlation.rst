@@ -1,0 +1,167 @@
+Correlation to extraction
+=========================
+
+Every layout stage writes the slack of each endpoint and, at placement and
+global route, the estimated wire capacitance of each net under
+``build/LEVEL/reports``. ``make record-LEVEL`` extracts the final layout with
+OpenRCX at the slow corner (max rules) and the fast corner (min rules) and
+writes the same records. Two scripts compare the stages with that extraction:
+
+.. code-block:: text
+
+   python3 scripts/rc_correlation.py build/ic_regen/reports build/ic_top/reports
+   python3 scripts/stage_margins.py --margins build/ic_regen/reports build/ic_top/reports
+
+``rc_correlation.py`` takes the nets of 100 um or more and gives the ratio of
+each estimate to the extracted capacitance, the scale that would centre the RC
+table, and the worst setup slack of each stage against the extracted one.
+``stage_margins.py`` gives the drift of every endpoint's setup slack (slow) and
+hold slack (fast) from each stage to the end, and checks the stage margins of
+``flow/pnr.mk`` (placement has none, so 0 is used there). With ``--margins``
+it also prints the table below. Both scripts fail when a record is missing,
+cut short, lacks a column or shares no net or endpoint with the other record.
+
+Trial route of the partition
+----------------------------
+
+The data are a trial route of the partition, placement with 144 clock gates.
+Placement, clock tree and global route come from one run of ``ic_regen``, and
+its detailed-routed database was extracted at both corners. That placement
+predates the placement records, so they were written again from its database
+with the flow's own record procedures. The worst placed slack (+0.552 ns)
+matches the placement's summary. The top was not routed and is not covered.
+
+Wire capacitance of the nets of 100 um or more, as the ratio of estimate to
+extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Nets
+     - Median
+     - 5%
+     - 95%
+     - Within 10%
+     - Scale
+     - Within 10% after scale
+   * - placement
+     - 4,512
+     - 0.472
+     - 0.287
+     - 0.824
+     - 1.9%
+     - 2.118
+     - 31.9%
+   * - global route
+     - 4,620
+     - 0.521
+     - 0.355
+     - 0.839
+     - 2.0%
+     - 1.919
+     - 33.1%
+
+The estimates are about half of the extracted capacitance, for two-pin nets
+as much as for nets of six pins or more. The routed length is close to the
+half perimeter (1.06 times at the median), so the shortfall is in capacitance
+per unit length: 0.45 fF/um extracted against 0.23 fF/um in the global-route
+estimate, as medians over the same nets. A common scale centres the table but
+leaves two thirds of the nets outside 10%, so the ask needs a fit of the table
+to the routed nets, not a single factor.
+
+Worst setup slack at the slow corner, against a limit of 0.260 ns (3% of the
+8.680 ns period):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Stage (ns)
+     - Extracted (ns)
+     - Difference (ns)
+   * - placement
+     - +0.552
+     - -7.643
+     - +8.195
+   * - global route
+     - -0.022
+     - -7.643
+     - +7.621
+
+The extracted layout fails setup at 1,673 endpoints (TNS -2448.9 ns). Its
+worst path ends at ``u_finger_mac.spread_f[4]``, where two nets of 0.415 pF
+and 0.473 pF on single-drive cells give a 9.0 ns slew:
+
+.. code-block:: text
+
+   Fanout   Cap     Slew    Delay     Time
+       4  0.415   5.230    4.000    9.014 ^ _34426_/Y (sg13g2_xnor2_1)
+       1  0.473   8.997    7.065   16.752 ^ _34432_/Y (sg13g2_nor3_1)
+                                   -7.643   slack (VIOLATED)
+
+Hold at the fast corner fails at four scan data inputs (``SCD`` of
+``job_data_q[4]``, ``job_data_q[20]``, ``u_queue.read_data[2]`` and
+``u_queue.read_data[16]``), the worst by 8 ps.
+
+Stage margins. The drift columns give the margin that covers the drift of all
+but 0.1% of the endpoints, and of every endpoint. The last column is the least
+margin at which no endpoint that met it fails at the end. All are rounded up to
+10 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Slack
+     - In use (ns)
+     - From 0.1% drift (ns)
+     - From worst drift (ns)
+     - Needed (ns)
+   * - placement
+     - setup
+     - 0.00
+     - 6.34
+     - 9.66
+     - 4.83
+   * - placement
+     - hold
+     - 0.00
+     - 0.20
+     - 0.24
+     - 0.21
+   * - clock tree
+     - setup
+     - 0.10
+     - 5.91
+     - 9.52
+     - 3.71
+   * - clock tree
+     - hold
+     - 0.05
+     - 0.10
+     - 0.13
+     - 0.07
+   * - global route
+     - setup
+     - 0.00
+     - 5.40
+     - 9.09
+     - 3.35
+   * - global route
+     - hold
+     - 0.03
+     - 0.08
+     - 0.10
+     - 0.07
+
+Both asks fail on this run. The setup drift (median -1.27 ns from global
+route) follows from the capacitance shortfall, so the setup margins it implies
+are no basis for the flow's settings. They must be measured again once the RC
+table has been fitted. From placement, the largest drifts are at clock gate
+enables (``GATE`` of the ``u_job_rx`` descriptor gates). They have 4.6 to
+4.8 ns of slack on ideal clocks, the built tree takes 1.5 to 1.8 ns of it and
+extraction the rest, and they end at -0.5 to -1.7 ns. Of the 182 gate enables,
+100 fail at the end. The hold drift depends little on wire load,
+and it asks for 0.07 ns at the clock tree and after global route, against the
+0.05 ns and 0.03 ns in use.
