@@ -218,6 +218,9 @@ def check_level(level, netlists, models, regen_flops, out):
         sources.append(netlists["ic_top"])
     bench = folder / "scan_shift_tb.sv"
     write_bench(bench, level, ports(module), cycles)
+    # Compile the model's code at -O1 to save build time. It halved the
+    # partition's build against the default -Os, and -O0 shifted the top five
+    # times slower.
     say(f"{level}: building the testbench with Verilator, {cycles} cycles a clock")
     build_start = time.time()
     run(["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", "4", "-Wno-fatal", "-Wno-lint",
