@@ -35,7 +35,7 @@ export CTS_BUF_DISTANCE = 250
 export CTS_SETUP_MARGIN = 0.10
 export CTS_HOLD_MARGIN = 0.05
 export GRT_SETUP_MARGIN = 0.0
-export GRT_HOLD_MARGIN = 0.03
+export GRT_HOLD_MARGIN = 0.05
 
 # Partition settings
 REGEN := $(BUILD)/ic_regen
@@ -94,7 +94,13 @@ $(TOP)/%: export PLACE_DENSITY = 0.60
 PNR_RUN = $(OPENROAD) -no_init -exit </dev/null
 PNR_PYTHON = $(OPENROAD) -python -exit
 
-RCX_DIR := $(KIT)/libs.tech/librelane/openrcx
+# Extraction rules
+#
+# The kit's magic-derived rule sets gave about three times the capacitance of
+# its pattern rules on the partition, and the kit's OpenROAD platform extracts
+# with the pattern rules, so those are used. They hold one nominal model, so the
+# SPEF of every corner is nominal.
+RCX_RULES := $(KIT)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # Stage stamps
 #
@@ -147,7 +153,7 @@ $(TOP)/final.gds: $(REGEN)/final.gds
 
 # Placement
 $(BUILD)/%/3_place.stamp: $(BUILD)/%/2_floorplan.odb FORCE
-	+@$(STAMP) $@ --files $(BUILD)/$*/2_floorplan.odb $(LOAD_FILES) $(PNR_FLOW)/place/place.tcl $(PNR_FLOW)/place/scan.tcl \
+	+@$(STAMP) $@ --files $(BUILD)/$*/2_floorplan.odb $(LOAD_FILES) $(PNR_FLOW)/place/place.tcl $(PNR_FLOW)/place/scan.tcl $(PNR_FLOW)/report/record.tcl \
 	  --settings $(call stage_settings,$(LOAD_SETTINGS) $(PLACE_SETTINGS))
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.stamp
@@ -192,9 +198,9 @@ $(BUILD)/%/final.odb: $(BUILD)/%/final.stamp
 # Extract the final layout at the slow and fast corners for the stage records
 $(BUILD)/%/reports/6_endpoints_fast.tsv: $(BUILD)/%/final.odb $(PNR_FLOW)/final/record.tcl
 	mkdir -p $(@D)
-	for pair in slow:max fast:min; do \
-	  CORNERS=$${pair%:*} INPUT=$< RCX_RULES=$(RCX_DIR)/ihp-sg13g2.$${pair#*:}.magic.rules \
-	    $(PNR_RUN) -log $(BUILD)/$*/logs/6_record_$${pair%:*}.log $(PNR_FLOW)/final/record.tcl || exit 1; \
+	for corner in slow fast; do \
+	  CORNERS=$$corner INPUT=$< RCX_RULES=$(RCX_RULES) \
+	    $(PNR_RUN) -log $(BUILD)/$*/logs/6_record_$$corner.log $(PNR_FLOW)/final/record.tcl || exit 1; \
 	done
 
 GDS_LYT := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
@@ -213,16 +219,14 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.odb $(PNR_FLOW)/final/gds.py
 # recipe sets the partition's own.
 $(REGEN)/views/ic_regen.stamp: $(REGEN)/final.odb FORCE
 	+@$(STAMP) $@ --files $(REGEN)/final.odb $(PNR_FLOW)/floorplan/load.tcl $(TECH)/tech.tcl $(TECH)/rc.tcl \
-	  $(TECH)/dont_use.tcl constraints/ic_regen.sdc $(PNR_FLOW)/views/views.tcl $(RCX_DIR)/ihp-sg13g2.min.magic.rules \
-	  $(RCX_DIR)/ihp-sg13g2.nom.magic.rules $(RCX_DIR)/ihp-sg13g2.max.magic.rules
+	  $(TECH)/dont_use.tcl constraints/ic_regen.sdc $(PNR_FLOW)/views/views.tcl $(RCX_RULES)
 
 $(REGEN)/views/ic_regen.lef: $(REGEN)/views/ic_regen.stamp
 	mkdir -p $(@D) $(REGEN)/logs
 	grep -v set_driving_cell constraints/ic_regen.sdc > $(@D)/view.sdc
-	for pair in fast:min typ:nom slow:max; do \
-	  corner=$${pair%:*}; \
+	for corner in fast typ slow; do \
 	  CORNERS=$$corner INPUT=$(REGEN)/final.odb SDC_FILE=$(@D)/view.sdc VIEWS=$(@D) DESIGN=ic_regen \
-	    RCX_RULES=$(RCX_DIR)/ihp-sg13g2.$${pair#*:}.magic.rules \
+	    RCX_RULES=$(RCX_RULES) \
 	    EXTRA_LEFS= EXTRA_LIBS_SLOW= EXTRA_LIBS_TYP= EXTRA_LIBS_FAST= \
 	    $(OPENROAD) -no_init -exit -log $(REGEN)/logs/7_views_$$corner.log \
 	    $(PNR_FLOW)/views/views.tcl || exit 1; \

@@ -1,6 +1,7 @@
 # Global and detailed placement
 
 source [file join [file dirname [info script]] .. floorplan load.tcl]
+source [file join [file dirname [info script]] .. report record.tcl]
 read_design_state $::env(INPUT)
 set block [ord::get_db_block]
 set reports [file join [file dirname $::env(OUTPUT)] reports]
@@ -59,6 +60,9 @@ report_wns -digits 3 >> $reports/3_setup_summary.rpt
 report_worst_slack -max -digits 3 >> $reports/3_setup_summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_drv.rpt
 report_design_area > $reports/3_area.rpt
+write_timing_summary $reports/3_timing.rpt place
+write_endpoint_slacks $reports/3_endpoints.tsv
+write_wire_caps $reports/3_wire_caps.tsv
 
 # Report utilization as the specification defines it
 set cell_area 0.0

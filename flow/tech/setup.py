@@ -15,6 +15,9 @@ CORNERS = {
     "fast": {"cells": "fast_1p32V_m40C", "memories": "fast_1p32V_m55C"},
 }
 
+# Median extracted over estimated wire capacitance, trial route of the partition
+CAPACITANCE_FIT = 0.72
+
 # Routing layers as numbered in the extraction rules (TopMetal1 is 6, TopMetal2 is 7)
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 CUTS = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
@@ -243,6 +246,14 @@ def main():
         "fast": rule_spread(nominal, read_rules(need(rules_dir / "ihp-sg13g2.min.magic.rules"))),
     }
     print(f"tech: capacitance factor slow {scale['slow']:.3f}, fast {scale['fast']:.3f}")
+
+    # Correlate the capacitance with extraction
+    # On the partition's trial route, the global-route estimates of nets over
+    # 100 um came out at a median 1.38 times OpenRCX's capacitance with the same
+    # rules at the slow corner, because the table counts a neighbour on both
+    # sides where routed nets mostly have fewer. The table is scaled to match.
+    for role in scale:
+        scale[role] *= CAPACITANCE_FIT
 
     # Average the lower routing layers for net estimates before layer assignment
     # Clock nets take the same estimate, since the tree is routed on the same layers.
