@@ -84,7 +84,9 @@ counts them.
        that, a burst of 10 failed SF 64 messages (380 payload words) goes to
        partition 0 between ``MARK burst_begin`` and ``MARK burst_end``, into
        processes that no running job reads. Slots 4 to 7 of every partition
-       belong to local user 6, and local user 4 runs at another offset. Also
+       belong to local user 6, and local user 4 runs at another offset. After
+       a ``USER`` write of an unowned user, every failed user sends a late
+       retransmission of its running process, which must be combined. Also
        the activity run for power.
      - R5
      - 1,860
@@ -98,6 +100,8 @@ counts them.
        Frame 2 jobs at user chip 100 fit exactly, fit only with the release
        count of an SF 128 job, or are refused. Fingers moved after their
        user's boundary keep their old delay through the global frame start.
+       A failed SF 64 user in partitions 1 and 2, configured during the
+       stream, reads symbols from every soft bank over the frame.
        Every beat is compared near a boundary and one beat in 16 elsewhere.
      - R2, R3, R4
      - 78,840

@@ -178,7 +178,8 @@ def run_workload(seed):
     users[0].slots[0] = (users[0].slots[0][0], 0)
     users[1].slots[1] = (users[1].slots[1][0], 255)
 
-    # Give slots 4 to 7 local user 6, so that a user select that drops bit 1 of the slot's user picks user 4
+    # Give slots 4 to 7 local user 6
+    # A user select that drops bit 1 of the slot's user then picks user 4, which runs at another offset.
     for user in users:
         if user.local == 1:
             user.local = 6
@@ -207,6 +208,14 @@ def run_workload(seed):
     build.run.mark(step, "burst_begin", len(burst) - headers)
     build.run.dec(step, 0, burst)
     build.run.mark(step, "burst_end")
+
+    # Retransmit every failed user's running process after another user's USER write
+    # They arrive after user chip 38,001, so they are late, and each must still be combined because
+    # the write sets only the stale bits of the user it names.
+    build.write(build.beat(200), 0, 0x20 + 31, 0)
+    for n, user in enumerate(users):
+        if n % 2 == 0:
+            build.send(240, build.message(user, processes[user.number], 0, 0, (0, 1, 2, 0)[n % 4], 0))
 
     build.finish(counter_reads())
     expected = Expected(build.run)
@@ -237,6 +246,18 @@ def run_frames(seed):
     others = [build.user(8, 1, 0, 38399), build.user(9, 2, 0, 11264), build.user(10, 3, 0, 20000),
               build.user(11, 3, 1, 30000), build.user(12, 1, 1, 5000), build.user(13, 2, 1, 0)]
     users = p0 + others
+
+    # Add a failed SF 64 user to partitions 1 and 2, whose symbols over the frame come from every soft bank
+    # These draw from their own generator, so that the rest of the run keeps its content.
+    main_random = build.random
+    build.random = random.Random(seed + 1)
+    soft = [build.user(14, 1, 2, 800, fingers=0), build.user(15, 2, 2, 900, fingers=0)]
+    for user in soft:
+        user.slots = [(8, build.random.randint(0, 255))]
+    soft_jobs = [build.message(user, 0, 0, 1, 0, 0) for user in soft]
+    soft_estimates = build.finger_estimates(soft)
+    build.random = main_random
+
     build.power_on()
     build.configure(users)
     build.run.sync()
@@ -245,6 +266,9 @@ def run_frames(seed):
     chips = 39420
     build.start_stream(chips)
     build.spread_estimates(4, build.finger_estimates(users))
+    build.configure(soft, threshold=None, delay=None, step=build.beat(4))
+    build.spread_estimates(4, soft_estimates)
+    build.send(80, soft_jobs[0] + soft_jobs[1])
 
     # Frame 0 jobs
     # The SF 128 job goes last, so that a user that took the latest header's SF would release at the wrong rate.
