@@ -100,8 +100,11 @@ counts them.
        Frame 2 jobs at user chip 100 fit exactly, fit only with the release
        count of an SF 128 job, or are refused. Fingers moved after their
        user's boundary keep their old delay through the global frame start.
-       A failed SF 64 user in partitions 1 and 2, configured during the
-       stream, reads symbols from every soft bank over the frame.
+       A failed SF 64 user in partitions 1 and 2 reads symbols from every
+       soft bank over the frame, and a user without slots in each of
+       partitions 1 to 3 holds an SF 64 passed job, so that its frame 1 job
+       fits at user chip 16,700 only once entries have been released. These
+       five users are configured during the stream.
        Every beat is compared near a boundary and one beat in 16 elsewhere.
      - R2, R3, R4
      - 78,840

@@ -256,6 +256,12 @@ def run_frames(seed):
         user.slots = [(8, build.random.randint(0, 255))]
     soft_jobs = [build.message(user, 0, 0, 1, 0, 0) for user in soft]
     soft_estimates = build.finger_estimates(soft)
+
+    # Hold an SF 64 passed job in one more user of partitions 1 to 3, whose frame 1 job fits at user chip 16,700
+    # only if the running job has released its entries. The users have no slots.
+    held = [build.user(16, 1, 3, 1100, fingers=0), build.user(17, 2, 3, 1200, fingers=0),
+            build.user(18, 3, 2, 1300, fingers=0)]
+    held_jobs = [(build.message(user, 0, 1, 1, 0, 0), build.message(user, 1, 1, 1, 0, 1)) for user in held]
     build.random = main_random
 
     build.power_on()
@@ -266,9 +272,12 @@ def run_frames(seed):
     chips = 39420
     build.start_stream(chips)
     build.spread_estimates(4, build.finger_estimates(users))
-    build.configure(soft, threshold=None, delay=None, step=build.beat(4))
+    build.configure(soft + held, threshold=None, delay=None, step=build.beat(4))
     build.spread_estimates(4, soft_estimates)
-    build.send(80, soft_jobs[0] + soft_jobs[1])
+    build.send(300, soft_jobs[0] + soft_jobs[1])
+    for user, (first, second) in zip(held, held_jobs):
+        build.send(300, first)
+        build.send(chip_of(user, 0, 16700), second)
 
     # Frame 0 jobs
     # The SF 128 job goes last, so that a user that took the latest header's SF would release at the wrong rate.
