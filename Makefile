@@ -100,8 +100,8 @@ check-placed-%: $(BUILD)/%/3_place.odb scripts/check_placed.tcl
 	! grep -n "not found" $(BUILD)/$*/reports/check_placed.log
 
 # Both levels to GDS, then sign-off and the project's own checks
-signoff: $(BUILD)/ic_regen/final.gds $(BUILD)/ic_regen/reports/6_endpoints_fast.tsv \
-  $(BUILD)/ic_top/final.gds $(BUILD)/ic_top/reports/6_endpoints_fast.tsv
+signoff:
+	$(MAKE) pnr
 	bash scripts/signoff.sh
 
 .PHONY: signoff

@@ -63,7 +63,6 @@ $(REGEN)/%: export SYNC_FIRST_STAGE = (^|[.])meta[$$]
 
 # Top settings
 TOP := $(BUILD)/ic_top
-REGEN_VIEWS := $(REGEN)/views/ic_regen.lef $(foreach corner,slow typ fast,$(REGEN)/views/ic_regen_$(corner).lib)
 $(TOP)/%: export DESIGN = ic_top
 $(TOP)/%: export NETLIST = $(TOP)/synth.v
 $(TOP)/%: export SDC_FILE = constraints/ic_top.sdc
@@ -148,8 +147,6 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.stamp
 	mkdir -p $(@D)/logs
 	INPUT=$(@D)/2_2_layout.odb OUTPUT=$@ $(PNR_RUN) -log $(@D)/logs/2_3_power.log $(PNR_FLOW)/floorplan/power.tcl
 
-$(TOP)/2_1_init.stamp: $(REGEN_VIEWS)
-$(TOP)/final.gds: $(REGEN)/final.gds
 
 # Placement
 $(BUILD)/%/3_place.stamp: $(BUILD)/%/2_floorplan.odb FORCE
@@ -188,7 +185,7 @@ $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_2_route.stamp
 
 # Filler, final database, netlist and GDS
 $(BUILD)/%/final.stamp: $(BUILD)/%/5_2_route.odb FORCE
-	+@$(STAMP) $@ --files $(BUILD)/$*/5_2_route.odb $(LOAD_FILES) $(PNR_FLOW)/final/final.tcl $(PNR_FLOW)/report/record.tcl \
+	+@$(STAMP) $@ --files $(BUILD)/$*/5_2_route.odb $(LOAD_FILES) $(EXTRA_GDS) $(PNR_FLOW)/final/final.tcl $(PNR_FLOW)/report/record.tcl \
 	  --settings $(call stage_settings,$(LOAD_SETTINGS))
 
 $(BUILD)/%/final.odb: $(BUILD)/%/final.stamp
@@ -256,7 +253,16 @@ route-%: $(BUILD)/%/5_2_route.odb ;
 gds-%: $(BUILD)/%/final.gds ;
 record-%: $(BUILD)/%/reports/6_endpoints_fast.tsv ;
 views-ic_regen: $(REGEN)/views/ic_regen.lef
-pnr: check-floorplan-ic_regen views-ic_regen check-floorplan-ic_top
+
+# Both levels in order
+#
+# Make hands a target's variables down to its prerequisites, so the top never
+# names the partition's files as prerequisites. The top's stamps hash the
+# partition's views and GDS instead, and the partition is built first by a make
+# of its own.
+pnr:
+	$(MAKE) gds-ic_regen views-ic_regen record-ic_regen check-floorplan-ic_regen
+	$(MAKE) gds-ic_top record-ic_top check-floorplan-ic_top
 
 .PHONY: pnr views-ic_regen
 .NOTINTERMEDIATE: $(foreach stage,2_1_init 2_2_layout 2_floorplan 3_place 4_cts 5_1_grt 5_2_route final,$(BUILD)/%/$(stage).stamp)

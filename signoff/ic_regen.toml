@@ -1,5 +1,6 @@
 # ic_regen sign-off configuration
 include = "signoff/ic_regen.limits.toml"
+patience = 3
 design = "designs/ic_regen.json"
 
 [files]
@@ -51,3 +52,46 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement, so the RTL ties scan_out low"
+
+# bits 31:30 of an estimate word name the partition, which the top has already used to route it
+[[allow]]
+what = "unread_input"
+names = ["est_data[30]", "est_data[31]"]
+reason = "the partition field of an estimate word is read by the top's router, not by the partition"
+
+# ring to core handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.cross_req", "u_ring_regs.cross_ack"]
+reason = "request into the core domain and acknowledge back into the ring domain, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.cross_write", "u_ring_node.cross_address", "u_ring_node.cross_write_data"]
+reason = "held from before the request rises until after the acknowledge, and taken only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_regs.cross_read_data"]
+reason = "held from before the acknowledge rises until the next request, and taken only on the synchronized acknowledge"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.held", "u_core_reset.meta"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the core domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.held", "u_ring_reset.meta"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the ring domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.held"]
+modes = ["func"]
+reason = "the synchronized core reset enters the ring domain through a two-flop synchronizer of its own"

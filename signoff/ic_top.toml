@@ -1,5 +1,6 @@
 # ic_top sign-off configuration
 include = "signoff/ic_top.limits.toml"
+patience = 3
 design = "designs/ic_top.json"
 
 [files]

@@ -3,6 +3,7 @@
 # Run as: klayout -b -r gds.py -rd def_file=FILE -rd top=NAME -rd lefs="..." -rd gds="..." -rd out=FILE
 # with the platform's layer technology in -rd lyt=FILE.
 
+import os
 import re
 import sys
 
@@ -13,7 +14,7 @@ technology = pya.Technology()
 technology.load(lyt)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = lefs.split()
-options.lefdef_config.map_file = re.sub(r"[^/]*$", "sg13g2.map", lyt)
+options.lefdef_config.map_file = os.path.join(os.path.dirname(lyt), "sg13g2.map")
 layout = pya.Layout()
 layout.read(def_file, options)
 top_cell = layout.cell(top)
