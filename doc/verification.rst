@@ -433,12 +433,55 @@ relies on them.
 * Estimate words for slots of ``SLOTS`` or more are paced like the others, so
   whether they use up a chip's estimate is not tested.
 
+Coverage and mutants
+--------------------
+
+The sign-off command's coverage and mutation checks play the same ten runs.
+Both levels reach more than 99% of lines and 98% of branches. The points left
+over are a scan-only reset bypass, a packet broken off mid-way, an estimate word
+that arrives in its apply cycle and a symbol fetch still pending one chip after
+its request, which no input reaches. They are proposed for exclusion in the
+Coverage run record. Mutants that no run of the bench's length can show are
+listed with their reasons in the Mutants run record.
+
 Run time
 --------
 
-On the RTL, the bench runs at about 9,500 core cycles a second with Verilator
-5.046 on one thread, in idle cycles as well as under traffic. The ten runs
-together take about 165 seconds, of which the frames run takes 125. The
-40-second budget of the bench check needs about four times that speed, because
-each short run spends at least 420 chips waiting for its users' frame 0 (a job
-for frame 0 is on time only up to user chip 38,000 of frame -1).
+With the coarser symbol fetch gating, the bench runs at about 13,000 core
+cycles a second with Verilator 5.046 on one thread, in idle cycles as well as
+under traffic. The bench check on commit 45c42da gave these wall times, with
+other jobs on the machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seconds
+   * - ``workload``
+     - 3.7
+   * - ``frames``
+     - 92.0
+   * - ``messages``
+     - 3.7
+   * - ``queue``
+     - 3.4
+   * - ``late``
+     - 2.9
+   * - ``core_reset``
+     - 4.3
+   * - ``ring_reset``
+     - 4.7
+   * - ``ring_refused``
+     - 3.8
+   * - ``min_resets``
+     - 6.8
+   * - ``slot_update``
+     - 3.4
+   * - all ten
+     - 129
+
+The 40-second budget of the bench check is not met. The nine short runs alone
+take about 37 seconds, because each spends at least 420 chips waiting for its
+users' frame 0 (a job for frame 0 is on time only up to user chip 38,000 of
+frame -1). The frames run must cover a whole frame to reach the boundary of a
+user at offset 38,399, so its 1,194,220 cycles are fixed.

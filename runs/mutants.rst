@@ -97,11 +97,99 @@ Survivors that no run within the bench's time can show, each with its reason:
 - registers whose reset was removed but that follow an input which is 0 in
   reset, or are reloaded every cycle (``job_valid_q``, ``slot_f``,
   ``bank_enable``, the request synchronizer's first stage)
-- the working user of slot 26, which does not exist at ``SLOTS`` = 20 although
-  the select is 32 entries wide
 - the descriptors of user frames 2 and 3, which need two and three frames of
   stream (about 2.3 and 4.6 million cycles more)
 
 Survivors that a short run can still reach are listed in
 ``signoff/pending`` until better runs catch them. The last commit of runs
 aimed at four of them was not measured again.
+
+Third run, answering the survivors of both levels
+-------------------------------------------------
+
+The check was run at both levels with four threads on a snapshot of commit
+6b93856, and again on commit 007fbe5, which carries the runs below and the
+coarser symbol fetch gating. The draws were the same at both commits apart
+from renumbering. The partition took 1,383 s and the top 1,716 s.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 1383 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+   FAIL  mutants      2 of 3 items passed, 1716 s
+           fail pending/*: nothing fails under the pending row ic_top:mutants: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Commit
+     - All modules
+     - Control logic
+   * - ``ic_regen``
+     - 6b93856
+     - 23 of 30 (77%)
+     - 18 of 20 (90%)
+   * - ``ic_regen``
+     - 007fbe5
+     - 24 of 30 (80%)
+     - 18 of 20 (90%)
+   * - ``ic_top``
+     - 6b93856
+     - 25 of 30 (83%)
+     - 18 of 20 (90%)
+   * - ``ic_top``
+     - 007fbe5
+     - 28 of 30 (93%)
+     - 17 of 20 (85%)
+
+These survivors are now caught:
+
+- Slot 5's working user with bit 1 dropped in the stage B user select
+  (partition). The second run read this mutant as a slot above ``SLOTS``, but
+  Yosys lays the slot array out from slot 19 down and selects it with the
+  inverted slot number, so bit 79 of the select's input is slot 5. In the
+  workload, slots 4 to 7 of every partition now belong to local user 6, whose
+  select then also picks local user 4 at another offset.
+- Partition 1's descriptor fill for user 6 and frame index 0 with bit 0 of the
+  header's user inverted (top). The same workload change catches it.
+- A ``USER`` write that also sets user 12's stale bits (top). After a ``USER``
+  write of an unowned user, every failed workload user now sends a late
+  retransmission of its running process, which must be combined.
+- Partition 2's soft bank 2 read with its read enable inverted (top). The short
+  runs regenerate only symbols 0 to 15 of a process, which all lie in bank 0.
+  The frames run now regenerates a failed SF 64 user in partitions 1 and 2
+  over the whole frame.
+- Partition 3's running queue count that never decreases (top, control, drawn
+  at 007fbe5). Slotless users of partitions 1 to 3 in the frames run now hold an
+  SF 64 passed job and send their frame 1 job at user chip 16,700, which the
+  mutant refuses and counts in ``CNT_QUEUE_FULL`` (packet 147). This was checked
+  with the mutant's own run, not with a new full check, so the top's control
+  draw should now read 18 of 20.
+
+These survivors cannot be shown by a run of the bench's length:
+
+- The request's acknowledge, which holds for one cycle in three (both levels).
+  The access is repeated with the same address and data while the request is
+  still synchronized. A repeated write stores the same value, and a repeated
+  read or clear differs only when the register changes within those few
+  cycles, which no ring access can be timed to. The top's read data captured
+  in every cycle but the read's (control) fails to show for the same reason.
+- Registers without their reset that are reloaded in every cycle from an input
+  that is 0 in reset (``job_valid_q``, ``slot_f``, ``bank_enable``, the request
+  synchronizer's first stage).
+- State that only a user's frame 2 or later reads: the descriptor gate of user
+  4 and frame index 2, the first bit kept for a passed job of frame index 2,
+  bit 1 of the user frame in the stage B select, and user 1's frame index 3
+  filled by other users' headers. An enabled slot's user is never in frame -1,
+  because working copies load at the user's frame boundary, and a finger adds
+  zero before its first restart. Frame 2 needs about 2.3 million cycles more
+  than the frames run.
+- Partition 2's SF 128 release step at user chip 272 instead of 256 in every
+  4,096 chips. A running SF 128 job holds at most 10 entries, so any pending
+  job fits whatever its release count, and the count at the frame's end is 9
+  either way.
+
+``ic_top`` now passes both bars. The partition's draw over all modules keeps
+six survivors that no short run can show, two more than its bar allows, so
+``ic_regen`` stays at 24 of 30 in ``signoff/pending``.
