@@ -598,8 +598,9 @@ Top registers (hop 0)
      - 0
      - read, write (sets the user's four stale bits)
 
-Counters saturate at 65,535. Two owned users must never name the same
-partition and local user.
+Counters saturate at 65,535. An event in the cycle of a clearing write is
+counted after the clear, so the counter reads 1. Two owned users must never
+name the same partition and local user.
 
 Partition registers (hops 1 to 4)
 ---------------------------------
@@ -662,6 +663,9 @@ Partition registers (hops 1 to 4)
      - 16 enable, 10:8 user, 7:0 delay
      - 0
      - read, write (reads return the written copy)
+
+A clearing write of a partition counter wins over an event in the same cycle,
+which is lost, so the counter reads 0.
 
 Resets
 ------

@@ -47,6 +47,57 @@ foreach clock [all_clocks] {
   }
 }
 
+# Split clock nets over the fanout limit
+#
+# The tree builder gives a gated branch of a few dozen sinks no clustering, so
+# its root buffer can drive 30 sinks. Such loads are split into groups of eight
+# by position, each behind a buffer at the group's centre.
+set split 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[lsearch [concat $clock_buffers $clock_gate_cell] $master] < 0} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lassign [$load getAvgXY] found x y
+        lappend loads [list $x $y "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      }
+    }
+    if {[llength $loads] <= $::env(CTS_CLUSTER_SIZE)} {
+      continue
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set group 0
+    for {set first 0} {$first < [llength $loads]} {incr first $::env(CTS_CLUSTER_SIZE)} {
+      set members [lrange $loads $first [expr {$first + $::env(CTS_CLUSTER_SIZE) - 1}]]
+      set sum_x 0
+      set sum_y 0
+      set pins {}
+      foreach member $members {
+        lassign $member x y pin
+        incr sum_x $x
+        incr sum_y $y
+        lappend pins [get_pins $pin]
+      }
+      set x [expr {double($sum_x) / [llength $members] / $dbu}]
+      set y [expr {double($sum_y) / [llength $members] / $dbu}]
+      set name "[$net getName]_split$group"
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $pins -location [list $x $y] \
+        -buffer_name ${name}_buffer -net_name $name
+      incr group
+    }
+    incr split
+    puts "cts: [$net getName] split into $group groups of its [llength $loads] sinks"
+  }
+}
+
 # Legalize the tree buffers
 detailed_placement
 elapsed detailed_placement
@@ -62,7 +113,10 @@ report_clock_skew -digits 3 > $reports/4_clock_skew.rpt
 write_timing_summary $reports/4_before_repair.rpt cts-before-repair
 
 # Repair setup, then hold with the delay cells
-repair_design
+#
+# Sign-off's extraction at the slow corner puts about a fifth more load on long
+# nets than the estimate, so slew and capacitance keep that margin.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -skip_pin_swap -max_passes 4
 elapsed repair_setup
 unset_dont_use [get_lib_cells $hold_cells]

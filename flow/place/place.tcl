@@ -23,6 +23,13 @@ elapsed global_placement
 source [file join [file dirname [info script]] scan.tcl]
 elapsed scan
 
+# Buffer every data port
+#
+# A port must meet a buffer before any logic, so that its load and drive are
+# the buffer's whatever the placement. Clock ports get theirs after the tree.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+elapsed buffer_ports
+
 # Repair slew, capacitance and fanout with the production buffers
 estimate_parasitics -placement
 repair_design

@@ -79,7 +79,7 @@ write_wire_caps $reports/5_1_wire_caps.tsv
 
 # Repair on global-route parasitics
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_pin_swap -max_passes 4
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin 0.0
