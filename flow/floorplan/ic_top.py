@@ -63,12 +63,15 @@ residual = layout.bterms([r"res_valid", r"res_a0_i\[\d+\]", r"res_a0_q\[\d+\]", 
 start = track_start(spine_centre - (len(residual) - 1) * side_pitch / 2, 0.42)
 layout.pin_row(residual, "east", start, ["Metal3", "Metal5"], side_pitch)
 
-# Pack the links at every vertical track, because the channel is narrower
-# than the 100 pins at the usual pitch
+# Stack the links on Metal2 and Metal4 at every vertical track
+#
+# The 100 pins must lie over the 40 um channel, since the partitions block
+# every routing layer on either side. One pin a track spread them over 48 um,
+# and the outer ones could be reached only across a partition.
 links = layout.bterms([r"dec_valid", r"dec_data\[\d+\]", r"dec_ready", r"est_valid", r"est_data\[\d+\]", r"est_ready"])
 link_pitch = number("LINK_PIN_PITCH")
-start = track_start(channel_centre - (len(links) - 1) * link_pitch / 2, 0.48)
-layout.pin_row(links, "north", start, ["Metal2", "Metal4"], link_pitch)
+start = track_start(channel_centre - (len(links) // 2 - 1) * link_pitch / 2, 0.48)
+layout.pin_row(links, "north", start, ["Metal2", "Metal4"], link_pitch, stacked=True)
 
 south = layout.bterms([r"core_clk", r"core_rst_n", r"ring_clk", r"ring_rst_n",
                        r"ring_in_valid", r"ring_in_data\[\d+\]", r"ring_out_valid", r"ring_out_data\[\d+\]",

@@ -188,16 +188,18 @@ class Layout:
             ordered.extend(group)
         return ordered
 
-    def pin_row(self, bterms, edge, start, layers, pitch):
+    def pin_row(self, bterms, edge, start, layers, pitch, stacked=False):
         """Place bterms along one die edge from start (um along the edge),
-        one pin every pitch um, cycling through layers."""
+        one pin every pitch um, cycling through layers. Stacked pins share
+        each position, one on every layer."""
         layer_objects = [self.tech.findLayer(name) for name in layers]
         width = max(layer.getWidth() for layer in layer_objects)
         depth = max(self.um(0.8), -(-layer_objects[0].getArea() * self.dbu * self.dbu // width))
         die = self.die
         for index, bterm in enumerate(bterms):
             layer = layer_objects[index % len(layer_objects)]
-            along = self.um(start + index * pitch)
+            step = index // len(layer_objects) if stacked else index
+            along = self.um(start + step * pitch)
             half = layer.getWidth() // 2
             if edge == "south":
                 box = (along - half, die[1], along + half, die[1] + depth)
@@ -212,7 +214,8 @@ class Layout:
             bpin = odb.dbBPin.create(bterm)
             odb.dbBox.create(bpin, layer, *box)
             bpin.setPlacementStatus("FIRM")
-        end = start + (len(bterms) - 1) * pitch
+        steps = -(-len(bterms) // len(layer_objects)) if stacked else len(bterms)
+        end = start + (steps - 1) * pitch
         print(f"pins: {len(bterms)} on the {edge} edge from {start:.2f} to {end:.2f} um "
               f"on {' '.join(layers)}")
         return end

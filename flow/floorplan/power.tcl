@@ -9,6 +9,56 @@ set design [$block getName]
 # macros, which no strap would reach
 cut_rows -row_min_width 20
 
+# Cut the rows that still cross a macro
+#
+# cut_rows left one row across the full width of soft bank 2, and its Metal1
+# rails then touched the SRAM's own Metal1. Any such row is split five sites
+# clear of the macro's edges, as cut_rows leaves its own cuts.
+proc overlaps { first second } {
+  return [expr {[$first xMin] < [$second xMax] && [$second xMin] < [$first xMax] && \
+                [$first yMin] < [$second yMax] && [$second yMin] < [$first yMax]}]
+}
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    foreach inst $macros {
+      set macro_box [$inst getBBox]
+      if {![overlaps $row_box $macro_box]} {
+        continue
+      }
+      set site [$row getSite]
+      set site_width [$site getWidth]
+      set name [$row getName]
+      lassign [$row getOrigin] x y
+      set orient [$row getOrient]
+      set left_sites [expr {([$macro_box xMin] - $x) / $site_width - 5}]
+      set right_x [expr {$x + (([$macro_box xMax] - $x + $site_width - 1) / $site_width + 5) * $site_width}]
+      set right_sites [expr {([$row_box xMax] - $right_x) / $site_width}]
+      odb::dbRow_destroy $row
+      if {$left_sites * $site_width >= 20 * [$block getDbUnitsPerMicron]} {
+        odb::dbRow_create $block ${name}_left $site $x $y $orient HORIZONTAL $left_sites $site_width
+      }
+      if {$right_sites * $site_width >= 20 * [$block getDbUnitsPerMicron]} {
+        odb::dbRow_create $block ${name}_right $site $right_x $y $orient HORIZONTAL $right_sites $site_width
+      }
+      puts "power: row $name crossed [$inst getName] and was split"
+      set changed 1
+      break
+    }
+    if {$changed} {
+      break
+    }
+  }
+}
+
 # Connect cells and SRAMs to the supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VDD -pin_pattern {^VDD!$} -power
