@@ -95,3 +95,8 @@ scheme = "reset"
 from = ["u_core_reset.held"]
 modes = ["func"]
 reason = "the synchronized core reset enters the ring domain through a two-flop synchronizer of its own"
+
+# the kit's extra DRC rules run on one core and take most of an hour at this size;
+# a release run applies them, as the sign-off command does for designs over 10,000 cells
+[decks]
+extra_rules = false
