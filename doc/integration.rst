@@ -79,7 +79,7 @@ Instantiating the block
 
 ``ic_top`` has no parameters. The number of user-finger slots in each
 partition is fixed at synthesis, and you can read it from ``SLOT_COUNT`` at
-hops 1 to 4. The outline is about 3,840 x 1,920 um, and the LEF gives the exact
+hops 1 to 4. The outline is 4,586.4 x 2,294.5 um, and the LEF gives the exact
 size and pin positions.
 
 .. list-table:: Pins by edge
@@ -91,9 +91,9 @@ size and pin positions.
      - ``ant_valid``, ``ant_a0_i``, ``ant_a0_q``, ``ant_a1_i``, ``ant_a1_q``
    * - east
      - ``res_valid``, ``res_a0_i``, ``res_a0_q``, ``res_a1_i``, ``res_a1_q``
-   * - north, centred
+   * - north, over the channel between the partitions
      - ``dec_valid``, ``dec_data``, ``dec_ready``, ``est_valid``,
-       ``est_data``, ``est_ready``
+       ``est_data``, ``est_ready`` (two pins a track, on Metal2 and Metal4)
    * - south, centred
      - ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``,
        ``ring_out_data``, ``scan_en``, ``test_mode``, ``scan_in``,

@@ -169,3 +169,96 @@ Testbench and mutants
      - 10 of 10 runs pass, ``combine_cycles`` 1.987, 164 s in all
      - 
 
+   * - gate-1
+     - both, coarser symbol-fetch gating (93ebf95)
+     - 182 clock gates a partition (from 251), 10 of 10 runs pass, 115 s in all
+     - `Clock gating and bench time <clock_gating.rst>`_
+   * - profile-1
+     - ``ic_top`` bench
+     - the clock gate cell's model and the scheduling of each gated clock take
+       about three quarters of the run time
+     - `Bench profile <bench_profile.rst>`_
+   * - coverage-1
+     - both (007fbe5)
+     - ``ic_top`` 99.48% of lines, 99.19% of branches; ``ic_regen`` 99.26% and
+       98.75%
+     - `Coverage <coverage.rst>`_
+   * - mutants-4
+     - both (007fbe5)
+     - ``ic_top`` 28 of 30 and 17 of 20, passes; ``ic_regen`` 24 of 30, fails,
+       control 18 of 20
+     - `Mutants, first run <mutants.rst>`_
+   * - bench-3
+     - both (45c42da)
+     - 10 of 10 runs pass, ``combine_cycles`` 1.987, 129 s in all, of which
+       the frames run takes 92 s
+     - 
+
+Clock tree and routing
+----------------------
+
+Slack is the worst at the slow corner (setup) and over both corners (hold),
+from the stage's own estimate or, for the final stage, from OpenRCX with the
+pattern rules. Sign-off's own figures are in the next table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Record
+   * - cts-1 to cts-5
+     - ``ic_regen``
+     - clock tree
+     - +0.112 to +0.536
+     - 0.0
+     - +0.040 to +0.047
+     - 
+     - 
+     - `Clock tree of the partition <clock_tree.rst>`_
+   * - route-trial
+     - ``ic_regen``, 144 gates (not committed)
+     - detailed route
+     - -0.022 at global route; +0.994 extracted
+     - 0.0
+     - +0.016
+     - 0
+     - 0 router markers
+     - `Trial route of the partition <trial_route.rst>`_
+   * - route-1
+     - ``ic_regen`` (93ebf95, flow 2a2da31)
+     - GDS
+     - +0.507 extracted
+     - 0.0
+     - +0.007 (fast)
+     - 0
+     - 0 router markers
+     - `First whole sign-off run of the partition <signoff_regen_1.rst>`_
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Verdict
+     - Setup (ns)
+     - Hold (ns)
+     - Failed
+     - Record
+   * - signoff-regen-1
+     - ``ic_regen``, route-1
+     - FAIL
+     - +0.058
+     - +0.045
+     - structure, crossings, electrical, slack (pending row), lvs, drc,
+       record; mutants open
+     - `First whole sign-off run of the partition <signoff_regen_1.rst>`_
