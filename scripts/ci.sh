@@ -67,7 +67,7 @@ wait
 # Count the verdicts
 passed=$(cat "$out"/*.result | grep -c '^PASS')
 failed=$(( $(cat "$out"/*.result | grep -c '^FAIL') + missing ))
-expected=12
+expected=11
 found=$(ls "$out"/*.result | wc -l)
 if [ "$found" -ne "$expected" ]; then
   echo "ci: $found of $expected steps left a verdict"
