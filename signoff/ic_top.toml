@@ -3,6 +3,9 @@ include = "signoff/ic_top.limits.toml"
 patience = 3
 design = "designs/ic_top.json"
 
+[vars]
+regen = "build/ic_regen"
+
 [files]
 synth = "build/ic_top/synth.v"
 odb = "build/ic_top/final.odb"
@@ -41,11 +44,12 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# the partition's views; -D regen=FOLDER judges the top against a kept copy of them
 [[macro]]
 name = "ic_regen"
-lef = "build/ic_regen/views/ic_regen.lef"
-gds = "build/ic_regen/final.gds"
-lib = { slow = "build/ic_regen/views/ic_regen_slow.lib", typical = "build/ic_regen/views/ic_regen_typ.lib", fast = "build/ic_regen/views/ic_regen_fast.lib" }
+lef = "$regen/views/ic_regen.lef"
+gds = "$regen/final.gds"
+lib = { slow = "$regen/views/ic_regen_slow.lib", typical = "$regen/views/ic_regen_typ.lib", fast = "$regen/views/ic_regen_fast.lib" }
 
 # scan is stitched after synthesis
 [[inserted]]

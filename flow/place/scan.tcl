@@ -147,6 +147,13 @@ if {$first_partition ne "NULL"} {
     [$first_partition findITerm "scan_in\[$bit\]"] connect $end
     puts "scan: chain $bit ends on [$end getName] into [$first_partition getName]"
   }
+  # The stitcher's chain records end on the temporary ports, which a DEF can
+  # then no longer write, so each record ends on the partition pin instead.
+  set bit 0
+  foreach chain [[$block getDft] getScanChains] {
+    $chain setScanOut [$first_partition findITerm "scan_in\[$bit\]"]
+    incr bit
+  }
   foreach bterm [$block getBTerms] {
     if {[string match scan_top_out* [$bterm getName]]} {
       odb::dbBTerm_destroy $bterm
