@@ -165,3 +165,46 @@ extraction the rest, and they end at -0.5 to -1.7 ns. Of the 182 gate enables,
 100 fail at the end. The hold drift depends little on wire load,
 and it asks for 0.07 ns at the clock tree and after global route, against the
 0.05 ns and 0.03 ns in use.
+
+Partition, route-2
+------------------
+
+The figures above came from the Magic maximum rules, which give about three
+times the pattern rules' capacitance (Trial route of the partition). The flow
+now extracts with the pattern rules, and the wire table is scaled to them. On
+the committed partition (run route-2), ``rc_correlation.py`` and
+``stage_margins.py`` on ``build/ic_regen/reports`` gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Estimate over extracted, median
+     - Nets within 10%
+     - Worst setup, stage and extracted (ns)
+   * - placement
+     - 1.008
+     - 45.1% (fails, 90% asked)
+     - +1.084 and +0.583 (fails, 0.26 ns asked)
+   * - global route
+     - 1.099
+     - 41.2% (fails)
+     - +0.502 and +0.583 (passes)
+
+The global-route table sits about 10% above nominal on purpose, as the slow
+corner's spread asks. A single scale cannot bring 90% of nets within 10%: the
+spread comes from the neighbours of each net, which the table does not know,
+so the capacitance ask stays open. The stage margins in use held on this run:
+
+.. code-block:: text
+
+   ic_regen  clock tree    setup  0.10  drift 0.1% 0.62  minimum 0.72  needed 0.00
+   ic_regen  clock tree    hold   0.05  drift 0.1% 0.07  minimum 0.18  needed 0.00
+   ic_regen  global route  setup  0.00  drift 0.1% 0.11  minimum 0.32  needed 0.00
+   ic_regen  global route  hold   0.05  drift 0.1% 0.06  minimum 0.10  needed 0.00
+   stage_margins: PASS, 6 checks
+
+The final records here are the flow's own nominal extraction. Sign-off's slow
+corner reads about 0.45 ns less setup slack on the same layout
+(First whole sign-off run of the partition), so the setup margins are to be set
+against sign-off's figures once a run passes.
