@@ -62,3 +62,47 @@ reason = "scan chains are stitched by the flow after placement, so the RTL ties 
 # a release run applies them, as the sign-off command does for designs over 10,000 cells
 [decks]
 extra_rules = false
+
+# ring to core handshake of the top's own ring node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.cross_req", "u_ring_regs.cross_ack"]
+reason = "request into the core domain and acknowledge back into the ring domain, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.cross_write", "u_ring_node.cross_address", "u_ring_node.cross_write_data"]
+reason = "held from before the request rises until after the acknowledge, and taken only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_regs.cross_read_data"]
+reason = "held from before the acknowledge rises until the next request, and taken only on the synchronized acknowledge"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.held", "u_core_reset.meta"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the core domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.held", "u_ring_reset.meta"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the ring domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.held"]
+modes = ["func"]
+reason = "the synchronized core reset enters the ring domain through a two-flop synchronizer of its own"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_regen*.core_rst_n", "u_regen*.ring_rst_n"]
+modes = ["func"]
+reason = "each partition releases both raw resets through its own two-flop synchronizers, which its own sign-off checks"
