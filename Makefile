@@ -11,7 +11,7 @@ YOSYS ?= yosys
 OPENROAD ?= openroad
 
 # Pin the thread count so that every run repeats exactly
-NUM_THREADS ?= 4
+NUM_THREADS ?= 8
 export NUM_THREADS
 export TMPDIR := /tmp
 

@@ -1,7 +1,7 @@
 # Floorplan, placement, clock tree, routing and view rules
 
 BUILD ?= build
-NUM_THREADS ?= 4
+NUM_THREADS ?= 8
 OPENROAD ?= openroad
 TECH ?= $(BUILD)/tech
 PNR_FLOW := flow
@@ -243,7 +243,13 @@ $(BUILD)/%/reports/3_place.png: $(BUILD)/%/3_place.odb $(PNR_FLOW)/place/layout_
 	$(PNR_PYTHON) $(PNR_FLOW)/place/layout_boxes.py $< $(@D)/3_place.boxes
 	klayout -b -r $(PNR_FLOW)/place/layout_image.py -rd boxes=$(@D)/3_place.boxes -rd png=$@
 
+$(BUILD)/%/reports/final.png: $(BUILD)/%/final.gds $(PNR_FLOW)/final/gds_image.py
+	mkdir -p $(@D)
+	klayout -zz -r $(PNR_FLOW)/final/gds_image.py -rd gds=$< -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	  -rd png=$@ -rd width=800
+
 check-floorplan-%: $(BUILD)/%/reports/check_floorplan.txt ;
+layout-image-%: $(BUILD)/%/reports/final.png ;
 image-%: $(BUILD)/%/reports/3_place.png ;
 floorplan-%: $(BUILD)/%/2_floorplan.odb ;
 place-%: $(BUILD)/%/3_place.odb ;

@@ -48,8 +48,17 @@ proc nanoseconds { seconds } {
 set figures {}
 set top_netlist $::env(FLAT_TOP_NETLIST)
 set regen_netlist $::env(FLAT_REGEN_NETLIST)
-set top_spef $::env(FLAT_TOP_PARASITICS)/$corner.spef
-set regen_spef $::env(FLAT_REGEN_PARASITICS)/$corner.spef
+# Take the corner's SPEF by its role name or by the kit's corner name that
+# sign-off gives it (slow_1p08V_125C.spef)
+proc corner_spef { folder corner } {
+  set named [glob -nocomplain $folder/${corner}_*.spef]
+  if {[llength $named] == 1} {
+    return [lindex $named 0]
+  }
+  return $folder/$corner.spef
+}
+set top_spef [corner_spef $::env(FLAT_TOP_PARASITICS) $corner]
+set regen_spef [corner_spef $::env(FLAT_REGEN_PARASITICS) $corner]
 set sdc constraints/ic_top.$mode.sdc
 set missing 0
 foreach file [concat $::env(FLAT_LIBERTY) [list $top_netlist $regen_netlist $top_spef $regen_spef $sdc]] {

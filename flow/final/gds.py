@@ -38,6 +38,42 @@ stream.dbu = layout.dbu
 stream_top = stream.create_cell(top)
 stream_top.copy_tree(layout.cell(top))
 
+# Place flipped hardened blocks at their DEF location
+#
+# The DEF reader places the project's own hardened block at the DEF point
+# without the displacement that a flip needs, so a mirrored partition landed
+# one partition width or height off. Each such instance is moved until its box
+# starts at the DEF point. The kit's cells and SRAMs are placed right.
+blocks = {}
+for path in gds.split():
+    if path.startswith(os.environ.get("PDK_ROOT", "/nonexistent")):
+        continue
+    probe = pya.Layout()
+    probe.read(path)
+    for cell in probe.top_cells():
+        blocks[cell.name] = True
+placements = {}
+def_units = 1000
+for line in open(def_file):
+    units = re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
+    if units:
+        def_units = int(units.group(1))
+    found = re.match(r"\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", line)
+    if found and found.group(2) in blocks and found.group(2) != top:
+        placements.setdefault(found.group(2), []).append((int(found.group(3)), int(found.group(4))))
+scale = stream.dbu
+for instance in list(stream_top.each_inst()):
+    name = instance.cell.name
+    if name not in placements or instance.cell.is_empty():
+        continue
+    box = instance.bbox()
+    for x, y in placements[name]:
+        target = pya.Point(round(x / def_units / scale), round(y / def_units / scale))
+        if instance.trans.disp == pya.Vector(target) and box.p1 != target:
+            instance.transform(pya.Trans(target - box.p1))
+            print(f"gds: moved a flipped {name} to its DEF point {x / def_units}, {y / def_units} um")
+            break
+
 # Check that every cell has a layout
 #
 # The kit's SRAM views hold a few empty bit-cell helper cells, which are allowed.
