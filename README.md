@@ -12,41 +12,53 @@ pulse filter and subtracts the result from the antenna samples held in two
 alignment SRAMs. The core clock is 115.2 MHz (30 cycles a chip). A register
 ring on its own 28.8 MHz clock reaches the top and each partition.
 
-![Placed partition](runs/ic_regen_place.png)
+![Routed top](runs/ic_top_layout.png)
 
-*`ic_regen` after placement at `SLOTS` = 20: soft banks 0 and 1 on the north edge,
-soft bank 2 and the queue on the south edge, pins at the east end of the south
-edge.*
+*`ic_top` from its GDS: the four partitions in the corners (soft banks and
+queues in yellow), the scheduler and top datapath in the spine between them,
+the two alignment SRAMs at the east end of the spine, and the 40 um channel
+down the middle that carries the decoder and estimate links from the north
+edge. The partition alone is in `runs/ic_regen_layout.png`.*
 
 ## Status
 
-The RTL, its reference model and testbench, the constraints and the flow through
-placement are in place at both levels, and both levels are placed at full size
-inside the placement timing target. Neither level is routed and no whole
-`signoff` run has been made, so nothing is signed off. The RTL is not frozen.
-Figures below come from the runs named, which are listed in `runs/index.rst`.
+Both levels are routed to GDS by the project's flow at full size, and each has
+had whole `signoff` runs. Neither signs off yet. The partition fails only the
+slow corner's slew limit on one net, and its mutation check stays open. The
+top was built on the views of the first routed partition, and its second run
+(with the crossing entries and the GDS fix since made) is still to be made.
+Figures come from the runs named, listed in `runs/index.rst` with a record of
+each.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| core clock 115.2 MHz (8.680 ns), slow corner, 5% OCV, 260 ps | placed worst slack +0.683 ns (`ic_regen`), +0.090 ns (`ic_top`), estimates with ideal clocks; not routed | place-3 |
-| placed slack within 5% of the period | met at both levels | place-3 |
-| `combine_cycles` at most 2.0 | 1.987 | bench, workload run |
-| partition about 18,000 cells, `SLOTS` 20 to 30 | 29,012 logic cells at `SLOTS` = 20; over, see `runs/slots.rst` | synth-2 |
-| top's own logic about 14,000 cells | 13,225 logic cells | synth-1 |
-| partition utilization 52% | 47.6% at placement (outline 2,258 x 964 um from the netlist area) | place-3 |
-| plain channels at most 40 um | 40 um | place-3 |
-| partition output to filter input at most 5 cycles | 3 cycles (by construction) | RTL |
-| alignment SRAM read to residual pins at most 5 cycles | 3 cycles (by construction) | RTL |
-| testbench runs under 40 s together | about 160 s; not met | bench |
-| mutants: 85% of 30, 70% of 20 in control logic | partition 23 of 30, top 25 of 30; control met at both | mutants-3 |
-| static IR drop 1.5% per level | not measured | |
-| SIGNOFF PASS at both levels | not run | |
+| core clock 115.2 MHz (8.680 ns), slow corner, 5% OCV, 260 ps setup, 50 ps hold | sign-off setup +0.146 ns, hold +0.056 ns (`ic_regen`); setup and hold pass in both modes at every corner (`ic_top`) | signoff runs 2 |
+| `combine_cycles` at most 2.0 | 1.987 | bench-3 |
+| partition about 18,000 cells, `SLOTS` 20 to 30 | 29,998 logic cells at `SLOTS` = 20, 67% over, see `runs/slots.rst` | gate-1 |
+| top's own logic about 14,000 cells | 13,261 logic cells | gate-1 |
+| partition utilization 52% | 47.7% (placed cells over core less macros), die 2,263.2 x 963.9 um | route-2 |
+| top outline 2:1, link pins north, antenna west, residual east, ring and scan south | die 4,586.4 x 2,294.5 um, pins as asked | route-top-1 |
+| plain channels at most 40 um | 39.8 um | route-top-1 |
+| partition output to filter input, SRAM read to residual pins, at most 5 cycles each | 3 cycles each (by construction) | RTL |
+| static IR drop 1.5% per level | passes at both levels | signoff runs 2 |
+| wire capacitance within 10% of OpenRCX for 90% of nets over 100 um | 45.1% (placement), 41.2% (global route); not met | route-2 |
+| worst setup at placement and global route within 3% of the extracted | global route met (0.08 ns), placement not (0.50 ns) | route-2 |
+| no endpoint that met its stage margin fails at the end | met at every stage (the flow's own extraction) | route-2 |
+| testbench runs under 40 s together | 129 s; not met, the frames run alone takes 92 s | bench-3 |
+| mutants: 26 of 30, 14 of 20 in control logic | `ic_top` 28 of 30 and 17 of 20; `ic_regen` 24 of 30 (not met) and 18 of 20 | mutants-4 |
+| coverage 90% of lines and branches | above 98% at both levels | coverage-1 |
+| SIGNOFF PASS at both levels | not yet, see `signoff/pending` | |
 
-Open items that the sign-off command reports stand in `signoff/pending`. The
-main open work is routing and the whole sign-off run of both levels, faster
-bench runs (about 300 fine-grained clock gates per partition make the RTL
-simulation slow), better tests for the surviving mutants, and a partition that
-is about 60% over its planned size.
+The RTL is frozen at commit 93ebf95. A change to the RTL after it needs a
+reason from a report, a review or a failing test, written in its commit and in
+`runs/`.
+
+Open items stand in `signoff/pending` with their figures. The next work is an
+ECO stage for the slew and capacitance misses at both levels, the top's next
+whole run on the current partition, better tests for the partition's last
+mutants, and a shorter frames run: the bench is held at about 130 s by the
+frame of 38,400 chips that one user's offset needs and by the clock gates'
+cost in simulation (`runs/bench_profile.rst`).
 
 ## Documents
 
@@ -62,26 +74,38 @@ is about 60% over its planned size.
 ## Tools
 
 The project needs these commands on the path: `signoff` (the project's sign-off
-command), `yosys` (with `read_slang`), `openroad`, `verilator`, `iverilog`,
-`klayout` and `python3`, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
+command), `yosys` (with `read_slang`), `openroad`, `sta`, `verilator`,
+`iverilog`, `klayout` and `python3`, the IHP SG13G2 kit in
+`$PDK_ROOT/ihp-sg13g2`, and the layer map and layer properties of the kit's
+OpenROAD platform in `$FLOW_HOME/platforms/ihp-sg13g2`, which the GDS stage
+and the pictures read.
 
 ## Building and testing
 
-The test command is `make ci`. It runs the model's self-tests, checks that the
-case files match their generator, runs `signoff run --only lock,design,bench`
-at both levels (the partition is tested where it stands in the top's
-testbench), the four-state check, the partition's flow through placement with
-the placed design check and the floorplan check, and `signoff run --early` on
-the placed partition and the synthesized top.
+The test command is `make ci`. It runs three lanes side by side: the bench,
+coverage and mutants of each level (`signoff run --only
+lock,design,bench,coverage,mutants`, the partition tested where it stands in
+the top's testbench), and a lane with the model's self-tests, the case file
+check, the four-state check, the partition's flow through placement with the
+placed design check and the floorplan check, and `signoff run --early` on the
+placed partition and the synthesized top.
 
 | Target | What it builds |
 |---|---|
-| `make tech` | technology set-up and production cell lists in `build/tech` |
+| `make tech` | technology set-up, production cell lists and wire table in `build/tech` |
 | `make synth` | both levels' netlists and cell counts |
-| `make place-ic_regen`, `make place-ic_top` | floorplan, power grid, scan and placement |
-| `make abstract-ic_regen` | the partition's LEF and Liberty views, one corner a session |
-| `make check-floorplan-ic_regen` | the floorplan check of a placed level |
-| `make early-regen`, `make early-top` | `signoff run --early` on the synthesized netlists |
+| `make place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `gds-LEVEL` | a level to that stage, with a database after each |
+| `make views-ic_regen` | the partition's LEF, Liberty (one corner a session), netlist, SPEF and SDC |
+| `make record-LEVEL` | OpenRCX extraction of the final layout and the stage records |
+| `make pnr` | the partition to GDS and views, then the top |
+| `make signoff` | `make pnr`, then `signoff` on both levels and the project's own checks (`scripts/signoff.sh`) |
+| `make check-floorplan-LEVEL`, `make image-LEVEL`, `make layout-image-LEVEL` | floorplan check and pictures |
 
-A stage reruns only when the content of its inputs changes (`flow/stamp.py`).
-`make` uses 4 threads unless `NUM_THREADS` says otherwise.
+A stage reruns only when the content of its inputs or settings changes
+(`flow/stamp.py`). `make` uses 8 threads unless `NUM_THREADS` says otherwise,
+and runs repeat exactly at a fixed count. The project's own checks are
+`scripts/scan_shift.sh` (a shift through every chain at both levels),
+`scripts/flat_timing.sh` (flat timing across the hierarchy in `sta`),
+`scripts/xcheck.sh` (four-state control outputs after reset),
+`scripts/check_floorplan.py`, `scripts/rc_correlation.py` and
+`scripts/stage_margins.py`.
