@@ -240,6 +240,24 @@ pattern rules. Sign-off's own figures are in the next table.
      - 0
      - 0 router markers
      - `First whole sign-off run of the partition <signoff_regen_1.rst>`_
+   * - route-2
+     - ``ic_regen`` (93ebf95, flow 1389112)
+     - GDS
+     - +0.583 extracted
+     - 0.0
+     - +0.028 (fast)
+     - 0
+     - 0 router markers
+     - `Second whole sign-off runs <signoff_2.rst>`_
+   * - route-top-1
+     - ``ic_top`` on route-1's views
+     - GDS
+     - +0.552 at global route
+     - 0.0
+     - +0.116 at global route
+     - 0 after 527 s of global routing
+     - 0 router markers
+     - `Second whole sign-off runs <signoff_2.rst>`_
 
 Sign-off
 --------
@@ -262,3 +280,17 @@ Sign-off
      - structure, crossings, electrical, slack (pending row), lvs, drc,
        record; mutants open
      - `First whole sign-off run of the partition <signoff_regen_1.rst>`_
+   * - signoff-regen-2
+     - ``ic_regen``, route-2
+     - FAIL
+     - +0.146
+     - +0.056
+     - electrical (11 slew pins on one net); mutants open
+     - `Second whole sign-off runs <signoff_2.rst>`_
+   * - signoff-top-1
+     - ``ic_top``, route-top-1
+     - FAIL
+     - passes
+     - passes
+     - crossings, electrical, slack (pending row), equiv, lvs; later checks not ended when recorded
+     - `Second whole sign-off runs <signoff_2.rst>`_
