@@ -70,6 +70,22 @@ Scan shift and flat timing
 every chain of both levels shifts, and the top's chains hold all 33,627 scan
 flops (its own and the four partitions'). The first flat timing run stopped on
 missing files, because sign-off names its SPEF after the kit's corner
-(``slow_1p08V_125C.spef``). The script now takes either name. Note that the
-flat run combines the top of route-top-1 with the partition of route-2, whose
-ports are the same.
+(``slow_1p08V_125C.spef``). The script now takes either name, and the second
+run gave:
+
+.. code-block:: text
+
+   flat: slack in ns       whole block      into a partition   out of a partition
+   flat: mode  corner     setup    hold      setup    hold      setup    hold
+   flat: func  slow     -0.000   0.061      4.419   0.606      1.932   0.325
+   flat: func  fast      2.602   0.002      7.007   0.097      3.279   0.086
+   flat: shift slow      3.061   0.061      3.061   0.607     17.592   0.325
+   flat: shift fast      6.599   0.002      6.599   0.097     18.939   0.086
+   flat: FAIL, reports in build/flat_timing
+
+Each session also failed because some of the partition's exceptions, applied
+under each copy, named cells that it could not find (``object 'NULL' not
+found``). The flat run combines the top of route-top-1 with the partition of
+route-2, whose ports are the same, so its figures mix two partition layouts.
+The top's RTL comparison (``rtl``) failed on the same three scan inputs as
+``equiv``.
