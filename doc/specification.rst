@@ -363,7 +363,10 @@ Scan
 The cell lists contain no latches, so the chains have no lock-up latches and no
 chain mixes clock domains. Each level has two chains on ``core_clk`` and one on
 ``ring_clk``, and the top stitches each partition's chains into its own chain of
-the same clock. The block has three chains.
+the same clock. A top chain runs from ``scan_in`` through the four partitions in
+the order ``u_regen0`` to ``u_regen3``, as the RTL joins them, and then through
+the top's own registers to ``scan_out``, so that every partition pin stays
+connected as the RTL has it. The block has three chains.
 
 .. list-table::
    :header-rows: 1

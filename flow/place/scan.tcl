@@ -6,25 +6,37 @@ set ring_flops [llength [all_registers -clock ring_clk -edge_triggered]]
 set max_length [expr {max(($core_flops + 1) / 2, $ring_flops)}]
 puts "scan: $core_flops core_clk flops, $ring_flops ring_clk flops, chains of at most $max_length"
 
-# Free the top's scan inputs from the first partition
+# Free the top's scan outputs from the last partition
 #
 # The RTL runs scan_in through the four partitions to scan_out. The top's own
-# chains go in front of them, so they start at scan_in and end on temporary
-# ports that are joined to the first partition below.
-set first_partition [$block findInst u_regen0]
-set out_pattern "scan_out\[{}\]"
-if {$first_partition ne "NULL"} {
+# chains go behind them, so that every partition input stays as the RTL has
+# it: they start on temporary ports, which are joined to the last partition's
+# scan outputs below, and end on temporary ports that scan_out takes over.
+set last_partition [$block findInst u_regen3]
+set in_port scan_in
+set out_port scan_out
+set partition_out {}
+if {$last_partition ne "NULL"} {
   for {set bit 0} {$bit < 3} {incr bit} {
-    [$first_partition findITerm "scan_in\[$bit\]"] disconnect
+    set bterm [$block findBTerm "scan_out\[$bit\]"]
+    set net [[$last_partition findITerm "scan_out\[$bit\]"] getNet]
+    if {$bterm eq "NULL" || $net eq "NULL" || [$bterm getNet] ne $net} {
+      puts "Error: scan_out\[$bit\] is not driven by [$last_partition getName]"
+      exit 1
+    }
+    $bterm disconnect
+    $net rename "scan_link\[$bit\]"
+    lappend partition_out $net
   }
-  set out_pattern "scan_top_out\[{}\]"
+  set in_port scan_top_in
+  set out_port scan_top_out
 }
 
 # Stitch two core chains and one ring chain by location
 set_dft_config -clock_mixing no_mix -max_length $max_length \
   -scan_enable_name_pattern scan_en \
-  -scan_in_name_pattern "scan_in\[{}\]" \
-  -scan_out_name_pattern $out_pattern
+  -scan_in_name_pattern "$in_port\[{}\]" \
+  -scan_out_name_pattern "$out_port\[{}\]"
 report_dft_plan
 execute_dft_plan
 
@@ -35,7 +47,7 @@ foreach cell [all_registers -clock ring_clk -edge_triggered] {
 }
 set ring_chain -1
 for {set bit 0} {$bit < 3} {incr bit} {
-  set net [[$block findBTerm "scan_in\[$bit\]"] getNet]
+  set net [[$block findBTerm "$in_port\[$bit\]"] getNet]
   foreach iterm [$net getITerms] {
     if {[lsearch -exact $ring_registers [[$iterm getInst] getName]] >= 0} {
       set ring_chain $bit
@@ -65,11 +77,7 @@ proc swap_ports { first second } {
   }
 }
 if {$ring_chain != 2} {
-  set ports {scan_in scan_out}
-  if {$first_partition ne "NULL"} {
-    set ports {scan_in scan_top_out}
-  }
-  foreach port $ports {
+  foreach port [list $in_port $out_port] {
     set moved [$block findBTerm "$port\[$ring_chain\]"]
     set last [$block findBTerm "$port\[2\]"]
     if {$moved ne "NULL" && $last ne "NULL"} {
@@ -101,7 +109,7 @@ proc chain_flops { net } {
   }
 }
 for {set bit 0} {$bit < 3} {incr bit} {
-  set flops [chain_flops [[$block findBTerm "scan_in\[$bit\]"] getNet]]
+  set flops [chain_flops [[$block findBTerm "$in_port\[$bit\]"] getNet]]
   set last [lindex $flops end]
   if {[llength $flops] < 2 || ![regexp {(^|[.])meta[$]} [$last getName]]} {
     continue
@@ -123,7 +131,7 @@ for {set bit 0} {$bit < 3} {incr bit} {
   puts "scan: chain $bit now ends on [$previous getName] instead of [$last getName]"
 }
 
-# Join the top's chain ends to the first partition
+# Join the top's chains to the last partition
 #
 # The stitcher reuses a port already on the last flop's net instead of making
 # scan_top_out, so each chain is traced to its last flop here.
@@ -141,22 +149,60 @@ proc chain_end { net } {
     set net $next
   }
 }
-if {$first_partition ne "NULL"} {
-  for {set bit 0} {$bit < 3} {incr bit} {
-    set end [chain_end [[$block findBTerm "scan_in\[$bit\]"] getNet]]
-    [$first_partition findITerm "scan_in\[$bit\]"] connect $end
-    puts "scan: chain $bit ends on [$end getName] into [$first_partition getName]"
+if {$last_partition ne "NULL"} {
+  # The stitcher's chain records start on the temporary ports, which a DEF
+  # could then no longer write, so each record starts on the partition pin.
+  # Tcl cannot read a record's ends; the records come in the stitcher's port
+  # order, from before the ring chain moved to bit 2.
+  set chains [[$block getDft] getScanChains]
+  if {[llength $chains] != 3} {
+    puts "Error: [llength $chains] chain records, 3 expected"
+    exit 1
   }
-  # The stitcher's chain records end on the temporary ports, which a DEF can
-  # then no longer write, so each record ends on the partition pin instead.
-  set bit 0
-  foreach chain [[$block getDft] getScanChains] {
-    $chain setScanOut [$first_partition findITerm "scan_in\[$bit\]"]
-    incr bit
+  set record 0
+  foreach chain $chains {
+    set bit $record
+    if {$record == $ring_chain} {
+      set bit 2
+    } elseif {$record == 2} {
+      set bit $ring_chain
+    }
+    $chain setScanIn [$last_partition findITerm "scan_out\[$bit\]"]
+    $chain setScanOut [$block findBTerm "scan_out\[$bit\]"]
+    incr record
+  }
+  for {set bit 0} {$bit < 3} {incr bit} {
+    set start [$block findBTerm "$in_port\[$bit\]"]
+    set start_net [$start getNet]
+    set net [lindex $partition_out $bit]
+    foreach iterm [$start_net getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    odb::dbBTerm_destroy $start
+    odb::dbNet_destroy $start_net
+    set end [chain_end $net]
+    foreach bterm [$end getBTerms] {
+      if {[string match scan_top_out* [$bterm getName]]} {
+        odb::dbBTerm_destroy $bterm
+      }
+    }
+    [$block findBTerm "scan_out\[$bit\]"] connect $end
+    puts "scan: chain $bit runs from [$last_partition getName] to [$end getName] and scan_out\[$bit\]"
   }
   foreach bterm [$block getBTerms] {
-    if {[string match scan_top_out* [$bterm getName]]} {
-      odb::dbBTerm_destroy $bterm
+    if {[string match scan_top_* [$bterm getName]]} {
+      puts "Error: temporary scan port [$bterm getName] is left"
+      exit 1
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match scan_top_* [$net getName]]} {
+      if {[llength [$net getITerms]] > 0} {
+        puts "Error: temporary scan net [$net getName] still connects cells"
+        exit 1
+      }
+      odb::dbNet_destroy $net
     }
   }
 }
