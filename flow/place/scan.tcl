@@ -172,14 +172,14 @@ if {$last_partition ne "NULL"} {
     incr record
   }
   for {set bit 0} {$bit < 3} {incr bit} {
-    set start [$block findBTerm "$in_port\[$bit\]"]
-    set start_net [$start getNet]
+    set start_port [$block findBTerm "$in_port\[$bit\]"]
+    set start_net [$start_port getNet]
     set net [lindex $partition_out $bit]
     foreach iterm [$start_net getITerms] {
       $iterm disconnect
       $iterm connect $net
     }
-    odb::dbBTerm_destroy $start
+    odb::dbBTerm_destroy $start_port
     odb::dbNet_destroy $start_net
     set end [chain_end $net]
     foreach bterm [$end getBTerms] {
