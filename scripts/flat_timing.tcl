@@ -127,7 +127,11 @@ foreach line [split $annotation "\n"] {
   if {[get_ports -quiet $name] ne ""} {
     set net [get_nets -quiet $name]
   }
-  set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+  # An output pin on no net has no loads, and sta names its net NULL
+  set loads 0
+  if {$net ne "" && $net ne "NULL"} {
+    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+  }
   if {$loads == 0} {
     incr unloaded
   } else {
