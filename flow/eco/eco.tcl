@@ -31,6 +31,68 @@ proc extract { tag } {
   file delete $spef
 }
 
+# Find the wires that the detailed router misreads
+#
+# The router's reader of existing wires misses a turn next to a point with a
+# wire extension and then stops on a diagonal segment it made itself
+# (DRT-1010), so the wires of such nets are destroyed and routed again from
+# their guides.
+proc misread_wire { wire } {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set run {}
+  set restart 0
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      return 0
+    }
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+        || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+      set next_layer [[$decoder getLayer] getName]
+      if {$next_layer ne $layer} {
+        set run {}
+      }
+      set layer $next_layer
+      set restart 1
+      continue
+    }
+    if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} {
+      continue
+    }
+    lassign [$decoder getPoint] x y
+    set extended [expr {$op == $odb::dbWireDecoder_POINT_EXT}]
+    if {$restart} {
+      set restart 0
+      if {[llength $run] && [lrange [lindex $run end] 0 1] eq [list $x $y]} {
+        continue
+      }
+      set run {}
+    }
+    lappend run [list $x $y $extended]
+    if {[llength $run] >= 3} {
+      lassign [lindex $run end-2] ax ay aext
+      lassign [lindex $run end-1] bx by bext
+      if {($ax == $bx) != ($bx == $x) && ($aext || $bext || $extended)} {
+        return 1
+      }
+    }
+  }
+}
+
+proc clear_misread_wires { } {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && ![$net isSpecial] && [misread_wire $wire]} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "eco: wires of $cleared nets cleared for the router to lay again"
+}
+
 # Count the pins over a limit at any corner from the violator report
 proc violations { report } {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
@@ -110,6 +172,7 @@ if {[dict get $before slew] + [dict get $before capacitance] + [dict get $before
   elapsed repair_design
 
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  clear_misread_wires
   detailed_route -output_drc $reports/5_3_route_drc.rpt \
     -droute_end_iter 64 -save_guide_updates -verbose 1
   elapsed detailed_route
@@ -119,6 +182,7 @@ if {[dict get $before slew] + [dict get $before capacitance] + [dict get $before
   while {[check_antennas] && $round < 3} {
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
     global_connect
+    clear_misread_wires
     detailed_route -output_drc $reports/5_3_route_drc.rpt \
       -droute_end_iter 64 -save_guide_updates -verbose 1
     incr round
