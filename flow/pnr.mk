@@ -31,7 +31,7 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_MACRO_DIAMETER = 150
 export CTS_BUF_DISTANCE = 250
 
-# ECO margins
+# Electrical ECO margins, in the detailed routing stage
 #
 # Sign-off read 2.80 ns on a net that the flow's own extraction put at 2.53 ns,
 # so the ECO repairs every pin within 20% of its limit.
@@ -185,30 +185,22 @@ $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/5_1_grt.stamp
 
 $(BUILD)/%/5_2_route.stamp: $(BUILD)/%/5_1_grt.odb FORCE
 	+@$(STAMP) $@ --files $(BUILD)/$*/5_1_grt.odb $(LOAD_FILES) $(PNR_FLOW)/route/detail_route.tcl \
-	  --settings $(call stage_settings,$(LOAD_SETTINGS) $(ROUTE_SETTINGS) NUM_THREADS)
+	  $(PNR_FLOW)/eco/eco.tcl $(PNR_FLOW)/report/record.tcl $(RCX_RULES) \
+	  --settings $(call stage_settings,$(LOAD_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) NUM_THREADS)
 
 $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_2_route.stamp
 	mkdir -p $(@D)/logs $(@D)/reports
-	INPUT=$(@D)/5_1_grt.odb OUTPUT=$@ $(PNR_RUN) -log $(@D)/logs/5_2_route.log $(PNR_FLOW)/route/detail_route.tcl
-
-# Electrical ECO on the extracted routed database
-$(BUILD)/%/5_3_eco.stamp: $(BUILD)/%/5_2_route.odb FORCE
-	+@$(STAMP) $@ --files $(BUILD)/$*/5_2_route.odb $(LOAD_FILES) $(RCX_RULES) $(PNR_FLOW)/eco/eco.tcl $(PNR_FLOW)/report/record.tcl \
-	  --settings $(call stage_settings,$(LOAD_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) NUM_THREADS)
-
-$(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_3_eco.stamp
-	mkdir -p $(@D)/logs $(@D)/reports
-	INPUT=$(@D)/5_2_route.odb OUTPUT=$@ RCX_RULES=$(RCX_RULES) \
-	  $(PNR_RUN) -log $(@D)/logs/5_3_eco.log $(PNR_FLOW)/eco/eco.tcl
+	INPUT=$(@D)/5_1_grt.odb OUTPUT=$@ RCX_RULES=$(RCX_RULES) \
+	  $(PNR_RUN) -log $(@D)/logs/5_2_route.log $(PNR_FLOW)/route/detail_route.tcl
 
 # Filler, final database, netlist and GDS
-$(BUILD)/%/final.stamp: $(BUILD)/%/5_3_eco.odb FORCE
-	+@$(STAMP) $@ --files $(BUILD)/$*/5_3_eco.odb $(LOAD_FILES) $(EXTRA_GDS) $(PNR_FLOW)/final/final.tcl $(PNR_FLOW)/report/record.tcl \
+$(BUILD)/%/final.stamp: $(BUILD)/%/5_2_route.odb FORCE
+	+@$(STAMP) $@ --files $(BUILD)/$*/5_2_route.odb $(LOAD_FILES) $(EXTRA_GDS) $(PNR_FLOW)/final/final.tcl $(PNR_FLOW)/report/record.tcl \
 	  --settings $(call stage_settings,$(LOAD_SETTINGS))
 
 $(BUILD)/%/final.odb: $(BUILD)/%/final.stamp
 	mkdir -p $(@D)/logs
-	INPUT=$(@D)/5_3_eco.odb OUTPUT=$@ $(PNR_RUN) -log $(@D)/logs/6_final.log $(PNR_FLOW)/final/final.tcl
+	INPUT=$(@D)/5_2_route.odb OUTPUT=$@ $(PNR_RUN) -log $(@D)/logs/6_final.log $(PNR_FLOW)/final/final.tcl
 
 # Extract the final layout at the slow and fast corners for the stage records
 $(BUILD)/%/reports/6_endpoints_fast.tsv: $(BUILD)/%/final.odb $(PNR_FLOW)/final/record.tcl
@@ -274,7 +266,6 @@ place-%: $(BUILD)/%/3_place.odb ;
 cts-%: $(BUILD)/%/4_cts.odb ;
 grt-%: $(BUILD)/%/5_1_grt.odb ;
 route-%: $(BUILD)/%/5_2_route.odb ;
-eco-%: $(BUILD)/%/5_3_eco.odb ;
 gds-%: $(BUILD)/%/final.gds ;
 record-%: $(BUILD)/%/reports/6_endpoints_fast.tsv ;
 views-ic_regen: $(REGEN)/views/ic_regen.lef
@@ -290,6 +281,6 @@ pnr:
 	$(MAKE) gds-ic_top record-ic_top check-floorplan-ic_top
 
 .PHONY: pnr views-ic_regen
-.NOTINTERMEDIATE: $(foreach stage,2_1_init 2_2_layout 2_floorplan 3_place 4_cts 5_1_grt 5_2_route 5_3_eco final,$(BUILD)/%/$(stage).stamp)
-.PRECIOUS: $(BUILD)/%/final.odb $(BUILD)/%/final.gds $(BUILD)/%/5_3_eco.odb $(BUILD)/%/5_2_route.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/4_cts.odb $(BUILD)/%/2_1_init.odb $(BUILD)/%/2_2_layout.odb $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_place.odb \
+.NOTINTERMEDIATE: $(foreach stage,2_1_init 2_2_layout 2_floorplan 3_place 4_cts 5_1_grt 5_2_route final,$(BUILD)/%/$(stage).stamp)
+.PRECIOUS: $(BUILD)/%/final.odb $(BUILD)/%/final.gds $(BUILD)/%/5_2_route.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/4_cts.odb $(BUILD)/%/2_1_init.odb $(BUILD)/%/2_2_layout.odb $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_place.odb \
   $(BUILD)/%/reports/check_floorplan.txt $(BUILD)/%/reports/3_place.png
