@@ -224,6 +224,7 @@ set report $folder/timing.rpt
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 lappend figures setup_ns [nanoseconds $setup] hold_ns [nanoseconds $hold]
+set slacks [list setup_ns $setup hold_ns $hold]
 say "worst setup slack [nanoseconds $setup] ns, worst hold slack [nanoseconds $hold] ns"
 sta::redirect_file_begin $report
 report_tns -max
@@ -244,7 +245,9 @@ foreach {direction pins} [list into $into out_of $out_of] {
     set ends [find_timing_paths -through $pins -path_delay $delay -group_path_count 10 -sort_by_slack]
     set worst "none"
     if {[llength $ends]} {
-      set worst [format %.3f [get_property [lindex $ends 0] slack]]
+      set slack [get_property [lindex $ends 0] slack]
+      set worst [format %.3f $slack]
+      lappend slacks ${direction}_${check}_ns [expr {$slack * 1e-9}]
       set start [get_full_name [get_property [lindex $ends 0] startpoint]]
       set end [get_full_name [get_property [lindex $ends 0] endpoint]]
       lappend worst_paths "worst $check slack [string map {_ " "} $direction] a partition $worst ns, $start to $end"
@@ -260,9 +263,12 @@ foreach line $worst_paths {
 }
 
 # Judge the slack
-foreach {name value} $figures {
-  if {[string match *_ns $name] && $value ne "none" && $value < 0} {
-    fail "$name is $value"
+#
+# The figures are rounded to the picosecond, so the judgement takes the
+# unrounded slack: -0.0003 ns prints as -0.000 and still fails.
+foreach {name value} $slacks {
+  if {$value < 1e20 && $value < 0} {
+    fail "$name is [format %.4f [expr {$value * 1e9}]]"
   }
 }
 finish
