@@ -171,12 +171,6 @@ if {$last_partition ne "NULL"} {
     $chain setScanOut [$block findBTerm "scan_out\[$bit\]"]
     incr record
   }
-  set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
-  set mouth_y 0
-  foreach name {u_regen2 u_regen3} {
-    set mouth_y [expr {max($mouth_y, [[[$block findInst $name] getBBox] yMax])}]
-  }
-  set mouth_y [expr {$mouth_y + 2 * [$block getDbUnitsPerMicron]}]
   for {set bit 0} {$bit < 3} {incr bit} {
     set start_port [$block findBTerm "$in_port\[$bit\]"]
     set start_net [$start_port getNet]
@@ -193,22 +187,8 @@ if {$last_partition ne "NULL"} {
         odb::dbBTerm_destroy $bterm
       }
     }
-    # Drive scan_out from the mouth of the south channel
-    #
-    # A chain ends anywhere in the spine, and the scan ports sit at the foot
-    # of the channel between the south partitions. Without a buffer at the
-    # channel's mouth, repair buffers the straight line over a partition,
-    # where no row can take them.
-    set port [$block findBTerm "scan_out\[$bit\]"]
-    set port_box [$port getBBox]
-    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$bit"]
-    $buffer setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2}] $mouth_y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $end
-    set port_net [odb::dbNet_create $block "scan_out\[$bit\]"]
-    $port connect $port_net
-    [$buffer findITerm X] connect $port_net
-    puts "scan: chain $bit runs from [$last_partition getName] to [$end getName], [$buffer getName] and scan_out\[$bit\]"
+    [$block findBTerm "scan_out\[$bit\]"] connect $end
+    puts "scan: chain $bit runs from [$last_partition getName] to [$end getName] and scan_out\[$bit\]"
   }
   foreach bterm [$block getBTerms] {
     if {[string match scan_top_* [$bterm getName]]} {
