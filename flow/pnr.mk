@@ -33,7 +33,7 @@ export CTS_BUF_DISTANCE = 250
 
 # Electrical ECO margins, in the detailed routing stage
 #
-# Sign-off read 2.80 ns on a net that the flow's own extraction put at 2.53 ns,
+# Sign-off read 2.80 ns on a net that the flow's nominal extraction put at 2.53 ns,
 # so the ECO repairs every pin within 20% of its limit.
 export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN = 20
@@ -100,13 +100,19 @@ $(TOP)/%: export PLACE_DENSITY = 0.60
 PNR_RUN = $(OPENROAD) -no_init -exit </dev/null
 PNR_PYTHON = $(OPENROAD) -python -exit
 
-# Extraction rules
+# Extraction rules and corners
 #
 # The kit's magic-derived rule sets gave about three times the capacitance of
 # its pattern rules on the partition, and the kit's OpenROAD platform extracts
-# with the pattern rules, so those are used. They hold one nominal model, so the
-# SPEF of every corner is nominal.
+# with the pattern rules, so those are used. They hold one nominal model. The
+# slow and fast corners take its capacitance times 1.12 and 0.88, as the
+# sign-off command's corners do. The kit's max and min magic rule sets lie
+# 1.117 and 0.884 times its nominal set.
 RCX_RULES := $(KIT)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export RC_SCALE_SLOW = 1.12
+export RC_SCALE_TYP = 1.0
+export RC_SCALE_FAST = 0.88
+RCX_SETTINGS := RC_SCALE_SLOW RC_SCALE_TYP RC_SCALE_FAST
 
 # Stage stamps
 #
@@ -186,7 +192,7 @@ $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/5_1_grt.stamp
 $(BUILD)/%/5_2_route.stamp: $(BUILD)/%/5_1_grt.odb FORCE
 	+@$(STAMP) $@ --files $(BUILD)/$*/5_1_grt.odb $(LOAD_FILES) $(PNR_FLOW)/route/detail_route.tcl \
 	  $(PNR_FLOW)/eco/eco.tcl $(PNR_FLOW)/report/record.tcl $(RCX_RULES) \
-	  --settings $(call stage_settings,$(LOAD_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) NUM_THREADS)
+	  --settings $(call stage_settings,$(LOAD_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) $(RCX_SETTINGS) NUM_THREADS)
 
 $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_2_route.stamp
 	mkdir -p $(@D)/logs $(@D)/reports
@@ -226,7 +232,8 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.odb $(PNR_FLOW)/final/gds.py
 # recipe sets the partition's own.
 $(REGEN)/views/ic_regen.stamp: $(REGEN)/final.odb FORCE
 	+@$(STAMP) $@ --files $(REGEN)/final.odb $(PNR_FLOW)/floorplan/load.tcl $(TECH)/tech.tcl $(TECH)/rc.tcl \
-	  $(TECH)/dont_use.tcl constraints/ic_regen.sdc $(PNR_FLOW)/views/views.tcl $(RCX_RULES)
+	  $(TECH)/dont_use.tcl constraints/ic_regen.sdc $(PNR_FLOW)/views/views.tcl $(RCX_RULES) \
+	  --settings $(call stage_settings,$(RCX_SETTINGS))
 
 $(REGEN)/views/ic_regen.lef: $(REGEN)/views/ic_regen.stamp
 	mkdir -p $(@D) $(REGEN)/logs

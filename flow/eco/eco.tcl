@@ -8,16 +8,23 @@
 # back from the database, and the router's reader misplaces segments next to a
 # wire extension (DRT-1010 and some 360,000 false shorts on the partition).
 
-# Extract the routed wires, nominal at every corner as the pattern rules are
+# Extract the routed wires at each corner
+#
+# The pattern rules are nominal, so each corner scales the capacitance by its
+# factor from the flow's settings. adjust_rc scales by the ratio to the factor
+# it was last given, so each use ends with a factor of 1 again.
+define_process_corner -ext_model_index 0 X
 proc extract_routes { tag } {
-  set spef [file join [file dirname $::env(OUTPUT)] 5_2_eco_$tag.spef]
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
   foreach corner $::env(CORNERS) {
+    set spef [file join [file dirname $::env(OUTPUT)] 5_2_eco_${tag}_$corner.spef]
+    set scale $::env(RC_SCALE_[string toupper $corner])
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    adjust_rc -cc_factor $scale -gndc_factor $scale
+    write_spef $spef
+    adjust_rc -cc_factor 1.0 -gndc_factor 1.0
     read_spef -corner $corner $spef
+    file delete $spef
   }
-  file delete $spef
 }
 
 # Count the pins over a limit at any corner from the violator report

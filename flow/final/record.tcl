@@ -11,6 +11,7 @@ file mkdir $reports
 # Extract at this corner
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+adjust_rc -cc_factor $::env(RC_SCALE_[string toupper $corner]) -gndc_factor $::env(RC_SCALE_[string toupper $corner])
 set spef [file join [file dirname $::env(INPUT)] final_$corner.spef]
 write_spef $spef
 read_spef $spef

@@ -10,6 +10,7 @@ set design $::env(DESIGN)
 # Extract the routed wires at this corner
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+adjust_rc -cc_factor $::env(RC_SCALE_[string toupper $corner]) -gndc_factor $::env(RC_SCALE_[string toupper $corner])
 write_spef $views/${design}_$corner.spef
 read_spef $views/${design}_$corner.spef
 report_parasitic_annotation
