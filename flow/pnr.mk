@@ -31,12 +31,13 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_MACRO_DIAMETER = 150
 export CTS_BUF_DISTANCE = 250
 
-# Electrical ECO margins, in the detailed routing stage
+# Repair margins at global route
 #
-# Sign-off read 2.80 ns on a net that the flow's nominal extraction put at 2.53 ns,
-# so the ECO repairs every pin within 20% of its limit.
-export ECO_SLEW_MARGIN = 20
-export ECO_CAP_MARGIN = 20
+# With 20% on the estimates, the partition's route-2 left 11 pins over the slow
+# corner's slew limit at sign-off (2.797 ns against 2.507 ns), so repair at
+# global route keeps 40% of every limit free.
+export GRT_SLEW_MARGIN = 40
+export GRT_CAP_MARGIN = 40
 
 # Stage margins
 export CTS_SETUP_MARGIN = 0.10
@@ -127,11 +128,10 @@ INIT_SETTINGS := NETLIST UTILIZATION CORE_ASPECT CORE_MARGIN HOLD_CELLS_PER_INPU
   PIN_HALO PIN_FIELD MIN_BAND CHANNEL MIN_SPINE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 LAYOUT_SETTINGS := PIN_HALO SIDE_HALO MACRO_GAP PIN_FIELD PIN_PITCH PIN_CORNER SIDE_PIN_PITCH LINK_PIN_PITCH \
   SPINE_EAST_LOGIC CAPTURE_ROWS MACRO_PLACEMENT PIN_SIDES CHANNEL_PAIRS
-PLACE_SETTINGS := PLACE_DENSITY CHANNEL_PAIRS
+PLACE_SETTINGS := PLACE_DENSITY
 CTS_SETTINGS := CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_DIAMETER CTS_BUF_DISTANCE CTS_SETUP_MARGIN CTS_HOLD_MARGIN
-GRT_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_SETUP_MARGIN GRT_HOLD_MARGIN
+GRT_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_SLEW_MARGIN GRT_CAP_MARGIN
 ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-ECO_SETTINGS := ECO_SLEW_MARGIN ECO_CAP_MARGIN
 
 # Floorplan
 $(BUILD)/%/2_1_init.stamp: $(BUILD)/%/synth.v $(TECH)/tech.tcl FORCE
@@ -191,13 +191,11 @@ $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/5_1_grt.stamp
 
 $(BUILD)/%/5_2_route.stamp: $(BUILD)/%/5_1_grt.odb FORCE
 	+@$(STAMP) $@ --files $(BUILD)/$*/5_1_grt.odb $(LOAD_FILES) $(PNR_FLOW)/route/detail_route.tcl \
-	  $(PNR_FLOW)/eco/eco.tcl $(PNR_FLOW)/report/record.tcl $(RCX_RULES) \
-	  --settings $(call stage_settings,$(LOAD_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) $(RCX_SETTINGS) NUM_THREADS)
+	  --settings $(call stage_settings,$(LOAD_SETTINGS) $(ROUTE_SETTINGS) NUM_THREADS)
 
 $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_2_route.stamp
 	mkdir -p $(@D)/logs $(@D)/reports
-	INPUT=$(@D)/5_1_grt.odb OUTPUT=$@ RCX_RULES=$(RCX_RULES) \
-	  $(PNR_RUN) -log $(@D)/logs/5_2_route.log $(PNR_FLOW)/route/detail_route.tcl
+	INPUT=$(@D)/5_1_grt.odb OUTPUT=$@ $(PNR_RUN) -log $(@D)/logs/5_2_route.log $(PNR_FLOW)/route/detail_route.tcl
 
 # Filler, final database, netlist and GDS
 $(BUILD)/%/final.stamp: $(BUILD)/%/5_2_route.odb FORCE

@@ -3,13 +3,15 @@ include = "signoff/ic_top.limits.toml"
 patience = 3
 design = "designs/ic_top.json"
 
+# the top's and the partition's results; -D top=FOLDER or -D regen=FOLDER judges kept copies
 [vars]
+top = "build/ic_top"
 regen = "build/ic_regen"
 
 [files]
-synth = "build/ic_top/synth.v"
-odb = "build/ic_top/final.odb"
-gds = "build/ic_top/final.gds"
+synth = "$top/synth.v"
+odb = "$top/final.odb"
+gds = "$top/final.gds"
 
 # scan ports in functional mode, then every port in shift mode
 [[timing.port]]

@@ -30,49 +30,6 @@ elapsed scan
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 elapsed buffer_ports
 
-# Move the buffers of channel ports to the channel's mouth
-#
-# A port over a channel between partitions sits at the die's edge beyond the
-# partitions' ends. Left there, its buffer's net to the spine can take its
-# Steiner corner over a partition, where repair buffers find no row
-# (DPL-0036 at global route on 11 link inputs). At the mouth on the spine side,
-# the port's own net runs straight down the channel.
-if {[info exists ::env(CHANNEL_PAIRS)] && $::env(CHANNEL_PAIRS) ne ""} {
-  set gap [expr {2 * [$block getDbUnitsPerMicron]}]
-  set moved 0
-  foreach pair $::env(CHANNEL_PAIRS) {
-    lassign [split $pair |] left right
-    set first [[$block findInst $left] getBBox]
-    set second [[$block findInst $right] getBBox]
-    set channel_left [expr {min([$first xMax], [$second xMax])}]
-    set channel_right [expr {max([$first xMin], [$second xMin])}]
-    set bottom [expr {max([$first yMin], [$second yMin])}]
-    set top [expr {min([$first yMax], [$second yMax])}]
-    foreach bterm [$block getBTerms] {
-      set net [$bterm getNet]
-      set box [$bterm getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      if {$net eq "NULL" || $x < $channel_left || $x > $channel_right || [llength [$net getITerms]] != 1} {
-        continue
-      }
-      set buffer [[lindex [$net getITerms] 0] getInst]
-      if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
-        continue
-      }
-      if {[$box yMin] >= $top} {
-        set y [expr {$bottom - $gap - [[$buffer getMaster] getHeight]}]
-      } elseif {[$box yMax] <= $bottom} {
-        set y [expr {$top + $gap}]
-      } else {
-        continue
-      }
-      $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
-      incr moved
-    }
-  }
-  puts "place: $moved channel port buffers moved to the channel mouths"
-}
-
 # Repair slew, capacitance and fanout with the production buffers
 estimate_parasitics -placement
 repair_design

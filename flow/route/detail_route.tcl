@@ -1,7 +1,6 @@
 # Detailed routing
 
 source [file join [file dirname [info script]] .. floorplan load.tcl]
-source [file join [file dirname [info script]] .. report record.tcl]
 set ::clock_tree_built 1
 read_design_state $::env(INPUT)
 set block [ord::get_db_block]
@@ -31,9 +30,6 @@ while {[check_antennas] && $round < 3} {
   incr round
   elapsed "antenna round $round"
 }
-
-# Repair the slew and load that the extracted routes break
-source [file join [file dirname [info script]] .. eco eco.tcl]
 check_antennas -report_file $reports/5_2_antennas.rpt
 
 write_db $::env(OUTPUT)

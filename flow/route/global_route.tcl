@@ -102,12 +102,17 @@ write_wire_caps $reports/5_1_wire_caps.tsv
 
 # Repair on global-route parasitics
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_pin_swap -max_passes 4
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin 0.0
 set_dont_use [get_lib_cells $hold_cells]
-detailed_placement
+
+# Legalize with room to leave a partition
+#
+# Repair lays buffers along a net's Steiner tree, which at the top can run over
+# a partition, where the nearest row is up to 960 um away.
+detailed_placement -max_displacement {2500 1000}
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 elapsed repair_timing
 

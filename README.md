@@ -94,7 +94,7 @@ placed partition and the synthesized top.
 |---|---|
 | `make tech` | technology set-up, production cell lists and wire table in `build/tech` |
 | `make synth` | both levels' netlists and cell counts |
-| `make place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `gds-LEVEL` | a level to that stage, with a database after each; `route-LEVEL` includes antenna repair and the electrical ECO on the extracted routes |
+| `make place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `gds-LEVEL` | a level to that stage, with a database after each; `route-LEVEL` includes antenna repair |
 | `make views-ic_regen` | the partition's LEF, Liberty (one corner a session), netlist, SPEF and SDC |
 | `make record-LEVEL` | OpenRCX extraction of the final layout and the stage records |
 | `make pnr` | the partition to GDS and views, then the top |
