@@ -148,6 +148,8 @@ module ic_regen
   logic [23:0] user_code [LOCAL_USERS];
   logic [15:0] user_offset [LOCAL_USERS];
   logic [7:0] user_gain [LOCAL_USERS];
+  logic [15:0] start_chip;
+  logic [3:0] start_frame;
   logic [SLOTS-1:0] slot_enable;
   logic [2:0] slot_user [SLOTS];
   logic [7:0] slot_delay [SLOTS];
@@ -168,6 +170,8 @@ module ic_regen
     .user_code(user_code),
     .user_offset(user_offset),
     .user_gain(user_gain),
+    .start_chip(start_chip),
+    .start_frame(start_frame),
     .slot_enable(slot_enable),
     .slot_user(slot_user),
     .slot_delay(slot_delay)
@@ -221,6 +225,8 @@ module ic_regen
     .test_mode(test_mode),
     .chip_start(chip_start_q),
     .frame_start(frame_start_q),
+    .start_chip(start_chip),
+    .start_frame(start_frame),
     .user_offset(user_offset),
     .slot_enable(slot_enable),
     .slot_user(slot_user),

@@ -21,6 +21,9 @@ module regen_regs
   output logic [15:0] user_offset [LOCAL_USERS],
   output logic [7:0] user_gain [LOCAL_USERS],
 
+  output logic [15:0] start_chip,
+  output logic [3:0] start_frame,
+
   output logic [SLOTS-1:0] slot_enable,
   output logic [2:0] slot_user [SLOTS],
   output logic [7:0] slot_delay [SLOTS]
@@ -28,6 +31,7 @@ module regen_regs
 
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_SLOT_COUNT = 8'h01;
+  localparam logic [7:0] ADDRESS_START_COUNT = 8'h02;
   localparam logic [7:0] ADDRESS_CNT_LATE = 8'h08;
   localparam logic [7:0] ADDRESS_CODE = 8'h10;
   localparam logic [7:0] ADDRESS_OFFSET = 8'h18;
@@ -50,6 +54,28 @@ module regen_regs
       end else if (count_event[n] & (counter[n] != 16'hFFFF)) begin
         counter[n] <= counter[n] + 16'd1;
       end
+    end
+  end
+
+  // Start count
+  // A chip beyond the frame drops the whole write. Only the low four bits of
+  // the frame are kept, because the partition counts frames modulo 16.
+  logic start_clk;
+
+  clock_gate u_start_gate (
+    .clk(clk),
+    .enable(reg_write & (reg_address == ADDRESS_START_COUNT) & (reg_write_data[15:0] < 16'(CHIPS_PER_FRAME))),
+    .test_enable(test_mode),
+    .gated_clk(start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_chip <= '0;
+      start_frame <= '0;
+    end else begin
+      start_chip <= reg_write_data[15:0];
+      start_frame <= reg_write_data[19:16];
     end
   end
 
@@ -154,6 +180,7 @@ module regen_regs
   logic [$clog2(SLOTS)-1:0] slot_index;
   logic read_id;
   logic read_slot_count;
+  logic read_start;
   logic read_counter;
   logic read_code;
   logic read_offset;
@@ -165,6 +192,7 @@ module regen_regs
 
   assign read_id = reg_read & (reg_address == ADDRESS_ID);
   assign read_slot_count = reg_read & (reg_address == ADDRESS_SLOT_COUNT);
+  assign read_start = reg_read & (reg_address == ADDRESS_START_COUNT);
   assign read_counter = reg_read & (reg_address[7:2] == ADDRESS_CNT_LATE[7:2]);
   assign read_code = reg_read & (reg_address[7:3] == ADDRESS_CODE[7:3]);
   assign read_offset = reg_read & (reg_address[7:3] == ADDRESS_OFFSET[7:3]);
@@ -173,6 +201,7 @@ module regen_regs
 
   assign reg_read_data = ({32{read_id}} & REGEN_ID)
                        | ({32{read_slot_count}} & 32'(SLOTS))
+                       | ({32{read_start}} & {12'd0, start_frame, start_chip})
                        | ({32{read_counter}} & {16'd0, counter[reg_address[1:0]]})
                        | ({32{read_code}} & {8'd0, user_code[user_index]})
                        | ({32{read_offset}} & {16'd0, user_offset[user_index]})

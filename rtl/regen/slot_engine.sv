@@ -10,6 +10,8 @@ module slot_engine
 
   input  logic chip_start,
   input  logic frame_start,
+  input  logic [15:0] start_chip,
+  input  logic [3:0] start_frame,
 
   input  logic [15:0] user_offset [LOCAL_USERS],
 
@@ -69,26 +71,39 @@ module slot_engine
   logic [15:0] chip_next;
   logic [15:0] chip_following;
   logic [3:0] frame;
-  logic frame_seen;
+  logic started;
   logic [LOCAL_USERS-1:0] boundary_ahead;
   logic [LOCAL_USERS-1:0] boundary_now;
   logic [3:0] tick_delay;
 
   // Count chips and frames
-  assign chip_next = (chip == LAST_CHIP) ? 16'd0 : chip + 16'd1;
+  // The first chip takes the start count, and frame_start always starts chip 0.
+  always_comb begin
+    if (!started) begin
+      chip_next = start_chip;
+    end else if (chip == LAST_CHIP) begin
+      chip_next = '0;
+    end else begin
+      chip_next = chip + 16'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chip <= '0;
       frame <= '0;
-      frame_seen <= 1'b0;
+      started <= 1'b0;
     end else if (chip_start) begin
+      started <= 1'b1;
       if (frame_start) begin
         chip <= '0;
-        frame <= frame_seen ? frame + 4'd1 : 4'd0;
-        frame_seen <= 1'b1;
       end else begin
         chip <= chip_next;
+      end
+      if (!started) begin
+        frame <= start_frame;
+      end else if (frame_start) begin
+        frame <= frame + 4'd1;
       end
     end
   end

@@ -3,6 +3,8 @@ module chip_timer (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        beat,
+  input  logic [15:0] start_chip,
+  input  logic [11:0] start_frame,
   output logic        chip_edge,
   output logic        chip_begin,
   output logic [15:0] chip_count,
@@ -14,6 +16,7 @@ module chip_timer (
   logic odd_beat;
   logic started;
   logic last_chip;
+  logic first_frame;
   logic frame_begin;
   logic chip_delayed;
   logic frame_delayed;
@@ -21,6 +24,7 @@ module chip_timer (
   // Mark the beats that start a chip
   assign chip_edge = beat && !odd_beat;
   assign last_chip = (chip_count == 16'(ic_pkg::CHIPS_PER_FRAME - 1));
+  assign first_frame = !started && (start_chip == 16'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -30,7 +34,7 @@ module chip_timer (
     end
   end
 
-  // Count chips and frames from the first beat
+  // Count chips and frames from the first beat, which takes the start count
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       started <= 1'b0;
@@ -39,8 +43,8 @@ module chip_timer (
     end else if (chip_edge) begin
       started <= 1'b1;
       if (!started) begin
-        chip_count <= 16'd0;
-        frame_count <= 12'd0;
+        chip_count <= start_chip;
+        frame_count <= start_frame;
       end else if (last_chip) begin
         chip_count <= 16'd0;
         frame_count <= frame_count + 12'd1;
@@ -57,7 +61,7 @@ module chip_timer (
       frame_begin <= 1'b0;
     end else begin
       chip_begin <= chip_edge;
-      frame_begin <= chip_edge && (!started || last_chip);
+      frame_begin <= chip_edge && (first_frame || last_chip);
     end
   end
 

@@ -44,6 +44,8 @@ module ic_top (
   logic             chip_begin;
   logic [15:0]      chip_count;
   logic [11:0]      frame_count;
+  logic [15:0]      start_chip;
+  logic [11:0]      start_frame;
   logic [3:0]       chip_start;
   logic [3:0]       frame_start;
 
@@ -128,6 +130,8 @@ module ic_top (
     .clk(core_clk),
     .rst_n(core_reset_n),
     .beat(timing_valid),
+    .start_chip(start_chip),
+    .start_frame(start_frame),
     .chip_edge(chip_edge),
     .chip_begin(chip_begin),
     .chip_count(chip_count),
@@ -412,6 +416,8 @@ module ic_top (
     .drop_count(drop_count),
     .threshold(threshold),
     .align_delay(align_delay),
+    .start_chip(start_chip),
+    .start_frame(start_frame),
     .user_table(user_table),
     .user_write(user_write),
     .user_index(user_index),

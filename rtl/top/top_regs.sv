@@ -13,6 +13,8 @@ module top_regs (
   input  logic [3:0][15:0] drop_count,
   output logic [7:0]       threshold,
   output logic [8:0]       align_delay,
+  output logic [15:0]      start_chip,
+  output logic [11:0]      start_frame,
   output logic [31:0][5:0] user_table,
   output logic             user_write,
   output logic [4:0]       user_index,
@@ -24,6 +26,7 @@ module top_regs (
   localparam logic [7:0] ADDRESS_ALIGN_DELAY = 8'h02;
   localparam logic [7:0] ADDRESS_CHIP_COUNT = 8'h03;
   localparam logic [7:0] ADDRESS_FRAME_COUNT = 8'h04;
+  localparam logic [7:0] ADDRESS_START_COUNT = 8'h05;
   localparam logic [7:0] ADDRESS_COUNT = 8'h08;
   localparam logic [7:0] ADDRESS_USER = 8'h20;
 
@@ -47,6 +50,18 @@ module top_regs (
       if ((reg_address == ADDRESS_ALIGN_DELAY) && (reg_write_data[8:0] != 9'd0)) begin
         align_delay <= reg_write_data[8:0];
       end
+    end
+  end
+
+  // Write the start count
+  // A chip beyond the frame drops the whole write, as OFFSET does in the partitions.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_chip <= 16'd0;
+      start_frame <= 12'd0;
+    end else if (reg_write && (reg_address == ADDRESS_START_COUNT) && (reg_write_data[15:0] < 16'(ic_pkg::CHIPS_PER_FRAME))) begin
+      start_chip <= reg_write_data[15:0];
+      start_frame <= reg_write_data[27:16];
     end
   end
 
@@ -80,6 +95,7 @@ module top_regs (
         ADDRESS_ALIGN_DELAY: reg_read_data = {23'd0, align_delay};
         ADDRESS_CHIP_COUNT: reg_read_data = {16'd0, chip_count};
         ADDRESS_FRAME_COUNT: reg_read_data = {20'd0, frame_count};
+        ADDRESS_START_COUNT: reg_read_data = {4'd0, start_frame, start_chip};
         default: reg_read_data = 32'd0;
       endcase
     end
