@@ -31,6 +31,7 @@ class Builder:
         self.run = Run(name, strict)
         self.random = random.Random(seed)
         self.stream = []
+        self.first = 0
         self.estimates = {}
 
     # Resets and configuration
@@ -47,9 +48,15 @@ class Builder:
     def read(self, step, hop, address):
         return self.run.ring(step, hop, 1, address)
 
-    def configure(self, users, threshold=THRESHOLD, delay=37, step=None):
+    def start_count(self, step, chip, frame=0):
+        for hop in range(5):
+            self.write(step, hop, 0x05 if hop == 0 else 0x02, frame << 16 | chip)
+
+    def configure(self, users, threshold=THRESHOLD, delay=37, step=None, start=None):
         if step is None:
             step = self.run.idle(8)
+        if start is not None:
+            self.start_count(step, *start)
         if threshold is not None:
             self.write(step, 0, 0x01, threshold)
         if delay is not None:
@@ -68,15 +75,24 @@ class Builder:
 
     # Streams
 
-    def start_stream(self, chips):
-        self.stream = self.run.beats(2 * chips)
+    def before_stream(self):
+        """A step after every access queued so far, for jobs judged at the reset count."""
+        self.run.sync()
+        return self.run.idle(8)
+
+    def start_stream(self, chips, first=0):
+        """Beats for chips first to chips - 1, where first is the start count's chip."""
+        self.first = first
+        self.stream = self.run.beats(2 * (chips - first))
         self.estimates = {}
 
     def extend_stream(self, chips):
         self.stream += self.run.beats(2 * chips)
 
     def beat(self, chip, half=0):
-        return self.stream[2 * chip + half]
+        if chip < self.first:
+            raise CaseError("chip %d comes before the stream" % chip)
+        return self.stream[2 * (chip - self.first) + half]
 
     def send(self, chip, words, offset=0):
         self.run.dec(self.beat(chip), offset, words)
@@ -183,19 +199,35 @@ def run_workload(seed):
     for user in users:
         if user.local == 1:
             user.local = 6
+    # Start the stream 30 chips before the first user's frame 0, with the jobs judged before it
+    # Frame 16 is frame 0 in the partitions, which keep four bits of it.
+    first = 440
     build.power_on()
-    build.configure(users)
-    build.run.sync()
+    build.configure(users, start=(first, 16))
     build.run.comments.append("every slot of every partition regenerates from its user's frame 0")
 
-    chips = 930
-    build.start_stream(chips)
-    build.spread_estimates(4, build.finger_estimates(users))
+    estimates = build.finger_estimates(users)
+    step = build.before_stream()
     processes = {}
     for n, user in sorted(enumerate(users), key=lambda pair: pair[1].offset):
         sf = (0, 1, 2, 0)[n % 4]
         processes[user.number] = n // 4 % 4
-        build.send(3, build.message(user, processes[user.number], n % 2, 1, sf, 0))
+        build.run.dec(step, 0, build.message(user, processes[user.number], n % 2, 1, sf, 0))
+
+    # Retransmit every failed user's running process after another user's USER write
+    # They name another frame, so they are late, and each must still be combined because the write
+    # sets only the stale bits of the user it names.
+    step = build.before_stream()
+    build.write(step, 0, 0x20 + 31, 0)
+    step = build.before_stream()
+    for n, user in enumerate(users):
+        if n % 2 == 0:
+            build.run.dec(step, 0, build.message(user, processes[user.number], 0, 0, (0, 1, 2, 0)[n % 4], 5))
+    build.run.sync()
+
+    chips = 930
+    build.start_stream(chips, first)
+    build.spread_estimates(first + 4, estimates)
 
     # Burst into the two processes after each user's running one
     burst = []
@@ -208,14 +240,6 @@ def run_workload(seed):
     build.run.mark(step, "burst_begin", len(burst) - headers)
     build.run.dec(step, 0, burst)
     build.run.mark(step, "burst_end")
-
-    # Retransmit every failed user's running process after another user's USER write
-    # They arrive after user chip 38,001, so they are late, and each must still be combined because
-    # the write sets only the stale bits of the user it names.
-    build.write(build.beat(200), 0, 0x20 + 31, 0)
-    for n, user in enumerate(users):
-        if n % 2 == 0:
-            build.send(240, build.message(user, processes[user.number], 0, 0, (0, 1, 2, 0)[n % 4], 0))
 
     build.finish(counter_reads())
     expected = Expected(build.run)
@@ -240,6 +264,8 @@ def chip_of(user, frame, user_chip):
 def run_frames(seed):
     """About one frame: users at their own offsets, job changes at every boundary."""
     build = Builder("frames", seed)
+    # Start in frame 1, so that jobs regenerate in frames 1 and 2 and frame 3 jobs are judged
+    base = 1
     p0 = build.users(8, [0], [440, 480, 520, 560, 600, 650, 700, 740], fingers=2, gain=(10, 22))
     p0[0].slots[0] = (p0[0].slots[0][0], 255)
     p0[6].slots[1] = (p0[6].slots[1][0], 0)
@@ -254,20 +280,20 @@ def run_frames(seed):
     soft = [build.user(14, 1, 2, 800, fingers=0), build.user(15, 2, 2, 900, fingers=0)]
     for user in soft:
         user.slots = [(8, build.random.randint(0, 255))]
-    soft_jobs = [build.message(user, 0, 0, 1, 0, 0) for user in soft]
+    soft_jobs = [build.message(user, 0, 0, 1, 0, base) for user in soft]
     soft_estimates = build.finger_estimates(soft)
 
     # Hold an SF 64 passed job in one more user of partitions 1 to 3, whose frame 1 job fits at user chip 16,700
     # only if the running job has released its entries. The users have no slots.
     held = [build.user(16, 1, 3, 1100, fingers=0), build.user(17, 2, 3, 1200, fingers=0),
             build.user(18, 3, 2, 1300, fingers=0)]
-    held_jobs = [(build.message(user, 0, 1, 1, 0, 0), build.message(user, 1, 1, 1, 0, 1)) for user in held]
+    held_jobs = [(build.message(user, 0, 1, 1, 0, base), build.message(user, 1, 1, 1, 0, base + 1)) for user in held]
     build.random = main_random
 
     build.power_on()
-    build.configure(users)
+    build.configure(users, start=(0, base))
     build.run.sync()
-    build.run.comments.append("partition 0 rebuilds eight passed users at once, frames 0 and 1")
+    build.run.comments.append("partition 0 rebuilds eight passed users at once, frames 1 and 2")
 
     chips = 39420
     build.start_stream(chips)
@@ -282,27 +308,27 @@ def run_frames(seed):
     # Frame 0 jobs
     # The SF 128 job goes last, so that a user that took the latest header's SF would release at the wrong rate.
     for user in p0[:2] + p0[3:7]:
-        build.send(2, build.message(user, 0, 1, 1, 0, 0))
-    build.run.dec(build.beat(100), 1, build.message(p0[7], 0, 1, 1, 0, 0) + build.message(p0[2], 0, 1, 1, 1, 0))
-    build.send(10, build.message(others[4], 2, 1, 1, 0, 0))
-    build.send(3, build.message(others[0], 1, 0, 1, 1, 0))
-    build.send(3, build.message(others[1], 2, 1, 1, 2, 0))
-    build.send(3, build.message(others[2], 3, 0, 1, 0, 9, values=[7] * 300 + [-8] * 300))
-    build.send(5000, build.message(others[2], 3, 0, 0, 0, 0))
-    build.send(29000, build.message(others[3], 0, 1, 1, 0, 0))
-    build.send(1000, build.message(others[5], 1, 1, 1, 1, 1))
+        build.send(2, build.message(user, 0, 1, 1, 0, base))
+    build.run.dec(build.beat(100), 1, build.message(p0[7], 0, 1, 1, 0, base) + build.message(p0[2], 0, 1, 1, 1, base))
+    build.send(10, build.message(others[4], 2, 1, 1, 0, base))
+    build.send(3, build.message(others[0], 1, 0, 1, 1, base))
+    build.send(3, build.message(others[1], 2, 1, 1, 2, base))
+    build.send(3, build.message(others[2], 3, 0, 1, 0, base + 9, values=[7] * 300 + [-8] * 300))
+    build.send(5000, build.message(others[2], 3, 0, 0, 0, base))
+    build.send(29000, build.message(others[3], 0, 1, 1, 0, base))
+    build.send(1000, build.message(others[5], 1, 1, 1, 1, base + 1))
 
     # Frame 1 jobs while frame 0 regenerates
     # Four users with an SF 64 job running are refused at user chip 16,600 and fit at 16,645.
     for user in (p0[0], p0[1], p0[6], p0[7]):
-        build.send(chip_of(user, 0, 16600), build.message(user, 1, 1, 1, 0, 1))
-        build.send(chip_of(user, 0, 16645), build.message(user, 1, 1, 1, 0, 1))
-    build.send(chip_of(p0[2], 0, 10000), build.message(p0[2], 1, 1, 1, 0, 1))
-    build.send(chip_of(p0[3], 0, 20000), build.message(p0[3], 1, 1, 1, 2, 1))
-    build.send(chip_of(p0[4], 0, 25000), build.message(p0[4], 1, 1, 1, 0, 1))
-    build.send(chip_of(p0[5], 0, 37000), build.message(p0[5], 2, 0, 1, 1, 1))
-    build.send(chip_of(p0[6], 0, 30000), build.message(p0[6], 1, 0, 1, 0, 1))
-    build.send(chip_of(p0[6], 0, 38100), build.message(p0[6], 2, 1, 1, 0, 1))
+        build.send(chip_of(user, 0, 16600), build.message(user, 1, 1, 1, 0, base + 1))
+        build.send(chip_of(user, 0, 16645), build.message(user, 1, 1, 1, 0, base + 1))
+    build.send(chip_of(p0[2], 0, 10000), build.message(p0[2], 1, 1, 1, 0, base + 1))
+    build.send(chip_of(p0[3], 0, 20000), build.message(p0[3], 1, 1, 1, 2, base + 1))
+    build.send(chip_of(p0[4], 0, 25000), build.message(p0[4], 1, 1, 1, 0, base + 1))
+    build.send(chip_of(p0[5], 0, 37000), build.message(p0[5], 2, 0, 1, 1, base + 1))
+    build.send(chip_of(p0[6], 0, 30000), build.message(p0[6], 1, 0, 1, 0, base + 1))
+    build.send(chip_of(p0[6], 0, 38100), build.message(p0[6], 2, 1, 1, 0, base + 1))
 
     # Move one finger of every user after its boundary
     # Each move waits for the user's next boundary, after the global frame start.
@@ -312,9 +338,12 @@ def run_frames(seed):
 
     # Frame 2 jobs before the frame 0 jobs have left the queue
     # The SF 128 job of user 2 fits only with the release count of its SF 128 frame 0 job.
-    build.send(chip_of(p0[0], 1, 100), build.message(p0[0], 2, 1, 1, 1, 2))
-    build.send(chip_of(p0[2], 1, 100), build.message(p0[2], 2, 1, 1, 1, 2))
-    build.send(chip_of(p0[4], 1, 100), build.message(p0[4], 2, 1, 1, 0, 2))
+    build.send(chip_of(p0[0], 1, 100), build.message(p0[0], 2, 1, 1, 1, base + 2))
+    build.send(chip_of(p0[2], 1, 100), build.message(p0[2], 2, 1, 1, 1, base + 2))
+    build.send(chip_of(p0[4], 1, 100), build.message(p0[4], 2, 1, 1, 0, base + 2))
+
+    # Judge user 1's own frame 3 job after the other users' ones, which must leave its descriptor free
+    build.send(chip_of(p0[1], 1, 200), build.message(p0[1], 2, 0, 1, 0, base + 2))
 
     # Compare every beat near a boundary, one in 16 elsewhere
     windows = []
@@ -343,14 +372,11 @@ def run_messages(seed):
     build = Builder("messages", seed)
     offsets = [480, 520, 560, 600, 640, 680, 720, 760]
     users = build.users(8, [0, 1, 2, 3], offsets)
+    first = 450
     build.power_on()
-    build.configure(users)
-    build.run.sync()
+    build.configure(users, start=(first, 0))
     build.run.comments.append("every forwarded message is at SF 64, the largest process")
-
-    chips = 1075
-    build.start_stream(chips)
-    build.spread_estimates(4, build.finger_estimates(users))
+    estimates = build.finger_estimates(users)
     u = users
     low = THRESHOLD - 1
     decoy = m.header_word(u[2].number, 0, 0x80, 0, 1, 0, 3, 38, 0)
@@ -383,12 +409,18 @@ def run_messages(seed):
     queue += build.message(u[6], 1, 0, 1, 0, 9)
     queue += build.message(u[7], 2, 0, 1, 0, 9, values=[6] * 600)
     control = build.message(u[7], 2, 0, 0, 0, 0, values=[build.random.randint(-3, 7) for _ in range(600)])
-    build.send(3, queue)
-    build.write(build.beat(60), 0, 0x20 + u[6].number, 0x20 | u[6].partition << 3 | u[6].local)
-    build.send(80, build.message(u[6], 1, 0, 0, 0, 0))
+    build.run.dec(build.before_stream(), 0, queue)
+    build.write(build.before_stream(), 0, 0x20 + u[6].number, 0x20 | u[6].partition << 3 | u[6].local)
+    step = build.before_stream()
+    build.run.dec(step, 0, build.message(u[6], 1, 0, 0, 0, 0))
 
     # Combine the control user's retransmission after another user's USER write
-    build.send(82, control)
+    build.run.dec(step, 0, control)
+    build.run.sync()
+
+    chips = 1075
+    build.start_stream(chips, first)
+    build.spread_estimates(first + 4, estimates)
     build.finish(counter_reads())
 
     # Clear some counters by writing, then count again
@@ -414,16 +446,19 @@ def run_queue(seed):
     d = build.user(15, 1, 3, 500, fingers=0)
     e = build.user(16, 2, 0, 960)
     users = [a, b, c, d, e]
+    first = 420
     build.power_on()
-    build.configure(users)
+    build.configure(users, start=(first, 32))
+    estimates = build.finger_estimates(users)
+    step = build.before_stream()
+    build.run.dec(step, 0, build.message(a, 0, 1, 1, 0, 0) + build.message(a, 1, 1, 1, 1, 0)
+                  + build.message(d, 0, 1, 1, 1, 0))
     build.run.sync()
 
     chips = 1320
-    build.start_stream(chips)
-    build.spread_estimates(4, build.finger_estimates(users))
-    build.send(3, build.message(a, 0, 1, 1, 0, 0) + build.message(a, 1, 1, 1, 1, 0)
-               + build.message(d, 0, 1, 1, 1, 0))
-    build.send(20, sum((build.message(a, 2, 0, 1, 0, 9) for _ in range(8)), []))
+    build.start_stream(chips, first)
+    build.spread_estimates(first + 4, estimates)
+    build.send(first + 5, sum((build.message(a, 2, 0, 1, 0, 9) for _ in range(8)), []))
     build.send(470, build.message(a, 3, 1, 1, 0, 1) + build.message(b, 0, 1, 1, 0, 0)
                + build.message(c, 0, 0, 1, 0, 0) + build.message(e, 0, 1, 1, 1, 0))
     build.send(490, build.message(a, 3, 1, 1, 1, 1))
@@ -439,29 +474,34 @@ def run_queue(seed):
 def run_late(seed):
     """Late and busy jobs, combining without regeneration, silent fingers."""
     build = Builder("late", seed)
-    late = build.user(16, 2, 0, 650, fingers=2)
+    late = build.user(16, 2, 0, 850, fingers=2)
     summed = build.user(17, 2, 1, 600, fingers=2)
     busy = build.user(18, 2, 2, 620, fingers=2)
     idle = build.user(19, 2, 3, 550, fingers=2)
     skipped = build.user(20, 2, 4, 580, fingers=2)
-    edge = build.user(21, 2, 5, 700, fingers=2)
+    edge = build.user(21, 2, 5, 460, fingers=2)
     early = build.user(22, 2, 6, 500, fingers=2)
     users = [late, summed, busy, idle, skipped, edge, early]
+    first = 440
     build.power_on()
-    build.configure(users)
+    build.configure(users, start=(first, 0))
+    estimates = build.finger_estimates(users)
+
+    # Judge the edge user's job at the reset count, where its user chip is 37,940
+    step = build.before_stream()
+    build.run.dec(step, 0, build.message(summed, 2, 0, 1, 0, 7, values=[5] * 600)
+                  + build.message(busy, 1, 0, 1, 1, 0)
+                  + build.message(early, 0, 1, 1, 0, 2)
+                  + build.message(skipped, 0, 1, 1, 0, 0, metric=0))
+    build.run.dec(step, 0, build.message(busy, 1, 0, 0, 1, 0, values=[-6] * 300))
+    build.run.dec(step, 0, build.message(busy, 0, 1, 1, 0, 0))
+    build.run.dec(step, 0, build.message(summed, 2, 0, 0, 0, 0))
+    build.run.dec(step, 0, build.message(edge, 0, 0, 1, 2, 0))
     build.run.sync()
 
     chips = 1030
-    build.start_stream(chips)
-    build.spread_estimates(4, build.finger_estimates(users))
-    build.send(3, build.message(summed, 2, 0, 1, 0, 7, values=[5] * 600)
-               + build.message(busy, 1, 0, 1, 1, 0)
-               + build.message(early, 0, 1, 1, 0, 2)
-               + build.message(skipped, 0, 1, 1, 0, 0, metric=0))
-    build.send(10, build.message(busy, 1, 0, 0, 1, 0, values=[-6] * 300))
-    build.send(12, build.message(busy, 0, 1, 1, 0, 0))
-    build.send(20, build.message(summed, 2, 0, 0, 0, 0))
-    build.send(chip_of(edge, -1, 37940), build.message(edge, 0, 0, 1, 2, 0))
+    build.start_stream(chips, first)
+    build.spread_estimates(first + 4, estimates)
     build.send(chip_of(late, -1, 38100), build.message(late, 0, 0, 1, 0, 0))
 
     build.finish(counter_reads((0, 3)))
@@ -485,18 +525,21 @@ def run_core_reset(seed):
     """Core resets in mid-traffic, beats at the reset's end, the first decoder word."""
     build = Builder("core_reset", seed)
     first = [build.user(0, 0, 0, 450), build.user(1, 1, 0, 470)]
+    start = 420
     build.power_on()
-    build.configure(first)
-    build.run.sync()
-
-    build.start_stream(681)
-    build.spread_estimates(4, build.finger_estimates(first) + [(0, 25, 0, 1, 1)])
-    build.send(3, build.message(first[0], 0, 0, 1, 0, 0) + build.message(first[1], 0, 1, 1, 1, 0))
+    build.configure(first, start=(start, 16))
+    estimates = build.finger_estimates(first) + [(0, 25, 0, 1, 1)]
+    step = build.before_stream()
+    build.run.dec(step, 0, build.message(first[0], 0, 0, 1, 0, 0) + build.message(first[1], 0, 1, 1, 1, 0))
 
     # Count in the counters that the next reset must clear
-    build.send(12, build.message(first[0], 1, 1, 1, 0, 5) + build.message(first[0], 2, 0, 1, 0, 0)
-               + build.message(first[0], 3, 0, 1, 0, 0, number=9) + build.message(first[0], 3, 0, 1, 0, 0, words=39)
-               + build.message(first[0], 3, 0, 1, 0, 0, metric=THRESHOLD - 1))
+    build.run.dec(step, 0, build.message(first[0], 1, 1, 1, 0, 5) + build.message(first[0], 2, 0, 1, 0, 0)
+                  + build.message(first[0], 3, 0, 1, 0, 0, number=9) + build.message(first[0], 3, 0, 1, 0, 0, words=39)
+                  + build.message(first[0], 3, 0, 1, 0, 0, metric=THRESHOLD - 1))
+    build.run.sync()
+
+    build.start_stream(681, start)
+    build.spread_estimates(start + 4, estimates)
     build.send(680, build.message(first[0], 1, 0, 1, 0, 1))
     build.run.reset(build.beat(680, 1), "CORE", 16, 10)
     step = restart_after_reset(build, 10, 16, ignored_beat=True)
@@ -508,6 +551,10 @@ def run_core_reset(seed):
         build.start_stream(71)
         build.send(5, build.message(first[0], 1, 0, 1, 0, 1, check=0xC0))
         build.send(20, build.message(first[0], 2, 0, 1, 0, 1, number=6))
+
+        # Read the start count and the frame, which the reset has returned to 0
+        build.read(build.beat(20), 0, 0x05)
+        build.read(build.beat(20), 0, 0x04)
         build.read(build.beat(50), 0, 0x08)
         build.read(build.beat(50), 0, 0x09)
         build.send(push_chip, build.message(first[0], 2, 0, 1, 0, 1, number=7))
@@ -516,12 +563,13 @@ def run_core_reset(seed):
         restart_after_reset(build, reset_offset, 20 + reset_offset)
 
     # Clean restart with the configuration written during the stream
+    # The start count written with it comes after the first chip, so it changes only what reads back.
     users = [build.user(0, 0, 0, 700), build.user(1, 1, 0, 720), build.user(2, 3, 2, 740)]
     build.start_stream(1000)
-    build.configure(users, delay=None, step=build.beat(4))
+    build.configure(users, delay=None, step=build.beat(4), start=(300, 48))
     build.spread_estimates(4, build.finger_estimates(users))
     build.send(220, sum((build.message(user, 0, n % 2, 1, 0, 0) for n, user in enumerate(users)), []))
-    build.finish(counter_reads((0, 1)))
+    build.finish(counter_reads((0, 1)) + [(0, 0x05), (1, 0x02)])
     expected = Expected(build.run)
     expected.assign_samples(build.noise())
     return build.run, expected
@@ -531,27 +579,29 @@ def run_ring_reset(seed):
     """Ring resets in mid-traffic and in every ring cycle of a write."""
     build = Builder("ring_reset", seed)
     users = [build.user(0, 0, 0, 450), build.user(1, 2, 0, 480)]
+    first = 420
     build.power_on()
-    build.configure(users)
+    build.configure(users, start=(first, 0))
+    estimates = build.finger_estimates(users)
+    build.run.dec(build.before_stream(), 0, build.message(users[0], 0, 1, 1, 0, 0) + build.message(users[1], 0, 0, 1, 1, 0))
     build.run.sync()
 
-    build.start_stream(900)
-    build.spread_estimates(4, build.finger_estimates(users))
-    build.send(3, build.message(users[0], 0, 1, 1, 0, 0) + build.message(users[1], 0, 0, 1, 1, 0))
-    step = build.beat(100)
+    build.start_stream(800, first)
+    build.spread_estimates(first + 4, estimates)
+    step = build.beat(first + 30)
     build.run.reset(step, "RING", 3, 0)
     build.read(step, 0, 0x20)
-    step = build.beat(200)
+    step = build.beat(first + 130)
     build.run.reset_on_packet(step, "RING", 3, 2)
     build.run.ring(step, 0, 1, 0x01, uncertain=True, status="x", expect="x")
     build.read(step, 0, 0x01)
-    step = build.beat(300)
+    step = build.beat(first + 230)
     build.run.reset_on_packet(step, "RING", 4, 5)
     build.run.ring(step, 0, 2, 0x01, THRESHOLD, uncertain=True, status="x", expect="x")
     build.read(step, 0, 0x01)
-    build.send(350, build.message(users[0], 1, 0, 1, 0, 1))
-    build.run.reset(build.beat(350), "RING", 3, 0)
-    build.read(build.beat(350), 1, 0x10)
+    build.send(first + 280, build.message(users[0], 1, 0, 1, 0, 1))
+    build.run.reset(build.beat(first + 280), "RING", 3, 0)
+    build.read(build.beat(first + 280), 1, 0x10)
     build.finish()
 
     # Sweep the reset over every ring cycle of a write
@@ -594,7 +644,7 @@ def run_ring_refused(seed):
     # Fill every writable register of the top and of partition 0
     # Every second user is enabled, each on its own partition and local user.
     step = build.run.idle(8)
-    filled = [(0, 0x01, 0xFF), (0, 0x02, 0x1FF)]
+    filled = [(0, 0x01, 0xFF), (0, 0x02, 0x1FF), (0, 0x05, 0xFFFF95FF), (1, 0x02, 0xFFFF6A00)]
     for number in range(32):
         pair = number // 2
         owned = 0x20 | (1 + pair % 3) << 3 | (1 + pair // 3)
@@ -631,12 +681,14 @@ def run_ring_refused(seed):
         build.write(step, hop, address, data)
     for hop, address, _ in writes:
         build.read(step, hop, address)
-    build.configure([user], threshold=None, delay=None, step=step)
+    first = 420
+    build.configure([user], threshold=None, delay=None, step=step, start=(first, 0))
+    estimates = build.finger_estimates([user])
+    build.run.dec(build.before_stream(), 0, build.message(user, 0, 0, 1, 0, 0, metric=0x60))
     build.run.sync()
 
-    build.start_stream(650)
-    build.spread_estimates(4, build.finger_estimates([user]))
-    build.send(3, build.message(user, 0, 0, 1, 0, 0, metric=0x60))
+    build.start_stream(650, first)
+    build.spread_estimates(first + 4, estimates)
     build.finish(counter_reads((0, 2)))
     expected = Expected(build.run)
     expected.assign_samples(build.noise())
@@ -672,14 +724,17 @@ def run_min_resets(seed):
     """Each reset at its minimum length, alone and together, from random traffic."""
     build = Builder("min_resets", seed, strict=False)
     users = build.users(8, [0, 1, 2, 3], [420, 440, 460, 480, 500, 520, 540, 560])
+    first = 280
     build.power_on()
-    build.configure(users)
+    build.configure(users, start=(first, 0))
+    estimates = build.finger_estimates(users, scale=(20, 120))
+    build.run.dec(build.before_stream(), 0,
+                  sum((build.message(user, 0, n % 2, 1, n % 3, 0) for n, user in enumerate(users)), []))
     build.run.sync()
     loose_from = len(build.run.steps)
 
-    build.start_stream(500)
-    build.spread_estimates(4, build.finger_estimates(users, scale=(20, 120)))
-    build.send(3, sum((build.message(user, 0, n % 2, 1, n % 3, 0) for n, user in enumerate(users)), []))
+    build.start_stream(500, first)
+    build.spread_estimates(first + 4, estimates)
     random_traffic(build, users, 300, 470)
     step = build.beat(475)
     build.run.reset(step, "RING", 3, 0)
@@ -732,19 +787,22 @@ def run_slot_update(seed):
     code = build.random.getrandbits(24)
     loud = User(24, 0, 1, code, 540, 255, [(slot, 10) for slot in range(9)])
     quiet = User(25, 1, 1, code, 540, 255, [(slot, 10) for slot in range(8)])
+    start = 420
     build.power_on()
-    build.configure(users + [spare, loud, quiet])
+    build.configure(users + [spare, loud, quiet], start=(start, 0x7F0))
+    estimates = (build.finger_estimates(users, scale=(200, 600))
+                 + [(0, slot, antenna, 2047, 0) for antenna in (0, 1) for slot, _ in loud.slots])
+    step = build.before_stream()
+    build.run.dec(step, 0, build.message(first, 0, 1, 1, 0, 0) + build.message(second, 1, 0, 1, 1, 0))
+    bits = [build.random.randint(0, 1) for _ in range(m.FRAME // 64)]
+    ovsf = build.random.randrange(64)
+    build.run.dec(step, 0, build.message(loud, 0, 1, 1, 0, 0, ovsf=ovsf, values=bits)
+                  + build.message(quiet, 0, 1, 1, 0, 0, ovsf=ovsf, values=bits))
     build.run.sync()
 
     chips = 1250
-    build.start_stream(chips)
-    build.spread_estimates(4, build.finger_estimates(users, scale=(200, 600))
-                           + [(0, slot, antenna, 2047, 0) for antenna in (0, 1) for slot, _ in loud.slots])
-    build.send(3, build.message(first, 0, 1, 1, 0, 0) + build.message(second, 1, 0, 1, 1, 0))
-    bits = [build.random.randint(0, 1) for _ in range(m.FRAME // 64)]
-    ovsf = build.random.randrange(64)
-    build.send(5, build.message(loud, 0, 1, 1, 0, 0, ovsf=ovsf, values=bits)
-               + build.message(quiet, 0, 1, 1, 0, 0, ovsf=ovsf, values=bits))
+    build.start_stream(chips, start)
+    build.spread_estimates(start + 4, estimates)
 
     # Load the negated estimates after the restart, so that the filter clamps meanwhile
     build.spread_estimates(552, [(1, slot, antenna, -2047, 0) for antenna in (0, 1) for slot, _ in quiet.slots])
@@ -773,11 +831,17 @@ def run_slot_update(seed):
     build.write(step, 4, 0x1F, m.FRAME)
     build.write(step, 0, 0x02, 0)
     build.write(step, 1, 0x20, 0x99)
+    build.write(step, 0, 0x05, 0x00A06A00)
+    build.write(step, 1, 0x02, 0x000B95FF)
+    build.write(step, 0, 0x05, 0x00019600)
+    build.write(step, 1, 0x02, 0x0003A000)
     build.read(step, 4, 0x15)
     build.read(step, 4, 0x1F)
     build.read(step, 0, 0x02)
     build.read(step, 1, 0x20)
-    unmapped = [(0, address) for address in (0x05, 0x07, 0x0C, 0x1F, 0x40, 0xFF)]
+    build.read(step, 0, 0x05)
+    build.read(step, 1, 0x02)
+    unmapped = [(0, address) for address in (0x06, 0x07, 0x0C, 0x1F, 0x40, 0xFF)]
     build.finish(counter_reads((0, 4)) + [(4, 0x00), (4, 0x01), (0, 0x00), (4, 0x40 + m.SLOTS)] + unmapped)
     expected = Expected(build.run)
     expected.assign_samples(build.noise())

@@ -160,7 +160,12 @@ class Partition:
         self.busy = 0
         self.bad_slot = 0
         self.jobs = [dict() for _ in range(LOCAL_USERS)]
-        self.chip = -1
+        self.start_chip = 0
+        self.start_frame = 0
+        self.chip = 0
+        self.first_chip = 0
+        self.started = False
+        self.early = []
 
     # User time
 
@@ -188,9 +193,18 @@ class Partition:
 
     # Job intake
 
+    def begin(self, chip):
+        """Check the jobs taken at the reset count before the first chip, which is chip."""
+        for user, frame in self.early:
+            if chip // FRAME != 0:
+                raise Ambiguous("partition %d took a job before a stream that starts in frame %d"
+                                % (self.index, chip // FRAME))
+            if frame * FRAME + self.offset[user] < chip:
+                raise Ambiguous("partition %d starts after the boundary of user %d's early job"
+                                % (self.index, user))
+        self.early = []
+
     def take_job(self, user, fields, payload):
-        if self.chip < 0:
-            raise Ambiguous("job taken before the first chip of partition %d" % self.index)
         spreading = SPREADING[fields["sf"]]
         if not fields["crc_ok"]:
             self.combine(user, fields["process"], payload, fields["new_data"])
@@ -217,6 +231,8 @@ class Partition:
                 self.queue_full = min(self.queue_full + 1, COUNTER_MAX)
                 return "queue_full"
         self.jobs[user][target] = Job(fields, spreading, target, payload)
+        if not self.started:
+            self.early.append((user, target))
         return "taken"
 
     def combine(self, user, process, payload, new_data):
@@ -244,6 +260,7 @@ class Partition:
 
     def regenerate(self, chip):
         self.chip = chip
+        self.started = True
         for s in range(SLOTS):
             enable, user, delay = self.written[s]
             if self.user_time(user, chip)[1] != 0:
@@ -300,6 +317,8 @@ class Partition:
             return PARTITION_ID
         if address == 0x01:
             return SLOTS
+        if address == 0x02:
+            return self.start_frame << 16 | self.start_chip
         if address in (0x08, 0x09, 0x0A, 0x0B):
             return (self.late, self.queue_full, self.busy, self.bad_slot)[address - 0x08]
         if 0x10 <= address < 0x18:
@@ -314,7 +333,11 @@ class Partition:
         return 0
 
     def write(self, address, data):
-        if address == 0x08:
+        if address == 0x02:
+            if (data & 0xFFFF) <= FRAME - 1:
+                self.start_chip = data & 0xFFFF
+                self.start_frame = (data >> 16) & 0xF
+        elif address == 0x08:
             self.late = 0
         elif address == 0x09:
             self.queue_full = 0
@@ -350,6 +373,9 @@ class Canceller:
         self.stale = [[True] * PROCESSES for _ in range(USERS)]
         for partition in self.partitions:
             partition.reset()
+        self.start_chip = 0
+        self.start_frame = 0
+        self.first_chip = 0
         self.beat_count = 0
         self.chip_sum = []
         self.latest_chip = 0
@@ -425,6 +451,8 @@ class Canceller:
             return self.latest_chip % FRAME
         if address == 0x04:
             return (self.latest_chip // FRAME) % 4096
+        if address == 0x05:
+            return self.start_frame << 16 | self.start_chip
         if 0x08 <= address <= 0x0B:
             return self.counters[address - 0x08]
         if 0x20 <= address < 0x20 + USERS:
@@ -437,6 +465,10 @@ class Canceller:
         elif address == 0x02:
             if data & 0x1FF:
                 self.align_delay = data & 0x1FF
+        elif address == 0x05:
+            if (data & 0xFFFF) <= FRAME - 1:
+                self.start_chip = data & 0xFFFF
+                self.start_frame = (data >> 16) & 0xFFF
         elif 0x08 <= address <= 0x0B:
             self.counters[address - 0x08] = 0
         elif 0x20 <= address < 0x20 + USERS:
@@ -455,14 +487,21 @@ class Canceller:
         """Start beat b of the stream. Returns (f(b-6) >> 8 per component, D)."""
         b = self.beat_count
         self.beat_count += 1
+        if b == 0:
+            self.first_chip = self.start_frame * FRAME + self.start_chip
+            for partition in self.partitions:
+                if (partition.start_chip, partition.start_frame) != (self.start_chip, self.start_frame % 16):
+                    raise Ambiguous("partition %d starts at another count than the top" % partition.index)
+                partition.first_chip = partition.start_frame * FRAME + partition.start_chip
+                partition.begin(partition.first_chip)
         if b % 2 == 0:
             chip = b // 2
             total = [0, 0, 0, 0]
             for partition in self.partitions:
-                for i, value in enumerate(partition.regenerate(chip)):
+                for i, value in enumerate(partition.regenerate(partition.first_chip + chip)):
                     total[i] += value
             self.chip_sum.append(tuple(total))
-            self.latest_chip = chip
+            self.latest_chip = self.first_chip + chip
 
         sample = b - FILTER_DELAY
         filtered = [0, 0, 0, 0]

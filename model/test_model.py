@@ -151,6 +151,33 @@ def test_queue_release_edge():
     assert model.message([m.header_word(9, 1, 50, 1, 1, 0, 0, 10, 2)] + [0] * 10) == "taken"
 
 
+def test_start_count():
+    model, part = configured(offset=m.FRAME - 5)
+    start = 16 << 16 | (m.FRAME - 10)
+    model.write(0x05, start)
+    for partition in model.partitions:
+        partition.write(0x02, start)
+    model.write(0x05, m.FRAME)
+    part.write(0x02, m.FRAME)
+    assert model.read(0x05) == start, "a start chip beyond the frame is ignored"
+    assert part.read(0x02) == m.FRAME - 10, "the partition keeps four bits of the frame"
+
+    words = [m.header_word(9, 1, 50, 1, 1, 0, 5, 10, 0)] + [0] * 10
+    assert model.message(words) == "taken", "a job before the first chip is judged at chip 0 of frame 0"
+    for _ in range(40):
+        model.beat()
+    assert model.read(0x03) == 9 and model.read(0x04) == 17, "twenty chips from chip 38,390 of frame 16"
+    assert part.jobs[2][0].frame == 0 and part.chip == m.FRAME + 9
+
+    later = m.Canceller()
+    later.write(0x05, 100)
+    try:
+        later.beat()
+    except m.Ambiguous:
+        return
+    raise AssertionError("partitions that start at another count are not caught")
+
+
 def main():
     tests = [(name, test) for name, test in sorted(globals().items()) if name.startswith("test_")]
     failed = 0
