@@ -199,9 +199,9 @@ def run_workload(seed):
     for user in users:
         if user.local == 1:
             user.local = 6
-    # Start the stream 30 chips before the first user's frame 0, with the jobs judged before it
-    # Frame 16 is frame 0 in the partitions, which keep four bits of it.
-    first = 440
+    # Start the stream 90 chips before the first user's frame 0, with the jobs judged before it
+    # The estimates are all loaded by then. Frame 16 is frame 0 in the partitions, which keep four bits of it.
+    first = 380
     build.power_on()
     build.configure(users, start=(first, 16))
     build.run.comments.append("every slot of every partition regenerates from its user's frame 0")
@@ -265,6 +265,7 @@ def run_frames(seed):
     """About one frame: users at their own offsets, job changes at every boundary."""
     build = Builder("frames", seed)
     # Start in frame 1, so that jobs regenerate in frames 1 and 2 and frame 3 jobs are judged
+    # Frames below count from the stream's first frame, and the headers name frame base + n.
     base = 1
     p0 = build.users(8, [0], [440, 480, 520, 560, 600, 650, 700, 740], fingers=2, gain=(10, 22))
     p0[0].slots[0] = (p0[0].slots[0][0], 255)
@@ -283,7 +284,7 @@ def run_frames(seed):
     soft_jobs = [build.message(user, 0, 0, 1, 0, base) for user in soft]
     soft_estimates = build.finger_estimates(soft)
 
-    # Hold an SF 64 passed job in one more user of partitions 1 to 3, whose frame 1 job fits at user chip 16,700
+    # Hold an SF 64 passed job in one more user of partitions 1 to 3, whose next frame's job fits at user chip 16,700
     # only if the running job has released its entries. The users have no slots.
     held = [build.user(16, 1, 3, 1100, fingers=0), build.user(17, 2, 3, 1200, fingers=0),
             build.user(18, 3, 2, 1300, fingers=0)]
@@ -305,7 +306,7 @@ def run_frames(seed):
         build.send(300, first)
         build.send(chip_of(user, 0, 16700), second)
 
-    # Frame 0 jobs
+    # Send the first frame's jobs
     # The SF 128 job goes last, so that a user that took the latest header's SF would release at the wrong rate.
     for user in p0[:2] + p0[3:7]:
         build.send(2, build.message(user, 0, 1, 1, 0, base))
@@ -318,7 +319,7 @@ def run_frames(seed):
     build.send(29000, build.message(others[3], 0, 1, 1, 0, base))
     build.send(1000, build.message(others[5], 1, 1, 1, 1, base + 1))
 
-    # Frame 1 jobs while frame 0 regenerates
+    # Send the second frame's jobs while the first regenerates
     # Four users with an SF 64 job running are refused at user chip 16,600 and fit at 16,645.
     for user in (p0[0], p0[1], p0[6], p0[7]):
         build.send(chip_of(user, 0, 16600), build.message(user, 1, 1, 1, 0, base + 1))
@@ -336,13 +337,13 @@ def run_frames(seed):
         slot, delay = user.slots[0 if user is p0[6] else 1]
         build.write(build.beat(chip_of(user, 0, 21000)), 1, 0x40 + slot, 1 << 16 | user.local << 8 | (delay + 97) % 256)
 
-    # Frame 2 jobs before the frame 0 jobs have left the queue
-    # The SF 128 job of user 2 fits only with the release count of its SF 128 frame 0 job.
+    # Send the third frame's jobs before the first frame's jobs have left the queue
+    # The SF 128 job of user 2 fits only with the release count of its first SF 128 job.
     build.send(chip_of(p0[0], 1, 100), build.message(p0[0], 2, 1, 1, 1, base + 2))
     build.send(chip_of(p0[2], 1, 100), build.message(p0[2], 2, 1, 1, 1, base + 2))
     build.send(chip_of(p0[4], 1, 100), build.message(p0[4], 2, 1, 1, 0, base + 2))
 
-    # Judge user 1's own frame 3 job after the other users' ones, which must leave its descriptor free
+    # Judge user 1's own third-frame job after the other users' ones, which must leave its descriptor free
     build.send(chip_of(p0[1], 1, 200), build.message(p0[1], 2, 0, 1, 0, base + 2))
 
     # Compare every beat near a boundary, one in 16 elsewhere
@@ -372,7 +373,7 @@ def run_messages(seed):
     build = Builder("messages", seed)
     offsets = [480, 520, 560, 600, 640, 680, 720, 760]
     users = build.users(8, [0, 1, 2, 3], offsets)
-    first = 450
+    first = 440
     build.power_on()
     build.configure(users, start=(first, 0))
     build.run.comments.append("every forwarded message is at SF 64, the largest process")
@@ -482,7 +483,7 @@ def run_late(seed):
     edge = build.user(21, 2, 5, 460, fingers=2)
     early = build.user(22, 2, 6, 500, fingers=2)
     users = [late, summed, busy, idle, skipped, edge, early]
-    first = 440
+    first = 400
     build.power_on()
     build.configure(users, start=(first, 0))
     estimates = build.finger_estimates(users)
@@ -636,7 +637,7 @@ def sweep(build, domain, cycles, hop, address, old, delays, reset_value=None):
 def run_ring_refused(seed):
     """Ring accesses during a core reset are refused and change nothing."""
     build = Builder("ring_refused", seed)
-    user = build.user(2, 1, 0, 450)
+    user = build.user(2, 1, 0, 0)
     build.power_on()
     build.configure([user])
     build.run.sync()
@@ -681,13 +682,14 @@ def run_ring_refused(seed):
         build.write(step, hop, address, data)
     for hop, address, _ in writes:
         build.read(step, hop, address)
-    first = 420
+    # Start 100 chips before the frame wrap, which is the user's boundary of frame 1
+    first = m.FRAME - 100
     build.configure([user], threshold=None, delay=None, step=step, start=(first, 0))
     estimates = build.finger_estimates([user])
-    build.run.dec(build.before_stream(), 0, build.message(user, 0, 0, 1, 0, 0, metric=0x60))
+    build.run.dec(build.before_stream(), 0, build.message(user, 0, 0, 1, 0, 1, metric=0x60))
     build.run.sync()
 
-    build.start_stream(650, first)
+    build.start_stream(m.FRAME + 300, first)
     build.spread_estimates(first + 4, estimates)
     build.finish(counter_reads((0, 2)))
     expected = Expected(build.run)
