@@ -212,7 +212,12 @@ def run_workload(seed):
     for n, user in sorted(enumerate(users), key=lambda pair: pair[1].offset):
         sf = (0, 1, 2, 0)[n % 4]
         processes[user.number] = n // 4 % 4
-        build.run.dec(step, 0, build.message(user, processes[user.number], n % 2, 1, sf, 0))
+
+        # Set bit 0 of every passed job, which the partition keeps apart for the restart chip
+        bits = None
+        if n % 2:
+            bits = [1] + [build.random.randint(0, 1) for _ in range(m.FRAME // m.SPREADING[sf] - 1)]
+        build.run.dec(step, 0, build.message(user, processes[user.number], n % 2, 1, sf, 0, values=bits))
 
     # Retransmit every failed user's running process after another user's USER write
     # They name another frame, so they are late, and each must still be combined because the write
@@ -330,6 +335,11 @@ def run_frames(seed):
     build.send(chip_of(p0[5], 0, 37000), build.message(p0[5], 2, 0, 1, 1, base + 1))
     build.send(chip_of(p0[6], 0, 30000), build.message(p0[6], 1, 0, 1, 0, base + 1))
     build.send(chip_of(p0[6], 0, 38100), build.message(p0[6], 2, 1, 1, 0, base + 1))
+
+    # Give partition 1's soft user a passed job with bit 0 set for the second frame
+    # Its restart chip is the only one that carries the bit kept for local user 2 and frame index 2.
+    bits = [1] + [build.random.randint(0, 1) for _ in range(m.FRAME // 64 - 1)]
+    build.send(chip_of(soft[0], 0, 20000), build.message(soft[0], 1, 1, 1, 0, base + 1, values=bits))
 
     # Move one finger of every user after its boundary
     # Each move waits for the user's next boundary, after the global frame start.
