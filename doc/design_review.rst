@@ -60,7 +60,8 @@ First review
        switches job and restarts its long code at its user's boundary plus its
        delay, and the old job stays until the latest finger has passed. The
        chip and frame counts can be read over the ring.
-     - frames
+     - frames, which starts in frame 1 and has users at offsets from 0 to
+       38,399
      - passes (frames)
    * - R4
      - serious
@@ -91,8 +92,8 @@ First review
        phase were arbitrary, with no way to restore them.
      - The cycle at which each reset has ended is specified, and ``ant_valid``
        and ``ring_in_valid`` stay low until then. The first beat after a core
-       reset starts chip 0 of frame 0, and the antenna source restarts at a
-       frame boundary.
+       reset starts chip 0 of frame 0, or the start count written since the
+       reset, and the antenna source restarts there.
      - core_reset
      - passes (core_reset)
    * - R7

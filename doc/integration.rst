@@ -124,7 +124,9 @@ the Interface document, section Resets:
 * Keep ``ant_valid`` low and send no ring byte until the reset of that domain
   has ended.
 * After a core reset, restart the antenna stream at a frame boundary. The first
-  beat after the reset is chip 0 of frame 0.
+  beat after the reset is chip 0 of frame 0, unless you have written the same
+  ``START_COUNT`` to the top and to every partition before it, in which case
+  the stream restarts at that chip and frame.
 * After a core reset, the decoder drops the rest of any message that the reset
   interrupted and starts again with a header.
 

@@ -12,9 +12,16 @@ Timing base
 
 Antenna samples arrive as one beat (``ant_valid`` high for one cycle, both
 antennas, I and Q) every 15 cycles. Beats are numbered from 0, the first beat
-after a core reset has ended. Beat ``b`` belongs to chip ``b div 2``, and every
-even beat starts a chip. Chip ``c`` of the stream is chip ``c mod 38400`` of
-frame ``c div 38400``. The source must keep exactly 15 cycles between beats.
+after a core reset has ended. Beat ``b`` belongs to chip ``b div 2`` of the
+stream, and every even beat starts a chip. The source must keep exactly 15
+cycles between beats.
+
+The first chip of the stream is chip ``c0`` of frame ``f0``, the start count
+held in ``START_COUNT``, which a core reset sets to chip 0 of frame 0. Chip
+``c`` of the stream is global chip ``(c0 + c) mod 38400`` of frame
+``f0 + (c0 + c) div 38400``. You can start a stream close to a frame boundary
+or in a later frame by writing the start count before the first beat, as
+described under Top registers.
 
 Each user ``u`` has a frame offset ``offset[u]`` (0 to 38,399 chips). Its user
 chip in global chip ``g`` (0 to 38,399) is
@@ -156,8 +163,13 @@ copies are identical and get no parameter.
 
 ``chip_start`` is high for one cycle to start each chip, and ``frame_start`` is
 high with it when the chip is chip 0 of a frame. The partition counts its own
-global chip and frame from these strobes (the frame count starts at 0 with the
-first ``frame_start`` after reset). ``strm_valid`` is high for one cycle once a
+global chip and frame (modulo 16) from these strobes. From a core reset until
+its first ``chip_start`` the count stands at chip 0 of frame 0. The first
+``chip_start`` loads the partition's own ``START_COUNT``, and every
+``frame_start`` starts chip 0 of the next frame. The chip timer sends
+``frame_start`` with the first chip only when the start count's chip is 0, so a
+partition whose ``START_COUNT`` equals the top's counts the same chips as the
+top. ``strm_valid`` is high for one cycle once a
 chip, a fixed number of cycles after ``chip_start``, and carries the partition's
 sum for the chip that the ``chip_start`` started. The chip timer sends
 ``chip_start`` and ``frame_start`` through pipelines of equal depth, so the
@@ -321,6 +333,15 @@ job for the same frame counts in ``CNT_BUSY`` and leaves the first in place.
 A job that is not on time, late or early, counts in ``CNT_LATE``. A failed job that is late or
 busy is still combined. A passed job that is late or busy is discarded.
 
+**Jobs before the first chip.** A header taken before the partition's first
+``chip_start`` after a core reset is judged at the count of that time, chip 0
+of frame 0. A user with an offset of 401 or more is then at user chip
+``38400 - offset`` of frame -1, so its job for frame 0 is on time, and a user
+at offset 0 can take its job for frame 1. Such a job is regenerated as the job
+of the frame that it names only when the stream starts in frame 0 (modulo 16)
+at a chip no later than the user's boundary of that frame. Otherwise the
+outcome is not specified, and you must send jobs only after the first chip.
+
 **Regeneration queue.** The queue holds 32 entries of 32 bits for each user. A
 passed job's word ``w`` becomes entries ``2w`` (bits 31:0) and ``2w + 1``
 (bits 63:32) from the user's write position on, modulo 32, so bit ``n`` lies in
@@ -360,7 +381,10 @@ generator has no valid state before then. Rewriting the same values changes
 nothing. A disabled slot adds zero.
 
 Write a user's ``CODE``, ``OFFSET`` and ``GAIN`` while no enabled slot names
-that user. They take effect at once.
+that user. They take effect at once. Write ``OFFSET`` only while the user also
+holds no job, because the queue releases entries and the descriptors move on as
+the user chip passes each release chip and 0, and a changed offset can step
+over them.
 
 Channel estimates
 -----------------
@@ -572,6 +596,11 @@ Top registers (hop 0)
      - 11:0
      - 0
      - read, frame of the latest chip started
+   * - 0x05
+     - ``START_COUNT``
+     - 27:16 frame, 15:0 chip
+     - 0
+     - read, write (a chip above 38,399 ignores the write)
    * - 0x08
      - ``CNT_CHECK``
      - 15:0
@@ -602,6 +631,17 @@ Counters saturate at 65,535. An event in the cycle of a clearing write is
 counted after the clear, so the counter reads 1. Two owned users must never
 name the same partition and local user.
 
+``START_COUNT`` holds the chip and frame that the first chip after a core reset
+takes, in the top's ``CHIP_COUNT`` and ``FRAME_COUNT`` and, through each
+partition's own ``START_COUNT``, in the partitions. To start a stream at
+another count, write the same value to the top and to every partition after the
+core reset has ended, and wait until the packets have returned before you send
+the first beat. The counts read the start count only at their first chip, so a
+write sent after the first chip has started changes only the value read back.
+The outcome of a write that is still in flight at the first beat is not
+specified, and neither is the stream of a partition whose ``START_COUNT``
+differs from the top's.
+
 Partition registers (hops 1 to 4)
 ---------------------------------
 
@@ -623,6 +663,11 @@ Partition registers (hops 1 to 4)
      - 7:0
      - ``SLOTS``
      - read
+   * - 0x02
+     - ``START_COUNT``
+     - 19:16 frame (modulo 16), 15:0 chip
+     - 0
+     - read, write (a chip above 38,399 ignores the write)
    * - 0x08
      - ``CNT_LATE``
      - 15:0
@@ -689,13 +734,16 @@ the first word that those links can transfer is sampled at edge 4.
        least three ring edges
      - every core register: chip timer, scheduler queues, descriptors, soft
        combining, ring registers (their reset values), counters, stale bits
-       (all set). The soft buffer and queue contents stay. The antenna source
-       must restart at a frame boundary, and the decoder must restart with a
-       header.
+       (all set). The soft buffer and queue contents stay. ``START_COUNT``
+       returns to 0 at every level, so the next stream starts at chip 0 of
+       frame 0 unless you write it again before the first beat. The antenna
+       source must restart at the chip that the start count names, and the
+       decoder must restart with a header.
    * - ``ring_rst_n`` alone
      - 3 ``ring_clk`` cycles (104.2 ns)
      - ring node state and any request in flight. A packet on the ring is lost
-       and the host sends it again. Core registers keep their values.
+       and the host sends it again. Core registers keep their values, including
+       ``START_COUNT`` and the chip and frame counts.
 
 While one domain is in reset the other keeps working. A ring access that
 reaches a node whose core domain is in reset is refused (status 2).

@@ -70,8 +70,9 @@ Units
      - routing of each estimate word to its partition
    * - top
      - ``chip_timer``
-     - chip and frame counts from the antenna beats, and the strobes sent to
-       the partitions through pipelines of equal depth
+     - chip and frame counts from the antenna beats, starting at the start
+       count, and the strobes sent to the partitions through pipelines of
+       equal depth
    * - top
      - ``ant_pipe``
      - antenna input register at the west edge and the pipeline east
@@ -107,7 +108,8 @@ Units
        release count
    * - partition
      - ``slot_engine``
-     - slot state, user chip counts and the one-slot-a-cycle sequence
+     - slot state, the partition's own chip and frame count, user chip counts
+       and the one-slot-a-cycle sequence
    * - partition
      - ``code_gen``
      - uplink long code (25-bit x and y sequences) and OVSF code for each slot
@@ -293,6 +295,14 @@ side, so a path between partitions crosses only the spine and the channels. The
 chip timer sends ``chip_start`` and ``frame_start`` to the four partitions
 through pipelines of equal depth, so the four streams reach the sum in the same
 cycle.
+
+The chip timer and each partition's slot engine take their first chip after a
+core reset from their own ``START_COUNT`` register, which is 0 unless it has
+been written since the reset. A stream can therefore begin a few hundred chips
+before a user's boundary, or in a later frame, instead of a whole frame ahead
+of it. The partition's register follows the pattern of the user offsets: it is
+written through the ring crossing like every other register and read only by
+core-domain logic, so it adds no crossing.
 
 Clocks, resets and test
 -----------------------

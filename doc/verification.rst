@@ -15,20 +15,24 @@ Reference model
 nothing else: the scheduler with its counters and stale bits, the user table,
 each partition's descriptors, queue occupancy, soft buffer, written and working
 slot copies and estimates, the ring registers, and the top's chip sum, pulse
-filter and residual. It is driven one beat at a time. Every even beat starts a
-chip, in which each partition first loads the working copies of slots whose
-written user is at its frame boundary and then regenerates every slot. The
+filter and residual. It is driven one beat at a time. Beat 0 takes the start
+count of the top and of every partition, and every even beat starts a chip, in
+which each partition first loads the working copies of slots whose written user
+is at its frame boundary and then regenerates every slot. The
 residual of beat ``b`` is computed from ``f(b - 6)`` and the antenna sample of
 beat ``b - D``.
 
 A decoder message, a ring access or an estimate is applied to the model between
 two beats. A message is judged with the latest chip that has started, which is
-the chip whose user chip the on-time and release rules read. The model raises an
-error wherever the Interface document leaves the outcome open (a header at user
-chip 38,000 or 38,001, soft values that were never written, a passed job that is
-both busy and short of queue space, a re-enabled slot that would add a non-zero
-value before its restart, a user rewritten while an enabled slot names it), so
-no such case reaches a case file.
+the chip whose user chip the on-time and release rules read, or with chip 0 of
+frame 0 before the first chip. The model raises an error wherever the Interface
+document leaves the outcome open (a header at user chip 38,000 or 38,001, soft
+values that were never written, a passed job that is both busy and short of
+queue space, a re-enabled slot that would add a non-zero value before its
+restart, a user rewritten while an enabled slot names it, a job taken before a
+stream that starts outside frame 0 or after the job's boundary, a partition
+whose start count differs from the top's), so no such case reaches a case
+file.
 
 Run the self-tests with ``python3 model/test_model.py``. They print one line
 for each test and fail with a non-zero exit status.
@@ -61,6 +65,11 @@ for each test and fail with a non-zero exit status.
    * - ``queue_release_edge``
      - A pending SF 64 passed job behind a running one is refused at user chip
        16,639 and taken at 16,640.
+   * - ``start_count``
+     - A start count of chip 38,390 in frame 16, with a write beyond the frame
+       ignored and four frame bits kept in the partition, a job judged before
+       the first chip, ``CHIP_COUNT`` and ``FRAME_COUNT`` after the wrap, and a
+       partition whose start count differs from the top's.
 
 Runs
 ----
@@ -87,28 +96,33 @@ counts them.
        belong to local user 6, and local user 4 runs at another offset. After
        a ``USER`` write of an unowned user, every failed user sends a late
        retransmission of its running process, which must be combined. Also
-       the activity run for power.
+       the activity run for power. The stream starts 90 chips before the first
+       user's frame 0, at chip 380 of frame 16, and every job and
+       retransmission is judged before it. Every passed job has bit 0 set.
      - R5
-     - 1,860
-     - 45,665
+     - 1,100
+     - 35,897
    * - ``frames``
-     - About one frame. Eight passed users of partition 0 regenerate at once
-       while their frame 1 jobs arrive. Users at offsets 0, 440 to 740, 5,000,
-       11,264, 20,000, 30,000 and 38,399, each with a job change at its
-       boundary, and SF changes between frames 0 and 1. Four users with an SF 64
-       job running are each refused at user chip 16,600 and taken at 16,645.
-       Frame 2 jobs at user chip 100 fit exactly, fit only with the release
-       count of an SF 128 job, or are refused. Fingers moved after their
-       user's boundary keep their old delay through the global frame start.
+     - About one frame, from chip 0 of frame 1. Eight passed users of
+       partition 0 regenerate at once while their frame 2 jobs arrive. Users at
+       offsets 0, 440 to 740, 5,000, 11,264, 20,000, 30,000 and 38,399, each
+       with a job change at its boundary, and SF changes between frames 1 and
+       2. Four users with an SF 64 job running are each refused at user chip
+       16,600 and taken at 16,645. Frame 3 jobs at user chip 100 fit exactly,
+       fit only with the release count of an SF 128 job, or are refused, and
+       user 1's own frame 3 job, judged after them, is taken. Fingers moved
+       after their user's boundary keep their old delay through the global
+       frame start.
        A failed SF 64 user in partitions 1 and 2 reads symbols from every
        soft bank over the frame, and a user without slots in each of
        partitions 1 to 3 holds an SF 64 passed job, so that its frame 1 job
        fits at user chip 16,700 only once entries have been released. These
-       five users are configured during the stream.
+       five users are configured during the stream, and partition 1's soft
+       user takes a passed job with bit 0 set for its second frame.
        Every beat is compared near a boundary and one beat in 16 elsewhere.
      - R2, R3, R4
      - 78,840
-     - 1,194,220
+     - 1,194,700
    * - ``messages``
      - Every forwarded message at SF 64. Over-long, short, bad-check, bad-SF,
        bad-OVSF, below-threshold, unowned and header-only messages between good
@@ -119,78 +133,85 @@ counts them.
        retransmission, and a control user whose retransmission is combined
        although another user's ``USER`` write comes between. At the end some
        counters of the top and of partitions 0 and 2 are cleared by a write
-       and the top's count again.
+       and the top's count again. Every message up to the control user's is
+       judged before the stream, which starts at chip 440.
      - R1, R4, S1
-     - 2,150
-     - 42,533
+     - 1,270
+     - 31,025
    * - ``queue``
      - A passed job that lacks region space is discarded and counted while the
        jobs behind it arrive on time. Users without slots take jobs and a
        stream of late soft payload without holding up the others. A job that
-       fits exactly, and a busy job.
+       fits exactly, and a busy job. The first jobs are judged before the
+       stream, which starts at chip 420 of frame 32.
      - S2
-     - 2,640
-     - 44,309
+     - 1,800
+     - 32,225
    * - ``late``
-     - A job taken at user chip 38,100 (late, silent), one at 37,940 (on time),
-       one for a frame two ahead, a late failed job whose soft values a later
-       on-time retransmission adds to, busy failed and passed jobs, and users
-       without a job.
+     - A job taken at user chip 38,100 (late, silent), one at 37,940 (on time,
+       judged at the reset count before the stream), one for a frame two ahead,
+       a late failed job whose soft values a later on-time retransmission adds
+       to, busy failed and passed jobs, and users without a job.
      - S3
-     - 2,060
-     - 36,185
+     - 1,260
+     - 24,956
    * - ``core_reset``
      - Three core resets in mid-traffic that cut a 39-word message after about
        12 and 25 words or just after its end, a beat at edge 2 (ignored) and one at edge 3
        (chip 0), the first decoder word pushed in the last reset cycle, and a
        clean restart configured during the stream. The top's drop counters
        and the late, busy and bad-slot counters of partition 0 count before
-       the first reset, which must clear them.
+       the first reset, which must clear them. The first stream starts at chip
+       420 of frame 16, and after the resets ``START_COUNT`` and
+       ``FRAME_COUNT`` read 0. A start count written during the clean restart
+       changes only the value read back.
      - R6, S4
-     - 3,646
-     - 57,542
+     - 2,806
+     - 45,909
    * - ``ring_reset``
      - Ring resets during the stream, with a packet in flight and with an
        access in the first ring cycle after. A ring reset in each ring cycle of
        a write, delays 0 to 27 at the top and 0 to 35 at partition 2, with the
        old or the new value accepted afterwards.
      - R7
-     - 1,800
-     - 58,670
+     - 760
+     - 43,601
    * - ``ring_refused``
-     - Every writable register of the top and of partition 0 is written and
-       read back before a core reset of 4,000 cycles and reads its reset value
-       after it. Writes
+     - Every writable register of the top and of partition 0, ``START_COUNT``
+       included, is written and read back before a core reset of 4,000 cycles
+       and reads its reset value after it. Writes
        and reads to the top and to partitions during that reset come back
        refused, and the writes retried afterwards take effect. Bad hop count
-       and no-operation packets.
+       and no-operation packets. The stream then starts 100 chips before a
+       frame wrap, which is the boundary of a user at offset 0.
      - S5
-     - 1,300
-     - 50,766
+     - 800
+     - 44,393
    * - ``min_resets``
      - Random decoder words, messages, estimates and ring reads, then a ring
        reset of 3 ring cycles alone, a core reset of 16 cycles alone, both
        together, each followed by a clean restart compared bit for bit. A core
        reset of 16 cycles at every second ring cycle of a write, at the top and
-       at partition 1.
+       at partition 1. The first stream starts at chip 280.
      - resets
-     - 4,360
-     - 87,016
+     - 3,800
+     - 79,335
    * - ``slot_update``
      - Slot writes just before and just after a user's frame boundary, a move
        of a slot to another user, a delay change, a disable, a rewrite of the
        same values, and a write that names a user whose boundary comes later.
        Estimate updates between chips and words for slots above ``SLOTS``.
        Register reads of ignored writes (``OFFSET`` above 38,399,
-       ``ALIGN_DELAY`` of 0) and of unmapped top addresses. A user of
+       ``ALIGN_DELAY`` of 0, ``START_COUNT`` with a chip beyond the frame)
+       and of unmapped top addresses. A user of
        partition 0 with nine fingers at full gain and estimate saturates that
        partition's chip sum in every chip, while a copy of it in partition 1
        with eight negated fingers brings the sum back to about 143. Until
        partition 1's estimates are loaded, the pulse filter's output exceeds
        the residual's range in both directions.
      - S6
-     - 2,500
-     - 43,937
+     - 1,660
+     - 31,905
 
 Case files
 ----------
@@ -357,7 +378,7 @@ Generating the cases
 --------------------
 
 Write every case file with ``python3 model/gen_cases.py``, or name the runs to
-write only those. The frames run takes about 30 seconds, the others a second or
+write only those. The frames run takes about 20 seconds, the others a second or
 two each. ``python3 model/gen_cases.py --check`` writes nothing, compares what
 it would write with the committed files, and fails if any differs. The case
 files are committed together with the generator that wrote them.
@@ -396,9 +417,11 @@ expected values to hold.
 
 The 30 cycles cover the depth of the chip strobe pipeline, which the Interface
 document leaves open. The generator keeps ring accesses at least 40 cycles away
-from either edge of a core reset, sends a partition at most one estimate word
-every two chips, and sends jobs only after the first chip of a stream, so that
-the rules below never depend on the bounds.
+from either edge of a core reset and sends a partition at most one estimate
+word every two chips, so that the rules below never depend on the bounds. It
+sends a job either after the first chip of a stream or before the stream, with
+a ``SYNC`` between the job and the first beat, so that the job is judged at the
+reset count whatever its window.
 
 Decisions where the Interface leaves a choice
 ---------------------------------------------
@@ -417,9 +440,13 @@ relies on them.
   core reset or after its working user or delay last changed. The generator
   never enables a slot where the contribution before its next restart would
   depend on this.
-* Jobs are sent only after the first chip of a stream, because the Interface
-  document does not give the partition's frame count before its first
-  ``chip_start``.
+* Jobs are sent before a stream only when every node's start count names
+  frame 0 (modulo 16) and a chip at or before the boundary of each user that
+  takes such a job. The frames run starts in frame 1 and sends its jobs after
+  the first chip.
+* The same ``START_COUNT`` is written to the top and to every partition before
+  a stream. A write during a stream, and a write with a chip beyond the frame,
+  are read back to show that they change no count.
 * ``CODE``, ``OFFSET`` and ``GAIN`` are written only while no written or
   working slot copy that is enabled names the user.
 * ``ALIGN_DELAY`` is written only before a stream starts. A stream configured
@@ -428,8 +455,9 @@ relies on them.
   ``ALIGN_DELAY`` takes bits 8:0 and ignores a value of 0 there. ``OFFSET``
   takes bits 15:0 and ignores a value above 38,399. ``SLOT[s]`` for ``s`` of
   ``SLOTS`` or more is unmapped.
-* ``CHIP_COUNT`` and ``FRAME_COUNT`` are compared only after a stream has
-  stopped, where they hold the last chip started.
+* ``CHIP_COUNT`` is compared only after a stream has stopped, where it holds
+  the last chip started. ``FRAME_COUNT`` is also compared during a stream,
+  where no frame boundary falls within the access's window.
 * Estimate words for slots of ``SLOTS`` or more are paced like the others, so
   whether they use up a chip's estimate is not tested.
 
@@ -447,10 +475,11 @@ listed with their reasons in the Mutants run record.
 Run time
 --------
 
-With the coarser symbol fetch gating, the bench runs at about 13,000 core
-cycles a second with Verilator 5.046 on one thread, in idle cycles as well as
-under traffic. The bench check on commit 45c42da gave these wall times, with
-other jobs on the machine:
+The bench runs at 13,000 to 15,000 core cycles a second with Verilator 5.046 on
+one thread, in idle cycles as well as under traffic, and other jobs on the
+machine move a run's time by up to 40%. The times below are the least of four
+measurements on commit c027cf6 (the frames run on 05f6ded, which has the same
+number of cycles), as the Start count run record gives them:
 
 .. list-table::
    :header-rows: 1
@@ -458,30 +487,31 @@ other jobs on the machine:
    * - Run
      - Seconds
    * - ``workload``
-     - 3.7
+     - 2.5
    * - ``frames``
-     - 92.0
+     - 78.3
    * - ``messages``
-     - 3.7
+     - 2.4
    * - ``queue``
-     - 3.4
+     - 2.4
    * - ``late``
-     - 2.9
+     - 1.7
    * - ``core_reset``
-     - 4.3
+     - 3.5
    * - ``ring_reset``
-     - 4.7
+     - 3.2
    * - ``ring_refused``
-     - 3.8
+     - 3.1
    * - ``min_resets``
-     - 6.8
+     - 5.4
    * - ``slot_update``
-     - 3.4
+     - 2.3
    * - all ten
-     - 129
+     - 105
 
-The 40-second budget of the bench check is not met. The nine short runs alone
-take about 37 seconds, because each spends at least 420 chips waiting for its
-users' frame 0 (a job for frame 0 is on time only up to user chip 38,000 of
-frame -1). The frames run must cover a whole frame to reach the boundary of a
-user at offset 38,399, so its 1,194,220 cycles are fixed.
+The 40-second budget of the bench check is not met. The short runs send their
+first jobs before the stream and start it shortly before their users' frame 0,
+so what remains of them is mostly configuration over the ring and the reset
+sweeps. The frames run keeps a whole frame of 1,194,700 cycles, because a job
+change, a release edge in mid-frame, the release count at the end of a frame
+and a finger move all need 38,400 chips after a user's boundary.

@@ -24,7 +24,9 @@ edge. The partition alone is in `runs/ic_regen_layout.png`.*
 
 Both levels are routed to GDS by the project's flow at full size, and each has
 had whole `signoff` runs. Neither signs off yet. The partition fails only the
-slow corner's slew limit on one net, and its mutation check stays open. The
+slow corner's slew limit on one net. The routed databases of both levels
+predate the `START_COUNT` registers added after the RTL freeze, so both levels
+must be built again from the current RTL before their next whole run. The
 top was built on the views of the first routed partition, and its second run
 (with the crossing entries and the GDS fix since made) is still to be made.
 Figures come from the runs named, listed in `runs/index.rst` with a record of
@@ -44,21 +46,23 @@ each.
 | wire capacitance within 10% of OpenRCX for 90% of nets over 100 um | 45.1% (placement), 41.2% (global route); not met | route-2 |
 | worst setup at placement and global route within 3% of the extracted | global route met (0.08 ns), placement not (0.50 ns) | route-2 |
 | no endpoint that met its stage margin fails at the end | met at every stage (the flow's own extraction) | route-2 |
-| testbench runs under 40 s together | 129 s; not met, the frames run alone takes 92 s | bench-3 |
-| mutants: 26 of 30, 14 of 20 in control logic | `ic_top` 28 of 30 and 17 of 20; `ic_regen` 24 of 30 (not met) and 18 of 20 | mutants-4 |
+| testbench runs under 40 s together | about 105 s; not met, the frames run alone takes 78 s | bench-4 |
+| mutants: 26 of 30, 14 of 20 in control logic | `ic_top` 28 of 30 and 19 of 20; `ic_regen` 26 of 30 and 19 of 20 | mutants-5 |
 | coverage 90% of lines and branches | above 98% at both levels | coverage-1 |
 | SIGNOFF PASS at both levels | not yet, see `signoff/pending` | |
 
 The RTL is frozen at commit 93ebf95. A change to the RTL after it needs a
 reason from a report, a review or a failing test, written in its commit and in
-`runs/`.
+`runs/`. The one change so far is the start count (76f0577), for the bench
+time and the partition's mutants (`runs/start_preset.rst`).
 
 Open items stand in `signoff/pending` with their figures. The next work is an
 ECO stage for the slew and capacitance misses at both levels, the top's next
-whole run on the current partition, better tests for the partition's last
-mutants, and a shorter frames run: the bench is held at about 130 s by the
-frame of 38,400 chips that one user's offset needs and by the clock gates'
-cost in simulation (`runs/bench_profile.rst`).
+whole run on the current partition, a rebuild of both levels from the current
+RTL, and the bench time: the bench is held at about 105 s by the frame of
+38,400 chips that the frames run's release and job-change checks need and by
+the clock gates' cost in simulation (`runs/bench_profile.rst`,
+`runs/start_preset.rst`).
 
 ## Documents
 
