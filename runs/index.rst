@@ -193,6 +193,16 @@ Testbench and mutants
      - 10 of 10 runs pass, ``combine_cycles`` 1.987, 129 s in all, of which
        the frames run takes 92 s
      - 
+   * - bench-4
+     - both, start count (c027cf6)
+     - 10 of 10 runs pass, ``combine_cycles`` 1.987, about 105 s in all, of
+       which the frames run takes 78 s; the short runs have 21% fewer cycles
+     - `Start count <start_preset.rst>`_
+   * - mutants-5
+     - both, start count (c027cf6)
+     - ``ic_regen`` 26 of 30 and 19 of 20, passes; ``ic_top`` 28 of 30 and 19
+       of 20, passes
+     - `Mutants, first run <mutants.rst>`_
 
 Clock tree and routing
 ----------------------

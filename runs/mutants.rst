@@ -193,3 +193,79 @@ These survivors cannot be shown by a run of the bench's length:
 ``ic_top`` now passes both bars. The partition's draw over all modules keeps
 six survivors that no short run can show, two more than its bar allows, so
 ``ic_regen`` stays at 24 of 30 in ``signoff/pending``.
+
+Fourth run, with the start count
+--------------------------------
+
+The runs were rewritten around the start count of the Start count run record,
+and the check was run at both levels with four threads on each of the commits
+below. At c027cf6 the partition took 1,228 s and the top 1,399 s, and coverage
+stayed at 99.28% of lines and 98.77% of branches (partition) and 99.49% and
+99.20% (top).
+
+.. code-block:: text
+
+   FAIL  mutants      2 of 3 items passed, 1228 s
+           fail pending/*: nothing fails under the pending row ic_regen:mutants: remove the row
+   PASS  mutants      2 of 2 items passed, 1399 s
+
+The frames run now starts in frame 1, so users regenerate in frames 1 and 2
+and judge frame 3 jobs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Commit
+     - All modules
+     - Control logic
+   * - ``ic_regen``
+     - 05f6ded
+     - 26 of 30 (87%)
+     - 18 of 20 (90%)
+   * - ``ic_regen``
+     - a4f30c0
+     - 26 of 30 (87%)
+     - 19 of 20 (95%)
+   * - ``ic_regen``
+     - c027cf6
+     - 26 of 30 (87%)
+     - 19 of 20 (95%)
+   * - ``ic_top``
+     - 05f6ded
+     - 28 of 30 (93%)
+     - 18 of 20 (90%)
+   * - ``ic_top``
+     - a4f30c0
+     - 28 of 30 (93%)
+     - 18 of 20 (90%)
+   * - ``ic_top``
+     - c027cf6
+     - 28 of 30 (93%)
+     - 19 of 20 (95%)
+
+The four survivors that needed a user's frame 2 are caught at 05f6ded: the
+descriptor gate of user 4 and frame index 2, the first bit kept for a passed
+job of frame index 2, bit 1 of the user frame in the stage B select, and user
+1's frame index 3 filled by other users' headers, which now makes user 1's own
+frame 3 job busy.
+
+Two survivors came with the new runs, and each got a better test:
+
+- Bit 0 of the partition's frame increment stuck at 0 (control). The frames run
+  steps only from frame 1 to frame 2, where that bit is 0 either way.
+  ``ring_refused`` now starts 100 chips before a frame wrap with a user at
+  offset 0, whose frame 1 job the mutant never finds. Caught at a4f30c0.
+- The first bit kept for partition 1's local user 2 and frame index 2 never
+  set (top, control). Only a passed job's restart chip reads that bit, and
+  only when the job's bit 0 is 1. Partition 1's soft user in the frames run now
+  takes a passed job with bit 0 set for its second frame, and the workload sets
+  bit 0 of every passed job. A bench built with this mutant fails the frames run
+  at beat 78,534, the user's restart chip.
+
+The partition's draw over all modules keeps four survivors, the four that no
+run of the bench's length can show (the repeated ring access, and the
+registers without reset on ``job_valid_q``, ``slot_f`` and the request
+synchronizer's first stage), so ``ic_regen`` meets its bar and leaves
+``signoff/pending``.
+
