@@ -43,6 +43,10 @@ core reset, ``slot_update`` reads back writes with a chip beyond the frame, and
 ``core_reset`` reads ``START_COUNT`` and ``FRAME_COUNT`` after its resets and
 writes a start count during a stream, which changes only the value read back.
 
+Synthesis at c027cf6 (``make synth``) gives the partition 30,177 logic cells
+and 183 clock gates, against 29,998 and 182 in the gate-1 run, and the top's
+own logic 13,578 logic cells, against 13,261.
+
 Results
 -------
 
@@ -145,3 +149,9 @@ Bench profile record gives the only means found so far: the kit's clock gate
 model takes 43% of the run time, and an equivalent latch model ran the frames
 run in 0.44 of the time, but the sign-off command supplies the kit's model. A
 bench with fewer clock gates would cost cells in every partition.
+
+The crossing check needs a routed database, and none has been built from this
+RTL, so it was not run. The new registers are loaded from the core-side
+address and data registers of the ring crossing, like ``OFFSET``, and no
+``[[crossing]]`` entry was added. The routed databases of both levels predate
+the change.
