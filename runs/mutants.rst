@@ -209,6 +209,14 @@ stayed at 99.28% of lines and 98.77% of branches (partition) and 99.49% and
            fail pending/*: nothing fails under the pending row ic_regen:mutants: remove the row
    PASS  mutants      2 of 2 items passed, 1399 s
 
+The partition's only failing item was its pending row. With the row removed,
+the check on 7e1b29e, which has the same RTL and runs as c027cf6, passes:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1214 s
+           note: survivor 2 (all): rtl/common/ring_regs.sv:46: u_ring_regs.cross_ack stuck at 0 in 'cross_ack <= 1'b0;', in the logic of u_ring_regs.cross_ack
+
 The frames run now starts in frame 1, so users regenerate in frames 1 and 2
 and judge frame 3 jobs.
 
