@@ -304,3 +304,17 @@ Sign-off
      - passes
      - crossings, electrical, slack (pending row), equiv, lvs; later checks not ended when recorded
      - `Second whole sign-off runs <signoff_2.rst>`_
+   * - signoff-regen-4
+     - ``ic_regen``, route-4
+     - FAIL
+     - passes
+     - passes
+     - electrical (passed, its pending row no longer needed), record (route-2's figures), mutants 24 of 30 on the RTL of 93ebf95
+     - `Third whole sign-off runs <signoff_3.rst>`_
+   * - signoff-top-2
+     - ``ic_top``, route-top-1
+     - FAIL
+     - passes
+     - passes
+     - drc, lvs and levels (route-1 partition GDS), record, equiv, rtl, electrical
+     - `Third whole sign-off runs <signoff_3.rst>`_

@@ -23,18 +23,18 @@ edge. The partition alone is in `runs/ic_regen_layout.png`.*
 ## Status
 
 Both levels are routed to GDS by the project's flow at full size, and each has
-had whole `signoff` runs. Neither signs off yet. The partition fails only the
-slow corner's slew limit on one net. The routed databases of both levels
-predate the `START_COUNT` registers added after the RTL freeze, so both levels
-must be built again from the current RTL before their next whole run. The
-top was built on the views of the first routed partition, and its second run
-(with the crossing entries and the GDS fix since made) is still to be made.
-Figures come from the runs named, listed in `runs/index.rst` with a record of
-each.
+had whole `signoff` runs. Neither signs off yet. The partition's route-4
+passes every check but its mutants on the frozen RTL and the record of its
+figures. The top's latest whole run judged route-top-1, built on the first
+partition's views with the old scan order, and fails DRC, LVS and levels (its
+partition GDS had no run of its own), with equiv, rtl and electrical open. The
+RTL has since gained the start-count preset (after the freeze, for the
+bench-time miss), so both layouts must be built again on it. Figures come from
+the runs named, listed in `runs/index.rst` with a record of each.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| core clock 115.2 MHz (8.680 ns), slow corner, 5% OCV, 260 ps setup, 50 ps hold | sign-off setup +0.146 ns, hold +0.056 ns (`ic_regen`); setup and hold pass in both modes at every corner (`ic_top`) | signoff runs 2 |
+| core clock 115.2 MHz (8.680 ns), slow corner, 5% OCV, 260 ps setup, 50 ps hold | sign-off setup +0.948 ns, hold +0.035 ns (`ic_regen`, route-4); setup and hold pass in both modes at every corner (`ic_top`, route-top-1) | signoff runs 3 |
 | `combine_cycles` at most 2.0 | 1.987 | bench-3 |
 | partition about 18,000 cells, `SLOTS` 20 to 30 | 29,998 logic cells at `SLOTS` = 20, 67% over, see `runs/slots.rst` | gate-1 |
 | top's own logic about 14,000 cells | 13,261 logic cells | gate-1 |
