@@ -268,6 +268,15 @@ pattern rules. Sign-off's own figures are in the next table.
      - 0 after 527 s of global routing
      - 0 router markers
      - `Second whole sign-off runs <signoff_2.rst>`_
+   * - route-5
+     - ``ic_regen`` (start-count RTL of d36f622, flow 3f1ae2e)
+     - GDS
+     - +0.597 at global route; +1.033 extracted (slow)
+     - 0.0
+     - +0.039 at global route; +0.038 extracted (fast)
+     - 0
+     - 0 router markers
+     - `Fourth whole sign-off runs <signoff_4.rst>`_
 
 Sign-off
 --------
@@ -318,3 +327,10 @@ Sign-off
      - passes
      - drc, lvs and levels (route-1 partition GDS), record, equiv, rtl, electrical
      - `Third whole sign-off runs <signoff_3.rst>`_
+   * - signoff-regen-5
+     - ``ic_regen``, route-5
+     - PASS
+     - +1.070
+     - +0.073
+     - none; figures written to ``runs/signoff.csv`` (``--record``)
+     - `Fourth whole sign-off runs <signoff_4.rst>`_
