@@ -98,6 +98,17 @@ $(TOP)/%: export PIN_SIDES = west:ant_.* east:res_.* north:(dec|est)_.* south:.*
 $(TOP)/%: export CHANNEL_PAIRS = u_regen0|u_regen1 u_regen2|u_regen3
 $(TOP)/%: export PLACE_DENSITY = 0.60
 
+# The top's repair margins at global route
+#
+# On the top's first build from the start-count RTL, one clock-gate enable
+# (u_dec_rx.u_spare_gate, from the port dec_valid through a nand2_2 on a
+# 0.24 pF wire) lost 0.25 ns between global route (+0.19 ns) and the routed
+# record (-0.056 ns), and the pulse filter's gated-clock registers lost 0.07 ns
+# of hold (+0.042 to -0.028 ns at the fast corner). Repair at global route keeps
+# those losses in hand.
+$(TOP)/%: export GRT_SETUP_MARGIN = 0.3
+$(TOP)/%: export GRT_HOLD_MARGIN = 0.12
+
 PNR_RUN = $(OPENROAD) -no_init -exit </dev/null
 PNR_PYTHON = $(OPENROAD) -python -exit
 
@@ -197,6 +208,32 @@ $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_2_route.stamp
 	mkdir -p $(@D)/logs $(@D)/reports
 	INPUT=$(@D)/5_1_grt.odb OUTPUT=$@ $(PNR_RUN) -log $(@D)/logs/5_2_route.log $(PNR_FLOW)/route/detail_route.tcl
 
+# Late repair at the top
+#
+# The top repairs slew and load once more on its finished global route
+# (flow/route/late_repair.tcl), and routes in detail from that database. These
+# explicit rules take the place of the pattern rules for the top alone, so the
+# partition's stamps stay as they were.
+TOP_LOAD_FILES = $(PNR_FLOW)/floorplan/load.tcl $(TECH)/tech.tcl $(TECH)/rc.tcl $(TECH)/dont_use.tcl \
+  constraints/ic_top.sdc $(EXTRA_LEFS) $(EXTRA_LIBS_SLOW) $(EXTRA_LIBS_TYP) $(EXTRA_LIBS_FAST)
+REPAIR_SETTINGS := GRT_SLEW_MARGIN GRT_CAP_MARGIN
+
+$(TOP)/5_1_repair.stamp: $(TOP)/5_1_grt.odb FORCE
+	+@$(STAMP) $@ --files $(TOP)/5_1_grt.odb $(TOP_LOAD_FILES) $(PNR_FLOW)/route/late_repair.tcl $(PNR_FLOW)/report/record.tcl \
+	  --settings $(call stage_settings,$(LOAD_SETTINGS) $(REPAIR_SETTINGS))
+
+$(TOP)/5_1_repair.odb: $(TOP)/5_1_repair.stamp
+	mkdir -p $(@D)/logs $(@D)/reports
+	INPUT=$(@D)/5_1_grt.odb OUTPUT=$@ $(PNR_RUN) -log $(@D)/logs/5_1_repair.log $(PNR_FLOW)/route/late_repair.tcl
+
+$(TOP)/5_2_route.stamp: $(TOP)/5_1_repair.odb FORCE
+	+@$(STAMP) $@ --files $(TOP)/5_1_repair.odb $(TOP_LOAD_FILES) $(PNR_FLOW)/route/detail_route.tcl \
+	  --settings $(call stage_settings,$(LOAD_SETTINGS) $(ROUTE_SETTINGS) NUM_THREADS)
+
+$(TOP)/5_2_route.odb: $(TOP)/5_2_route.stamp
+	mkdir -p $(@D)/logs $(@D)/reports
+	INPUT=$(@D)/5_1_repair.odb OUTPUT=$@ $(PNR_RUN) -log $(@D)/logs/5_2_route.log $(PNR_FLOW)/route/detail_route.tcl
+
 # Filler, final database, netlist and GDS
 $(BUILD)/%/final.stamp: $(BUILD)/%/5_2_route.odb FORCE
 	+@$(STAMP) $@ --files $(BUILD)/$*/5_2_route.odb $(LOAD_FILES) $(EXTRA_GDS) $(PNR_FLOW)/final/final.tcl $(PNR_FLOW)/report/record.tcl \
@@ -287,5 +324,5 @@ pnr:
 
 .PHONY: pnr views-ic_regen
 .NOTINTERMEDIATE: $(foreach stage,2_1_init 2_2_layout 2_floorplan 3_place 4_cts 5_1_grt 5_2_route final,$(BUILD)/%/$(stage).stamp)
-.PRECIOUS: $(BUILD)/%/final.odb $(BUILD)/%/final.gds $(BUILD)/%/5_2_route.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/4_cts.odb $(BUILD)/%/2_1_init.odb $(BUILD)/%/2_2_layout.odb $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_place.odb \
-  $(BUILD)/%/reports/check_floorplan.txt $(BUILD)/%/reports/3_place.png
+.PRECIOUS: $(BUILD)/%/final.odb $(BUILD)/%/final.gds $(BUILD)/%/5_2_route.odb $(BUILD)/%/5_1_repair.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/4_cts.odb $(BUILD)/%/2_1_init.odb $(BUILD)/%/2_2_layout.odb $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_place.odb \
+  $(BUILD)/%/reports/check_floorplan.txt $(BUILD)/%/reports/3_place.png $(BUILD)/%/reports/6_endpoints_fast.tsv

@@ -277,6 +277,33 @@ pattern rules. Sign-off's own figures are in the next table.
      - 0
      - 0 router markers
      - `Fourth whole sign-off runs <signoff_4.rst>`_
+   * - route-top-2
+     - ``ic_top`` on route-5's views (flow 3f1ae2e)
+     - GDS
+     - +0.192 at global route; -0.056 extracted (slow)
+     - -0.056 extracted
+     - +0.042 at global route; -0.028 extracted (fast)
+     - 0
+     - 0 router markers
+     - `Fourth whole sign-off runs <signoff_4.rst>`_
+   * - route-top-3
+     - ``ic_top``, global route margins 0.3 ns setup and 0.12 ns hold
+     - GDS
+     - +0.531 at global route; +0.387 extracted (slow)
+     - 0.0
+     - +0.096 at global route; +0.030 extracted (fast)
+     - 0
+     - 0 router markers
+     - `Fourth whole sign-off runs <signoff_4.rst>`_
+   * - route-top-4
+     - ``ic_top``, route-top-3 with the late slew and load repair
+     - GDS
+     - +0.531 after late repair; +0.377 extracted (slow)
+     - 0.0
+     - +0.096 after late repair; +0.038 extracted (fast)
+     - 0
+     - 0 router markers
+     - `Fourth whole sign-off runs <signoff_4.rst>`_
 
 Sign-off
 --------
@@ -333,4 +360,32 @@ Sign-off
      - +1.070
      - +0.073
      - none; figures written to ``runs/signoff.csv`` (``--record``)
+     - `Fourth whole sign-off runs <signoff_4.rst>`_
+   * - signoff-top-3
+     - ``ic_top``, route-top-2
+     - FAIL
+     - -0.052
+     - +0.003
+     - slack (setup on ``u_dec_rx.u_spare_gate``)
+     - `Fourth whole sign-off runs <signoff_4.rst>`_
+   * - signoff-top-3b
+     - ``ic_top``, route-top-3 (stopped after electrical and slack)
+     - FAIL
+     - passes
+     - passes
+     - electrical (2 pins at 2.538 ns on ``net3498``)
+     - `Fourth whole sign-off runs <signoff_4.rst>`_
+   * - signoff-top-4
+     - ``ic_top``, route-top-4 on route-5
+     - PASS
+     - +0.384
+     - +0.072
+     - none; figures written to ``runs/signoff.csv`` (``--record``)
+     - `Fourth whole sign-off runs <signoff_4.rst>`_
+   * - flat-4
+     - route-top-4 with route-5, flat in ``sta``
+     - PASS
+     - +0.326
+     - +0.038
+     - none
      - `Fourth whole sign-off runs <signoff_4.rst>`_

@@ -22,47 +22,51 @@ edge. The partition alone is in `runs/ic_regen_layout.png`.*
 
 ## Status
 
-Both levels are routed to GDS by the project's flow at full size, and each has
-had whole `signoff` runs. Neither signs off yet. The partition's route-4
-passes every check but its mutants on the frozen RTL and the record of its
-figures. The top's latest whole run judged route-top-1, built on the first
-partition's views with the old scan order, and fails DRC, LVS and levels (its
-partition GDS had no run of its own), with equiv, rtl and electrical open. The
-RTL has since gained the start-count preset (after the freeze, for the
-bench-time miss), so both layouts must be built again on it. Figures come from
-the runs named, listed in `runs/index.rst` with a record of each.
+Both levels are routed to GDS by the project's flow at full size, from the RTL
+of the start-count change, and each gave SIGNOFF PASS in a whole `signoff` run:
+the partition's route-5 (`signoff-regen-5`) and the top's route-top-4
+(`signoff-top-4`), which carries route-5's GDS and views. The project's own
+checks pass on the same layouts: flat timing across the hierarchy in both modes
+at both corners, and the scan shift through every chain at both levels. The
+design is not yet fully closed against the specification: the wire-capacitance
+correlation of the estimates stands in `signoff/pending`, and the testbench
+takes about 113 s against its 40 s budget. Figures come from the runs named,
+listed in `runs/index.rst` with a record of each (`runs/signoff_4.rst` for the
+fourth whole runs).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| core clock 115.2 MHz (8.680 ns), slow corner, 5% OCV, 260 ps setup, 50 ps hold | sign-off setup +0.948 ns, hold +0.035 ns (`ic_regen`, route-4); setup and hold pass in both modes at every corner (`ic_top`, route-top-1) | signoff runs 3 |
+| core clock 115.2 MHz (8.680 ns), slow corner, 5% OCV, 260 ps setup, 50 ps hold | sign-off setup +1.070 ns, hold +0.073 ns (`ic_regen`, route-5); setup +0.384 ns, hold +0.072 ns (`ic_top`, route-top-4); flat across the hierarchy setup +0.326 ns, hold +0.038 ns | signoff-regen-5, signoff-top-4, flat-4 |
 | `combine_cycles` at most 2.0 | 1.987 | bench-3 |
-| partition about 18,000 cells, `SLOTS` 20 to 30 | 29,998 logic cells at `SLOTS` = 20, 67% over, see `runs/slots.rst` | gate-1 |
-| top's own logic about 14,000 cells | 13,261 logic cells | gate-1 |
-| partition utilization 52% | 47.7% (placed cells over core less macros), die 2,263.2 x 963.9 um | route-2 |
-| top outline 2:1, link pins north, antenna west, residual east, ring and scan south | die 4,586.4 x 2,294.5 um, pins as asked | route-top-1 |
-| plain channels at most 40 um | 39.8 um | route-top-1 |
+| partition about 18,000 cells, `SLOTS` 20 to 30 | 30,179 logic cells at `SLOTS` = 20, 68% over, see `runs/slots.rst` | signoff-regen-5 |
+| top's own logic about 14,000 cells | 13,587 logic cells | signoff-top-4 |
+| partition utilization 52% | 47.8% (placed cells over core less macros), die 2,265.6 x 963.9 um | route-5 |
+| top outline 2:1, link pins north, antenna west, residual east, ring and scan south | die 4,591.2 x 2,294.5 um, pins as asked | route-top-4 |
+| plain channels at most 40 um | 39.8 um | route-top-4 |
 | partition output to filter input, SRAM read to residual pins, at most 5 cycles each | 3 cycles each (by construction) | RTL |
-| static IR drop 1.5% per level | passes at both levels | signoff runs 2 |
+| static IR drop 1.5% per level | passes at both levels | signoff-regen-5, signoff-top-4 |
 | wire capacitance within 10% of OpenRCX for 90% of nets over 100 um | 45.1% (placement), 41.2% (global route); not met | route-2 |
 | worst setup at placement and global route within 3% of the extracted | global route met (0.08 ns), placement not (0.50 ns) | route-2 |
 | no endpoint that met its stage margin fails at the end | met at every stage (the flow's own extraction) | route-2 |
-| testbench runs under 40 s together | about 105 s; not met, the frames run alone takes 78 s | bench-4 |
-| mutants: 26 of 30, 14 of 20 in control logic | `ic_top` 28 of 30 and 19 of 20; `ic_regen` 26 of 30 and 19 of 20 | mutants-5 |
+| testbench runs under 40 s together | 113 s to 126 s in the sign-off runs on a loaded machine (about 105 s alone); not met, the frames run alone takes 78 s | bench-4, signoff-top-4 |
+| mutants: 26 of 30, 14 of 20 in control logic | `ic_top` 28 of 30 and 19 of 20; `ic_regen` 26 of 30 and 19 of 20 | signoff-regen-5, signoff-top-4 |
 | coverage 90% of lines and branches | above 98% at both levels | coverage-1 |
-| SIGNOFF PASS at both levels | not yet, see `signoff/pending` | |
+| SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | signoff-regen-5, signoff-top-4 |
 
 The RTL is frozen at commit 93ebf95. A change to the RTL after it needs a
 reason from a report, a review or a failing test, written in its commit and in
 `runs/`. The one change so far is the start count (76f0577), for the bench
 time and the partition's mutants (`runs/start_preset.rst`).
 
-Open items stand in `signoff/pending` with their figures. The next work is an
-ECO stage for the slew and capacitance misses at both levels, the top's next
-whole run on the current partition, a rebuild of both levels from the current
-RTL, and the bench time: the bench is held at about 105 s by the frame of
-38,400 chips that the frames run's release and job-change checks need and by
-the clock gates' cost in simulation (`runs/bench_profile.rst`,
-`runs/start_preset.rst`).
+Open items stand in `signoff/pending` with their figures. The layouts that
+passed were built by `make` stage by stage in a kept build folder, each stage
+rerun only where its inputs changed; no single `make signoff` from a clean
+checkout has yet been run, so the design is not declared signed off. The next
+work is that run, the wire-capacitance correlation (the table fit of
+`runs/correlation.rst` is not yet in the flow), and the bench time: the bench
+is held above 100 s by the frame of 38,400 chips that the frames run's release
+and job-change checks need and by the clock gates' cost in simulation
+(`runs/bench_profile.rst`, `runs/start_preset.rst`).
 
 ## Documents
 
@@ -98,7 +102,7 @@ placed partition and the synthesized top.
 |---|---|
 | `make tech` | technology set-up, production cell lists and wire table in `build/tech` |
 | `make synth` | both levels' netlists and cell counts |
-| `make place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `gds-LEVEL` | a level to that stage, with a database after each; `route-LEVEL` includes antenna repair |
+| `make place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `gds-LEVEL` | a level to that stage, with a database after each; `route-LEVEL` includes antenna repair, and at the top a second slew and load repair on the finished global route (`5_1_repair.odb`) comes before it |
 | `make views-ic_regen` | the partition's LEF, Liberty (one corner a session), netlist, SPEF and SDC |
 | `make record-LEVEL` | OpenRCX extraction of the final layout and the stage records |
 | `make pnr` | the partition to GDS and views, then the top |
