@@ -132,8 +132,12 @@ The top therefore gained a stage after global routing,
 finished global route, legalization, incremental routing and antenna repair,
 saved as ``5_1_repair.odb``, from which detailed routing starts. The stage runs
 at the top only, by explicit rules in ``flow/pnr.mk``, so the partition's
-stamps and its signed-off layout stay as they were. The partition has not been
-probed for the same effect; its sign-off passed electrical with no miss.
+stamps and its signed-off layout stay as they were. The same probe on the
+partition's route-5 global route (slow corner only) found two slew and three
+fanout violations within the 40% margins and put eight buffers in five nets.
+The partition's sign-off passed electrical with no miss, and it counts antenna
+diodes as capacitance and not as fanout, which the probe's fanout count does
+not; the partition's flow was left unchanged, and this is listed as a gap.
 
 Top, route-top-4
 ----------------
