@@ -179,7 +179,8 @@ The top signs off on route-5's partition. The mutants pass at 28 of 30 (19 of
 record lists: the repeated ring access (``cross_ack`` stuck at 0, and the read
 data captured in every cycle but the read's) and partition 2's SF 128 release
 step at user chip 272 instead of 256. The kit's extra DRC rules were not run,
-as the configuration states; a release run applies them.
+as the configuration states. A release run of a design of over 10,000 cells
+leaves them out as well, so they have not been run on either level.
 
 The project's own checks on these layouts
 -----------------------------------------

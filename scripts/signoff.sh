@@ -44,6 +44,16 @@ step xcheck bash scripts/xcheck.sh
 step floorplan-regen make check-floorplan-ic_regen
 step floorplan-top make check-floorplan-ic_top
 
+# Correlate the stage estimates and margins with the extracted layouts
+step rc_correlation python3 scripts/rc_correlation.py build/ic_regen/reports build/ic_top/reports
+step stage_margins python3 scripts/stage_margins.py --margins build/ic_regen/reports build/ic_top/reports
+
+# Name the failed steps that stand in signoff/pending
 echo "signoff: failed steps: ${failures[*]:-none}"
+for name in "${failures[@]}"; do
+  if grep -q "^$name[[:space:]]" signoff/pending 2>/dev/null; then
+    echo "signoff: $name is listed in signoff/pending: $(grep "^$name[[:space:]]" signoff/pending | cut -c1-120)"
+  fi
+done
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -97,6 +97,6 @@ modes = ["func"]
 reason = "the synchronized core reset enters the ring domain through a two-flop synchronizer of its own"
 
 # the kit's extra DRC rules run on one core and take most of an hour at this size;
-# a release run applies them, as the sign-off command does for designs over 10,000 cells
+# they stay out, as they do in a release run of a design over 10,000 cells
 [decks]
 extra_rules = false

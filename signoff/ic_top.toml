@@ -61,7 +61,7 @@ stage = "layout"
 reason = "scan chains are stitched by the flow after placement, so the RTL ties scan_out low"
 
 # the kit's extra DRC rules run on one core and take most of an hour at this size;
-# a release run applies them, as the sign-off command does for designs over 10,000 cells
+# they stay out, as they do in a release run of a design over 10,000 cells
 [decks]
 extra_rules = false
 
