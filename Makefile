@@ -99,9 +99,10 @@ check-placed-%: $(BUILD)/%/3_place.odb scripts/check_placed.tcl
 	  $(OPENROAD) -no_init -exit -log $(BUILD)/$*/reports/check_placed.log scripts/check_placed.tcl
 	! grep -n "not found" $(BUILD)/$*/reports/check_placed.log
 
-# Both levels to GDS, then sign-off and the project's own checks
+# Both levels to GDS and the hand-off views, then sign-off and the project's own checks
 signoff:
 	$(MAKE) pnr
+	$(MAKE) handoff
 	bash scripts/signoff.sh
 
 .PHONY: signoff

@@ -11,7 +11,9 @@ floorplan in the Specification.
 Delivered views
 ---------------
 
-The Makefile builds every view from a clean checkout with the installed tools.
+The Makefile builds every view from a clean checkout with the installed tools,
+and ``make handoff`` collects them in ``build/handoff`` with their SHA-256 sums.
+The SDC of each mode is written out in plain commands from the routed block.
 The README gives the targets and the sign-off state of the views.
 
 .. list-table::
@@ -79,7 +81,7 @@ Instantiating the block
 
 ``ic_top`` has no parameters. The number of user-finger slots in each
 partition is fixed at synthesis, and you can read it from ``SLOT_COUNT`` at
-hops 1 to 4. The outline is 4,586.4 x 2,294.5 um, and the LEF gives the exact
+hops 1 to 4. The outline is 4,591.2 x 2,294.5 um, and the LEF gives the exact
 size and pin positions.
 
 .. list-table:: Pins by edge

@@ -284,6 +284,49 @@ $(REGEN)/views/ic_regen.lef: $(REGEN)/views/ic_regen.stamp
 $(REGEN)/views/ic_regen_%.lib: $(REGEN)/views/ic_regen.lef
 	test -f $@
 
+# Top hand-off views, one corner a session
+#
+# The partitions enter as their own views, and the SDC leaves out the driving
+# cell for the same reason as the partition's.
+$(TOP)/views/ic_top.stamp: $(TOP)/final.odb FORCE
+	+@$(STAMP) $@ --files $(TOP)/final.odb $(TOP_LOAD_FILES) constraints/ic_top.sdc $(PNR_FLOW)/views/views.tcl $(RCX_RULES) \
+	  --settings $(call stage_settings,$(RCX_SETTINGS) $(LOAD_SETTINGS))
+
+$(TOP)/views/ic_top.lef: $(TOP)/views/ic_top.stamp
+	mkdir -p $(@D) $(TOP)/logs
+	grep -v set_driving_cell constraints/ic_top.sdc > $(@D)/view.sdc
+	for corner in fast typ slow; do \
+	  CORNERS=$$corner INPUT=$(TOP)/final.odb SDC_FILE=$(@D)/view.sdc VIEWS=$(@D) DESIGN=ic_top \
+	    RCX_RULES=$(RCX_RULES) \
+	    $(OPENROAD) -no_init -exit -log $(TOP)/logs/7_views_$$corner.log \
+	    $(PNR_FLOW)/views/views.tcl || exit 1; \
+	done
+
+# Hand-off set of both levels
+HANDOFF := $(BUILD)/handoff
+HANDOFF_VIEWS = $(1)/final.gds $(1)/views/$(2).lef $(1)/views/$(2).v \
+  $(foreach mode,func shift,$(HANDOFF)/$(2).$(mode).sdc) \
+  $(foreach corner,slow typ fast,$(1)/views/$(2)_$(corner).lib $(1)/views/$(2)_$(corner).spef)
+
+handoff: views-ic_regen views-ic_top
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/ic_regen $(HANDOFF)/ic_top
+	for level in ic_regen ic_top; do \
+	  for mode in func shift; do \
+	    MODE=$$mode DESIGN=$$level INPUT=$(BUILD)/$$level/final.odb VIEWS=$(HANDOFF) CORNERS=slow \
+	      EXTRA_LEFS="$$([ $$level = ic_top ] && echo $(REGEN)/views/ic_regen.lef)" \
+	      EXTRA_LIBS_SLOW="$$([ $$level = ic_top ] && echo $(REGEN)/views/ic_regen_slow.lib)" \
+	      $(OPENROAD) -no_init -exit -log $(BUILD)/$$level/logs/8_sdc_$$mode.log $(PNR_FLOW)/views/mode_sdc.tcl || exit 1; \
+	  done; \
+	done
+	cp $(call HANDOFF_VIEWS,$(REGEN),ic_regen) $(HANDOFF)/ic_regen/
+	cp $(call HANDOFF_VIEWS,$(TOP),ic_top) $(HANDOFF)/ic_top/
+	mv $(HANDOFF)/ic_regen/final.gds $(HANDOFF)/ic_regen/ic_regen.gds
+	mv $(HANDOFF)/ic_top/final.gds $(HANDOFF)/ic_top/ic_top.gds
+	rm -f $(HANDOFF)/*.sdc
+	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
+	@echo "handoff: $$(ls $(HANDOFF)/*/* | wc -l) files in $(HANDOFF)"
+
 # Floorplan check and picture
 $(BUILD)/%/reports/check_floorplan.txt: $(BUILD)/%/3_place.odb $(PNR_SCRIPTS)/check_floorplan.py
 	mkdir -p $(@D)
@@ -311,6 +354,7 @@ route-%: $(BUILD)/%/5_2_route.odb ;
 gds-%: $(BUILD)/%/final.gds ;
 record-%: $(BUILD)/%/reports/6_endpoints_fast.tsv ;
 views-ic_regen: $(REGEN)/views/ic_regen.lef
+views-ic_top: $(TOP)/views/ic_top.lef
 
 # Both levels in order
 #
@@ -322,7 +366,7 @@ pnr:
 	$(MAKE) gds-ic_regen views-ic_regen record-ic_regen check-floorplan-ic_regen
 	$(MAKE) gds-ic_top record-ic_top check-floorplan-ic_top
 
-.PHONY: pnr views-ic_regen
+.PHONY: pnr views-ic_regen views-ic_top handoff
 .NOTINTERMEDIATE: $(foreach stage,2_1_init 2_2_layout 2_floorplan 3_place 4_cts 5_1_grt 5_2_route final,$(BUILD)/%/$(stage).stamp)
 .PRECIOUS: $(BUILD)/%/final.odb $(BUILD)/%/final.gds $(BUILD)/%/5_2_route.odb $(BUILD)/%/5_1_repair.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/4_cts.odb $(BUILD)/%/2_1_init.odb $(BUILD)/%/2_2_layout.odb $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_place.odb \
   $(BUILD)/%/reports/check_floorplan.txt $(BUILD)/%/reports/3_place.png $(BUILD)/%/reports/6_endpoints_fast.tsv

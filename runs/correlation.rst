@@ -208,3 +208,89 @@ The final records here are the flow's own nominal extraction. Sign-off's slow
 corner reads about 0.45 ns less setup slack on the same layout
 (First whole sign-off run of the partition), so the setup margins are to be set
 against sign-off's figures once a run passes.
+
+Release run, and the best table on its layouts
+----------------------------------------------
+
+The release run (``release-1``) rebuilt both levels from a clean checkout, and
+its layouts equal route-5 and route-top-4 in every stage figure. On its records
+``rc_correlation.py`` gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and stage
+     - Nets of 100 um or more
+     - Estimate over extracted, median
+     - Nets within 10%
+     - Worst setup, stage and extracted (ns)
+   * - ``ic_regen`` placement
+     - 4,516
+     - 0.885
+     - 32.2%
+     - +0.458 and +1.033 (fails)
+   * - ``ic_regen`` global route
+     - 4,637
+     - 0.981
+     - 47.8%
+     - +0.597 and +1.033 (fails)
+   * - ``ic_top`` placement
+     - 2,686
+     - 0.889
+     - 30.8%
+     - +0.962 and +0.377 (fails)
+   * - ``ic_top`` global route
+     - 2,752
+     - 0.980
+     - 40.6%
+     - +0.531 and +0.377 (passes)
+
+``scripts/rc_fit.py`` then asks how far any per-layer table can go. It takes
+each net's length on every layer from the global-route guides and from the
+routed wires, and fits a capacitance per micron of each layer (and per via, on
+the routed wires) to the extracted wire capacitance by least squares on the
+relative error:
+
+.. code-block:: text
+
+   openroad -python -exit scripts/rc_fit.py build/LEVEL/reports build/LEVEL/5_1_grt.odb build/LEVEL/final.odb
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Table in use, global route
+     - Best table on the guides
+     - Best table on the routed wires and vias
+   * - ``ic_regen``
+     - 47.8%
+     - 47.4%
+     - 52.7%
+   * - ``ic_top``
+     - 40.6%
+     - 38.7%
+     - 42.0%
+
+Even with the routed length on each layer known exactly, no table brings more
+than about half of the nets within 10%. The cause shows on nets that run on
+one layer for 80% of their length, where a table can only give one value per
+micron:
+
+.. code-block:: text
+
+   rc_fit: wires: 290 nets with 80% of their length on Metal3: aF/um 5% 139, median 181, 95% 224; within 10% of the median: 50.3%
+   rc_fit: wires: 308 nets with 80% of their length on Metal4: aF/um 5% 112, median 155, 95% 210; within 10% of the median: 31.5%
+   rc_fit: wires: 463 nets with 80% of their length on Metal5: aF/um 5% 106, median 178, 95% 250; within 10% of the median: 26.8%
+
+On one layer the extracted capacitance per micron spreads by a factor of two,
+with the neighbours that each net happens to have on its own layer and the
+layers above and below. That coupling is decided in detailed routing, so a
+per-layer and via table misses the capacitance ask by a wide margin at both
+levels, whatever its values. This is the third attempt at the ask, after the
+trial-route scale and the pattern-rule table above, and the ask stays open
+with these figures. The table in use is already within 2% of the centre at
+global route (scale 1.019 and 1.020), so it is left as it is.
+
+The worst-setup half of the ask is met at the top's global route only. The
+partition reads 0.44 ns worse at global route than extracted, and placement
+reads 0.58 ns off at both levels with ideal clocks against the built tree.

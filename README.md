@@ -103,10 +103,11 @@ placed partition and the synthesized top.
 | `make tech` | technology set-up, production cell lists and wire table in `build/tech` |
 | `make synth` | both levels' netlists and cell counts |
 | `make place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `gds-LEVEL` | a level to that stage, with a database after each; `route-LEVEL` includes antenna repair, and at the top a second slew and load repair on the finished global route (`5_1_repair.odb`) comes before it |
-| `make views-ic_regen` | the partition's LEF, Liberty (one corner a session), netlist, SPEF and SDC |
+| `make views-ic_regen`, `make views-ic_top` | a level's LEF, Liberty (one corner a session), netlist, SPEF and SDC |
+| `make handoff` | both levels' GDS, LEF, Liberty and SPEF at three corners, netlist, and `func` and `shift` SDC written out in plain commands, in `build/handoff` with their SHA-256 sums |
 | `make record-LEVEL` | OpenRCX extraction of the final layout and the stage records |
 | `make pnr` | the partition to GDS and views, then the top |
-| `make signoff` | `make pnr`, then `signoff` on both levels and the project's own checks (`scripts/signoff.sh`) |
+| `make signoff` | `make pnr` and `make handoff`, then `signoff` on both levels and the project's own checks (`scripts/signoff.sh`) |
 | `make check-floorplan-LEVEL`, `make image-LEVEL`, `make layout-image-LEVEL` | floorplan check and pictures |
 
 A stage reruns only when the content of its inputs or settings changes
@@ -116,4 +117,5 @@ and runs repeat exactly at a fixed count. The project's own checks are
 `scripts/flat_timing.sh` (flat timing across the hierarchy in `sta`),
 `scripts/xcheck.sh` (four-state control outputs after reset),
 `scripts/check_floorplan.py`, `scripts/rc_correlation.py` and
-`scripts/stage_margins.py`.
+`scripts/stage_margins.py`. `scripts/rc_fit.py` fits the best per-layer wire
+table to a level's extraction and is not a check.
