@@ -13,6 +13,7 @@ STAGES = [
 ]
 CHECKS = [("setup", "setup_ns", "6_endpoints_slow.tsv"), ("hold", "hold_ns", "6_endpoints_fast.tsv")]
 SHOWN_FAILURES = 5
+LEVEL_PREFIXES = {"REGEN": "ic_regen", "TOP": "ic_top"}
 
 
 class InputError(Exception):
@@ -24,26 +25,34 @@ def say(message):
 
 
 def read_settings(path):
-    """Return the stage margins that the flow exports."""
+    """Return {level: {margin: ns}} from the flow's exports, a level's own lines first."""
     if not path.is_file():
         raise InputError(f"{path} is missing")
-    settings = {}
+    common = {}
+    own = {}
     for line in path.read_text().splitlines():
-        found = re.match(r"^export\s+(\w+)\s*[:?]?=\s*(\S+)\s*$", line)
+        found = re.match(r"^(?:\$\((\w+)\)/%:\s*)?export\s+(\w+)\s*[:?]?=\s*(\S+)\s*$", line)
         if found:
-            settings[found.group(1)] = found.group(2)
+            prefix, key, value = found.groups()
+            if prefix is None:
+                common[key] = value
+            else:
+                own.setdefault(LEVEL_PREFIXES.get(prefix, prefix), {})[key] = value
     margins = {}
-    for stage, name, setup, hold in STAGES:
-        for key in (setup, hold):
-            if key is None:
-                continue
-            if key not in settings:
-                raise InputError(f"{path}: {key} is not set")
-            try:
-                margins[key] = float(settings[key])
-            except ValueError:
-                raise InputError(f"{path}: {key} is not a number: {settings[key]!r}")
-    say(f"margins in {path}: " + ", ".join(f"{key} {value:.3f}" for key, value in margins.items()))
+    for level in LEVEL_PREFIXES.values():
+        settings = dict(common, **own.get(level, {}))
+        margins[level] = {}
+        for stage, name, setup, hold in STAGES:
+            for key in (setup, hold):
+                if key is None:
+                    continue
+                if key not in settings:
+                    raise InputError(f"{path}: {key} is not set for {level}")
+                try:
+                    margins[level][key] = float(settings[key])
+                except ValueError:
+                    raise InputError(f"{path}: {key} is not a number for {level}: {settings[key]!r}")
+        say(f"margins of {level} in {path}: " + ", ".join(f"{key} {value:.3f}" for key, value in margins[level].items()))
     return margins
 
 
@@ -144,6 +153,10 @@ def compare(label, margin, stage_slacks, final_slacks, column):
 def check_level(directory, margins, verdicts, table):
     level = directory.absolute().parent.name or str(directory)
     say(f"{level}: reports in {directory}")
+    if level not in margins:
+        verdicts.append((False, f"{level}: no margins for this level in the settings"))
+        return
+    margins = margins[level]
 
     # Read the extracted slacks
     finals = {}
