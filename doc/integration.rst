@@ -110,6 +110,16 @@ The input and output delays that the block was closed against are in its
 budgets assume (antenna inputs 3.9 ns, residual outputs 3.5 ns, decoder link
 4.3 ns, estimate link 3.9 ns and ring 13.9 ns of the period outside the block).
 
+Fill and density
+----------------
+
+The rows are filled with the kit's plain filler cells, without decap cells,
+which break rule M1.b. The GDS carries no metal or Activ fill, and the kit's
+density rules have not been run on either level. Fill the block with the rest
+of the chip and check density there. The kit's extra DRC rules have not been
+run either, because the sign-off command leaves them out for designs of over
+10,000 cells.
+
 Clocks and resets
 -----------------
 
