@@ -198,6 +198,12 @@ Testbench and mutants
      - 10 of 10 runs pass, ``combine_cycles`` 1.987, about 105 s in all, of
        which the frames run takes 78 s; the short runs have 21% fewer cycles
      - `Start count <start_preset.rst>`_
+   * - bench-5
+     - both (6582b6b), ``signoff run signoff/ic_top.toml --only bench`` on
+       this session's machine, beside other runs
+     - 10 of 10 runs pass, ``combine_cycles`` 1.987, 64 s in all, of which the
+       frames run takes 45.8 s and the nine others 22.9 s
+     - 
    * - mutants-5
      - both, start count (c027cf6)
      - ``ic_regen`` 26 of 30 and 19 of 20, passes; ``ic_top`` 28 of 30 and 19
@@ -304,6 +310,24 @@ pattern rules. Sign-off's own figures are in the next table.
      - 0
      - 0 router markers
      - `Fourth whole sign-off runs <signoff_4.rst>`_
+   * - release-1
+     - ``ic_regen``, clean clone of 6582b6b
+     - GDS
+     - +0.597 at global route; +1.033 extracted (slow)
+     - 0.0
+     - +0.039 at global route; +0.038 extracted (fast)
+     - 0
+     - 0 router markers
+     - `Release run from a clean checkout <release_1.rst>`_
+   * - release-1
+     - ``ic_top``, clean clone of 6582b6b
+     - GDS
+     - +0.531 after late repair; +0.377 extracted (slow)
+     - 0.0
+     - +0.096 after late repair; +0.038 extracted (fast)
+     - 0
+     - 0 router markers
+     - `Release run from a clean checkout <release_1.rst>`_
 
 Sign-off
 --------
@@ -389,3 +413,24 @@ Sign-off
      - +0.038
      - none
      - `Fourth whole sign-off runs <signoff_4.rst>`_
+   * - signoff-regen-6
+     - ``ic_regen``, release-1
+     - PASS
+     - +1.070
+     - +0.073
+     - none; ``record`` equals the rows of signoff-regen-5
+     - `Release run from a clean checkout <release_1.rst>`_
+   * - signoff-top-5
+     - ``ic_top``, release-1
+     - PASS
+     - +0.384
+     - +0.072
+     - none; ``record`` equals the rows of signoff-top-4
+     - `Release run from a clean checkout <release_1.rst>`_
+   * - flat-5
+     - release-1, flat in ``sta``
+     - PASS
+     - +0.326
+     - +0.038
+     - none
+     - `Release run from a clean checkout <release_1.rst>`_

@@ -22,21 +22,27 @@ edge. The partition alone is in `runs/ic_regen_layout.png`.*
 
 ## Status
 
-Both levels are routed to GDS by the project's flow at full size, from the RTL
-of the start-count change, and each gave SIGNOFF PASS in a whole `signoff` run:
-the partition's route-5 (`signoff-regen-5`) and the top's route-top-4
-(`signoff-top-4`), which carries route-5's GDS and views. The project's own
-checks pass on the same layouts: flat timing across the hierarchy in both modes
-at both corners, and the scan shift through every chain at both levels. The
-design is not yet fully closed against the specification: the wire-capacitance
-correlation of the estimates stands in `signoff/pending`, and the testbench
-takes about 113 s against its 40 s budget. Figures come from the runs named,
-listed in `runs/index.rst` with a record of each (`runs/signoff_4.rst` for the
-fourth whole runs).
+Both levels give SIGNOFF PASS from a clean checkout. One `make signoff` on a
+fresh clone of commit 6582b6b (run `release-1`, 98 minutes on 8 threads)
+rebuilt the partition and the top at full size from the RTL of the start-count
+change, and `signoff` passed on both, as did the scan shift through every
+chain, flat timing across the hierarchy in both modes at both corners, the
+four-state check and the floorplan checks. Its layouts equal the kept
+route-5 and route-top-4 in every stage figure.
+
+The design is not signed off. The wire-capacitance correlation of the
+estimates misses its ask at both levels after three attempts, and no
+per-layer table can meet it, because the capacitance per micron on one layer
+spreads by a factor of two with each net's neighbours (`runs/correlation.rst`).
+The testbench takes 54 to 68 s against its 40 s budget. Both stand in
+`signoff/pending` with their figures. The hand-off views of both levels are
+built by `make handoff`. Figures come from the runs named, listed in
+`runs/index.rst` with a record of each (`runs/release_1.rst` for the release
+run).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| core clock 115.2 MHz (8.680 ns), slow corner, 5% OCV, 260 ps setup, 50 ps hold | sign-off setup +1.070 ns, hold +0.073 ns (`ic_regen`, route-5); setup +0.384 ns, hold +0.072 ns (`ic_top`, route-top-4); flat across the hierarchy setup +0.326 ns, hold +0.038 ns | signoff-regen-5, signoff-top-4, flat-4 |
+| core clock 115.2 MHz (8.680 ns), slow corner, 5% OCV, 260 ps setup, 50 ps hold | sign-off setup +1.070 ns, hold +0.073 ns (`ic_regen`, route-5); setup +0.384 ns, hold +0.072 ns (`ic_top`, route-top-4); flat across the hierarchy setup +0.326 ns, hold +0.038 ns; the same in release-1 | signoff-regen-5, signoff-top-4, flat-4, release-1 |
 | `combine_cycles` at most 2.0 | 1.987 | bench-3 |
 | partition about 18,000 cells, `SLOTS` 20 to 30 | 30,179 logic cells at `SLOTS` = 20, 68% over, see `runs/slots.rst` | signoff-regen-5 |
 | top's own logic about 14,000 cells | 13,587 logic cells | signoff-top-4 |
@@ -45,28 +51,23 @@ fourth whole runs).
 | plain channels at most 40 um | 39.8 um | route-top-4 |
 | partition output to filter input, SRAM read to residual pins, at most 5 cycles each | 3 cycles each (by construction) | RTL |
 | static IR drop 1.5% per level | passes at both levels | signoff-regen-5, signoff-top-4 |
-| wire capacitance within 10% of OpenRCX for 90% of nets over 100 um | 45.1% (placement), 41.2% (global route); not met | route-2 |
-| worst setup at placement and global route within 3% of the extracted | global route met (0.08 ns), placement not (0.50 ns) | route-2 |
-| no endpoint that met its stage margin fails at the end | met at every stage (the flow's own extraction) | route-2 |
-| testbench runs under 40 s together | 113 s to 126 s in the sign-off runs on a loaded machine (about 105 s alone); not met, the frames run alone takes 78 s | bench-4, signoff-top-4 |
+| wire capacitance within 10% of OpenRCX for 90% of nets over 100 um | `ic_regen` 32.2% (placement), 47.8% (global route); `ic_top` 30.8% and 40.6%; the best per-layer table on the routed wires reaches 52.7% and 42.0%; not met | release-1 |
+| worst setup at placement and global route within 3% of the period (0.26 ns) of the extracted | met at the top's global route (0.15 ns); not met at the partition's global route (0.44 ns) or at placement (0.58 and 0.59 ns) | release-1 |
+| no endpoint that met its stage margin fails at the end | met at every stage of both levels (the flow's own extraction; sign-off fails no endpoint) | release-1 |
+| testbench runs under 40 s together | 64 s (the frames run 45.8 s), 54 and 68 s in the sign-off runs; not met | bench-5, release-1 |
 | mutants: 26 of 30, 14 of 20 in control logic | `ic_top` 28 of 30 and 19 of 20; `ic_regen` 26 of 30 and 19 of 20 | signoff-regen-5, signoff-top-4 |
 | coverage 90% of lines and branches | above 98% at both levels | coverage-1 |
-| SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | signoff-regen-5, signoff-top-4 |
+| SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, from a clean checkout of 6582b6b | release-1 |
 
 The RTL is frozen at commit 93ebf95. A change to the RTL after it needs a
 reason from a report, a review or a failing test, written in its commit and in
 `runs/`. The one change so far is the start count (76f0577), for the bench
 time and the partition's mutants (`runs/start_preset.rst`).
 
-Open items stand in `signoff/pending` with their figures. The layouts that
-passed were built by `make` stage by stage in a kept build folder, each stage
-rerun only where its inputs changed; no single `make signoff` from a clean
-checkout has yet been run, so the design is not declared signed off. The next
-work is that run, the wire-capacitance correlation (the table fit of
-`runs/correlation.rst` is not yet in the flow), and the bench time: the bench
-is held above 100 s by the frame of 38,400 chips that the frames run's release
-and job-change checks need and by the clock gates' cost in simulation
-(`runs/bench_profile.rst`, `runs/start_preset.rst`).
+Open items stand in `signoff/pending` with their figures. The bench is held
+above 40 s by the frame of 38,400 chips that the frames run's release and
+job-change checks need (45.8 s of the 64 s in bench-5) and by the clock gates'
+cost in simulation (`runs/bench_profile.rst`, `runs/start_preset.rst`).
 
 ## Documents
 
