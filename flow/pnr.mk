@@ -267,8 +267,8 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.odb $(PNR_FLOW)/final/gds.py
 # recipe sets the partition's own.
 $(REGEN)/views/ic_regen.stamp: $(REGEN)/final.odb FORCE
 	+@$(STAMP) $@ --files $(REGEN)/final.odb $(PNR_FLOW)/floorplan/load.tcl $(TECH)/tech.tcl $(TECH)/rc.tcl \
-	  $(TECH)/dont_use.tcl constraints/ic_regen.sdc $(PNR_FLOW)/views/views.tcl $(RCX_RULES) \
-	  --settings $(call stage_settings,$(RCX_SETTINGS))
+	  $(TECH)/dont_use.tcl constraints/ic_regen.sdc $(PNR_FLOW)/views/views.tcl $(PNR_FLOW)/views/lef_antenna.py \
+	  $(RCX_RULES) --settings $(call stage_settings,$(RCX_SETTINGS))
 
 $(REGEN)/views/ic_regen.lef: $(REGEN)/views/ic_regen.stamp
 	mkdir -p $(@D) $(REGEN)/logs
@@ -280,6 +280,7 @@ $(REGEN)/views/ic_regen.lef: $(REGEN)/views/ic_regen.stamp
 	    $(OPENROAD) -no_init -exit -log $(REGEN)/logs/7_views_$$corner.log \
 	    $(PNR_FLOW)/views/views.tcl || exit 1; \
 	done
+	$(PNR_PYTHON) $(PNR_FLOW)/views/lef_antenna.py $(REGEN)/final.odb $@
 
 $(REGEN)/views/ic_regen_%.lib: $(REGEN)/views/ic_regen.lef
 	test -f $@
@@ -289,7 +290,8 @@ $(REGEN)/views/ic_regen_%.lib: $(REGEN)/views/ic_regen.lef
 # The partitions enter as their own views, and the SDC leaves out the driving
 # cell for the same reason as the partition's.
 $(TOP)/views/ic_top.stamp: $(TOP)/final.odb FORCE
-	+@$(STAMP) $@ --files $(TOP)/final.odb $(TOP_LOAD_FILES) constraints/ic_top.sdc $(PNR_FLOW)/views/views.tcl $(RCX_RULES) \
+	+@$(STAMP) $@ --files $(TOP)/final.odb $(TOP_LOAD_FILES) constraints/ic_top.sdc $(PNR_FLOW)/views/views.tcl \
+	  $(PNR_FLOW)/views/lef_antenna.py $(RCX_RULES) \
 	  --settings $(call stage_settings,$(RCX_SETTINGS) $(LOAD_SETTINGS))
 
 $(TOP)/views/ic_top.lef: $(TOP)/views/ic_top.stamp
@@ -301,6 +303,7 @@ $(TOP)/views/ic_top.lef: $(TOP)/views/ic_top.stamp
 	    $(OPENROAD) -no_init -exit -log $(TOP)/logs/7_views_$$corner.log \
 	    $(PNR_FLOW)/views/views.tcl || exit 1; \
 	done
+	$(PNR_PYTHON) $(PNR_FLOW)/views/lef_antenna.py $(TOP)/final.odb $@
 
 # Hand-off set of both levels
 HANDOFF := $(BUILD)/handoff

@@ -104,6 +104,22 @@ off, because the wire-capacitance correlation of the estimates stays open after
 three attempts; it stands in ``signoff/pending`` with its figures, as does the
 bench time (54 and 68 s here against 40 s).
 
-Not run: the kit's extra DRC rules and density rules, which the configuration
-and the sign-off command leave out at this size, and the release bars
-(``signoff run --release``), which are run separately below.
+Not run in this run: the kit's extra DRC rules and density rules, which the
+configuration and the sign-off command leave out at this size, and the release
+bars (``signoff run --release``), which were run separately below.
+
+Release bars
+------------
+
+``signoff run signoff/LEVEL.toml --release`` was then run on the same build
+folder, each with its own output folder, from the checkout of the session,
+where the lock is present:
+
+.. code-block:: text
+
+   SIGNOFF PASS ic_regen: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ic_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both pass the release bars, with the lock compared and the same figures.
+The command leaves the kit's extra DRC rules out of a release of over 10,000
+cells, and says so in its notes.
