@@ -60,10 +60,13 @@ foreach inst [$block getInsts] {
 # inside see the lower layers' charge unprotected (the kit's deck passes this
 # where a stricter reading of it does not). A diode beside each gate on an
 # input port's net is joined below that gate, whatever the level above does.
+# The partition alone does this. The top's input buffers stand in its dense pin
+# fields, where 155 such diodes left global routing with 88 overflows, and the
+# antenna areas of the top's abstract serve the chip's own repair.
 set port_diodes $diodes
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+  if {!$::env(PORT_DIODES) || [$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
     continue
   }
   foreach load [$net getITerms] {
