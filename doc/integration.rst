@@ -14,6 +14,15 @@ Delivered views
 The Makefile builds every view from a clean checkout with the installed tools,
 and ``make handoff`` collects them in ``build/handoff`` with their SHA-256 sums.
 The SDC of each mode is written out in plain commands from the routed block.
+Each signal pin of the hand-off LEFs carries the gate, diffusion and metal
+areas of its net inside the block, so that your antenna check sees the gates
+behind the pins.
+
+Note that ten gates behind partition pins, inside the block, pass the kit's
+antenna deck but not a stricter reading of it that credits a diode only at the
+layers already joined to the gate (ratios of 200 to 348 against 200). The top
+reaches those pins on Metal5, and the diode beside each pin joins the net
+there.
 The README gives the targets and the sign-off state of the views.
 
 .. list-table::

@@ -39,9 +39,6 @@ export CTS_BUF_DISTANCE = 250
 export GRT_SLEW_MARGIN = 40
 export GRT_CAP_MARGIN = 40
 
-# Diodes beside the gates behind the input ports (the partition's own)
-export PORT_DIODES = 0
-
 # Stage margins
 export CTS_SETUP_MARGIN = 0.10
 export CTS_HOLD_MARGIN = 0.05
@@ -64,7 +61,6 @@ $(REGEN)/%: export PIN_CORNER = 10
 $(REGEN)/%: export MIN_BAND = 150
 $(REGEN)/%: export CAPTURE_ROWS = 4
 $(REGEN)/%: export PLACE_DENSITY = 0.65
-$(REGEN)/%: export PORT_DIODES = 1
 $(REGEN)/%: export FLOORPLAN_CHECKS = utilization keepouts orientations pins layers chains
 $(REGEN)/%: export UTILIZATION_WINDOW = 0.08 0.02
 $(REGEN)/%: export KEEPOUT_MASTERS = RM_IHPSG13_.*
@@ -145,8 +141,7 @@ LAYOUT_SETTINGS := PIN_HALO SIDE_HALO MACRO_GAP PIN_FIELD PIN_PITCH PIN_CORNER S
   SPINE_EAST_LOGIC CAPTURE_ROWS MACRO_PLACEMENT PIN_SIDES CHANNEL_PAIRS
 PLACE_SETTINGS := PLACE_DENSITY
 CTS_SETTINGS := CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_DIAMETER CTS_BUF_DISTANCE CTS_SETUP_MARGIN CTS_HOLD_MARGIN
-GRT_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_SLEW_MARGIN GRT_CAP_MARGIN \
-  PORT_DIODES
+GRT_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_SLEW_MARGIN GRT_CAP_MARGIN
 ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 # Floorplan
@@ -272,8 +267,8 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.odb $(PNR_FLOW)/final/gds.py
 # recipe sets the partition's own.
 $(REGEN)/views/ic_regen.stamp: $(REGEN)/final.odb FORCE
 	+@$(STAMP) $@ --files $(REGEN)/final.odb $(PNR_FLOW)/floorplan/load.tcl $(TECH)/tech.tcl $(TECH)/rc.tcl \
-	  $(TECH)/dont_use.tcl constraints/ic_regen.sdc $(PNR_FLOW)/views/views.tcl $(PNR_FLOW)/views/lef_antenna.py \
-	  $(RCX_RULES) --settings $(call stage_settings,$(RCX_SETTINGS))
+	  $(TECH)/dont_use.tcl constraints/ic_regen.sdc $(PNR_FLOW)/views/views.tcl $(RCX_RULES) \
+	  --settings $(call stage_settings,$(RCX_SETTINGS))
 
 $(REGEN)/views/ic_regen.lef: $(REGEN)/views/ic_regen.stamp
 	mkdir -p $(@D) $(REGEN)/logs
@@ -285,7 +280,6 @@ $(REGEN)/views/ic_regen.lef: $(REGEN)/views/ic_regen.stamp
 	    $(OPENROAD) -no_init -exit -log $(REGEN)/logs/7_views_$$corner.log \
 	    $(PNR_FLOW)/views/views.tcl || exit 1; \
 	done
-	$(PNR_PYTHON) $(PNR_FLOW)/views/lef_antenna.py $(REGEN)/final.odb $@
 
 $(REGEN)/views/ic_regen_%.lib: $(REGEN)/views/ic_regen.lef
 	test -f $@
@@ -295,8 +289,7 @@ $(REGEN)/views/ic_regen_%.lib: $(REGEN)/views/ic_regen.lef
 # The partitions enter as their own views, and the SDC leaves out the driving
 # cell for the same reason as the partition's.
 $(TOP)/views/ic_top.stamp: $(TOP)/final.odb FORCE
-	+@$(STAMP) $@ --files $(TOP)/final.odb $(TOP_LOAD_FILES) constraints/ic_top.sdc $(PNR_FLOW)/views/views.tcl \
-	  $(PNR_FLOW)/views/lef_antenna.py $(RCX_RULES) \
+	+@$(STAMP) $@ --files $(TOP)/final.odb $(TOP_LOAD_FILES) constraints/ic_top.sdc $(PNR_FLOW)/views/views.tcl $(RCX_RULES) \
 	  --settings $(call stage_settings,$(RCX_SETTINGS) $(LOAD_SETTINGS))
 
 $(TOP)/views/ic_top.lef: $(TOP)/views/ic_top.stamp
@@ -308,7 +301,6 @@ $(TOP)/views/ic_top.lef: $(TOP)/views/ic_top.stamp
 	    $(OPENROAD) -no_init -exit -log $(TOP)/logs/7_views_$$corner.log \
 	    $(PNR_FLOW)/views/views.tcl || exit 1; \
 	done
-	$(PNR_PYTHON) $(PNR_FLOW)/views/lef_antenna.py $(TOP)/final.odb $@
 
 # Hand-off set of both levels
 HANDOFF := $(BUILD)/handoff
@@ -331,6 +323,8 @@ handoff: views-ic_regen views-ic_top
 	cp $(call HANDOFF_VIEWS,$(TOP),ic_top) $(HANDOFF)/ic_top/
 	mv $(HANDOFF)/ic_regen/final.gds $(HANDOFF)/ic_regen/ic_regen.gds
 	mv $(HANDOFF)/ic_top/final.gds $(HANDOFF)/ic_top/ic_top.gds
+	$(PNR_PYTHON) $(PNR_FLOW)/views/lef_antenna.py $(REGEN)/final.odb $(HANDOFF)/ic_regen/ic_regen.lef
+	$(PNR_PYTHON) $(PNR_FLOW)/views/lef_antenna.py $(TOP)/final.odb $(HANDOFF)/ic_top/ic_top.lef
 	rm -f $(HANDOFF)/*.sdc
 	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
 	@echo "handoff: $$(ls $(HANDOFF)/*/* | wc -l) files in $(HANDOFF)"

@@ -328,6 +328,24 @@ pattern rules. Sign-off's own figures are in the next table.
      - 0
      - 0 router markers
      - `Release run from a clean checkout <release_1.rst>`_
+   * - antenna-1
+     - ``ic_top`` on release-1's partition with antenna areas in its abstract
+     - GDS
+     - +0.531 at global route; +0.406 extracted (slow)
+     - 0.0
+     - +0.096 at global route; +0.041 extracted (fast)
+     - 0
+     - 0 router markers; 12 gates under the stricter antenna reading
+     - `Antennas across the partition edge <partition_antennas.rst>`_
+   * - release-2
+     - both, with port diodes (3d9718e, then 5f6d4b1)
+     - global route of the top, stopped
+     - ``ic_regen`` +0.998 extracted (slow)
+     - 0.0
+     - ``ic_regen`` +0.029 extracted (fast)
+     - 88 at the top with port diodes; none, but a stalled incremental route, without
+     - 
+     - `Antennas across the partition edge <partition_antennas.rst>`_
 
 Sign-off
 --------
@@ -434,3 +452,17 @@ Sign-off
      - +0.038
      - none
      - `Release run from a clean checkout <release_1.rst>`_
+   * - release-bars-1
+     - both, release-1, ``--release``
+     - PASS
+     - +1.070 and +0.384
+     - +0.073 and +0.072
+     - none; the lock compared
+     - `Release run from a clean checkout <release_1.rst>`_
+   * - signoff-top-antenna-1
+     - ``ic_top``, antenna-1
+     - PASS
+     - +0.406
+     - +0.072
+     - none; the antenna check covers the partition's inputs
+     - `Antennas across the partition edge <partition_antennas.rst>`_

@@ -15,14 +15,13 @@ proc elapsed { step } {
 
 # Protect the partitions' pins
 #
-# A net that crosses a partition's edge is checked here only through the
-# antenna areas that the partition's abstract gives for its pin. A diode goes
-# beside each partition input and beside each gate that a partition drives, so
-# that a net routed on the upper layers has one close to either end.
+# A partition's abstract carries no antenna data, so a net that crosses its
+# edge can break the rule in the GDS while check_antennas passes. A diode goes
+# beside each partition input and beside each gate that a partition drives.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
-proc add_diode { prefix net x y } {
-  set name "${prefix}_diode_$::diodes"
+proc add_diode { net x y } {
+  set name "partition_diode_$::diodes"
   set diode [odb::dbInst_create [ord::get_db_block] $::diode_master $name]
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
@@ -41,45 +40,21 @@ foreach inst [$block getInsts] {
     }
     if {[$iterm isInputSignal]} {
       lassign [$iterm getAvgXY] found x y
-      add_diode partition $net $x $y
+      add_diode $net $x $y
     } else {
       foreach load [$net getITerms] {
         if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
           lassign [$load getAvgXY] found x y
-          add_diode partition $net $x $y
+          add_diode $net $x $y
         }
       }
-    }
-  }
-}
-
-# Protect the gates behind the input ports
-#
-# The level above may reach a port's net on the upper layers alone, and a diode
-# that it places beside the pin then joins the net only there, so the gates
-# inside see the lower layers' charge unprotected (the kit's deck passes this
-# where a stricter reading of it does not). A diode beside each gate on an
-# input port's net is joined below that gate, whatever the level above does.
-# The partition alone does this. The top's input buffers stand in its dense pin
-# fields, where 155 such diodes left global routing with 88 overflows, and the
-# antenna areas of the top's abstract serve the chip's own repair.
-set port_diodes $diodes
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {!$::env(PORT_DIODES) || [$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  foreach load [$net getITerms] {
-    if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-      lassign [$load getAvgXY] found x y
-      add_diode port $net $x $y
     }
   }
 }
 if {$diodes > 0} {
   detailed_placement
   global_connect
-  puts "grt: [expr {$diodes - $port_diodes}] diodes at input ports, $port_diodes at partition pins"
+  puts "grt: $diodes diodes at partition pins"
 }
 
 # Reserve routing resources

@@ -1,10 +1,12 @@
-# Antenna data for a block's abstract
+# Antenna data for a hand-off abstract
 #
 # write_abstract_lef leaves out the antenna data of the pins, so the level above
 # takes a pin's net for a plain wire: its checker and repair miss the gates
-# behind the pin, and sign-off cannot judge them. This adds, to each signal pin
-# of the LEF, the gate and diffusion areas on the pin's net inside the block
-# and the net's own metal area on each layer.
+# behind the pin. This adds, to each signal pin of the LEF, the gate and
+# diffusion areas on the pin's net inside the block and the net's own metal
+# area on each layer. Only the hand-off copies get them, because the top built
+# on a partition abstract with them changed its routing without clearing the
+# antenna faults that they were meant to show.
 
 import re
 import sys
