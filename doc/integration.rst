@@ -125,9 +125,10 @@ Fill and density
 The rows are filled with the kit's plain filler cells, without decap cells,
 which break rule M1.b. The GDS carries no metal or Activ fill, and the kit's
 density rules have not been run on either level. Fill the block with the rest
-of the chip and check density there. The kit's extra DRC rules have not been
-run either, because the sign-off command leaves them out for designs of over
-10,000 cells.
+of the chip and check density there. The sign-off command leaves the kit's
+extra DRC rules out for designs of over 10,000 cells. They were run once on
+each level of the delivered layout, with the same command and those rules
+turned on, and found nothing.
 
 Clocks and resets
 -----------------

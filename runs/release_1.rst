@@ -123,3 +123,28 @@ where the lock is present:
 Both pass the release bars, with the lock compared and the same figures.
 The command leaves the kit's extra DRC rules out of a release of over 10,000
 cells, and says so in its notes.
+
+Probes outside sign-off
+-----------------------
+
+Three checks that sign-off leaves out were run on release-1's layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - How
+     - Result
+   * - the kit's extra DRC rules, partition
+     - ``signoff run --only drc`` with a temporary copy of
+       ``signoff/ic_regen.toml`` that sets ``extra_rules = true``
+     - PASS, 3 of 3 items, 1,754 s
+   * - the kit's extra DRC rules, top
+     - the same with ``signoff/ic_top.toml``, the partitions black boxes
+     - PASS, 3 of 3 items, 1,947 s
+   * - a stricter reading of the kit's antenna deck, top with partitions
+     - KLayout on the top's GDS
+     - ten gates behind partition pins over the ratio of 200, see the
+       Antennas across the partition edge record
+
+Density was not checked, since the block carries no fill.

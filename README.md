@@ -35,10 +35,15 @@ estimates misses its ask at both levels after three attempts, and no
 per-layer table can meet it, because the capacitance per micron on one layer
 spreads by a factor of two with each net's neighbours (`runs/correlation.rst`).
 The testbench takes 54 to 68 s against its 40 s budget. Both stand in
-`signoff/pending` with their figures. The hand-off views of both levels are
-built by `make handoff`. Figures come from the runs named, listed in
-`runs/index.rst` with a record of each (`runs/release_1.rst` for the release
-run).
+`signoff/pending` with their figures. A stricter reading of the kit's antenna
+deck marks ten gates behind partition pins that the kit's deck and sign-off
+pass, and three trials to clear them were set aside, so the flow stays as it
+was at release-1 (`runs/partition_antennas.rst`). The commits since release-1
+change no input of a layout stage, so `make` finds release-1's layouts up to
+date, and the checks that `make signoff` gained since were run on its build.
+The hand-off views of both levels are built by `make handoff`. Figures come
+from the runs named, listed in `runs/index.rst` with a record of each
+(`runs/release_1.rst` for the release run).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
