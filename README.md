@@ -62,7 +62,7 @@ from the runs named, listed in `runs/index.rst` with a record of each
 | testbench runs under 40 s together | 64 s (the frames run 45.8 s), 54 and 68 s in the sign-off runs; not met | bench-5, release-1 |
 | mutants: 26 of 30, 14 of 20 in control logic | `ic_top` 28 of 30 and 19 of 20; `ic_regen` 26 of 30 and 19 of 20 | signoff-regen-5, signoff-top-4 |
 | coverage 90% of lines and branches | above 98% at both levels | coverage-1 |
-| SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, from a clean checkout of 6582b6b | release-1 |
+| SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, from a clean checkout of 6582b6b, and with the release bars | release-1, release-bars-1 |
 
 The RTL is frozen at commit 93ebf95. A change to the RTL after it needs a
 reason from a report, a review or a failing test, written in its commit and in
