@@ -110,10 +110,10 @@ placed partition and the synthesized top.
 | `make synth` | both levels' netlists and cell counts |
 | `make place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `gds-LEVEL` | a level to that stage, with a database after each; `route-LEVEL` includes antenna repair, and at the top a second slew and load repair on the finished global route (`5_1_repair.odb`) comes before it |
 | `make views-ic_regen`, `make views-ic_top` | a level's LEF, Liberty (one corner a session), netlist, SPEF and SDC |
-| `make handoff` | both levels' GDS, LEF, Liberty and SPEF at three corners, netlist, and `func` and `shift` SDC written out in plain commands, in `build/handoff` with their SHA-256 sums |
+| `make handoff` | both levels' GDS, LEF with each pin's antenna areas, Liberty and SPEF at three corners, netlist, and `func` and `shift` SDC written out in plain commands, in `build/handoff` with their SHA-256 sums |
 | `make record-LEVEL` | OpenRCX extraction of the final layout and the stage records |
 | `make pnr` | the partition to GDS and views, then the top |
-| `make signoff` | `make pnr` and `make handoff`, then `signoff` on both levels and the project's own checks (`scripts/signoff.sh`) |
+| `make signoff` | `make pnr` and `make handoff`, then `signoff` on both levels and the project's own checks (`scripts/signoff.sh`), which name each failed step that stands in `signoff/pending`; it fails while the correlation check does |
 | `make check-floorplan-LEVEL`, `make image-LEVEL`, `make layout-image-LEVEL` | floorplan check and pictures |
 
 A stage reruns only when the content of its inputs or settings changes
