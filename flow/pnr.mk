@@ -234,6 +234,33 @@ $(TOP)/5_2_route.odb: $(TOP)/5_2_route.stamp
 	mkdir -p $(@D)/logs $(@D)/reports
 	INPUT=$(@D)/5_1_repair.odb OUTPUT=$@ $(PNR_RUN) -log $(@D)/logs/5_2_route.log $(PNR_FLOW)/route/detail_route.tcl
 
+# Diodes at the top's late-joined partition inputs
+#
+# flow/route/antenna_joins.py lists the partition inputs whose wire meets a
+# diode or a driver only on Metal5, and flow/route/antenna_eco.tcl gives each
+# of them a diode of its own and routes those nets again. The table after the
+# stage shows what is left.
+$(TOP)/5_3_eco.stamp: $(TOP)/5_2_route.odb FORCE
+	+@$(STAMP) $@ --files $(TOP)/5_2_route.odb $(TOP_LOAD_FILES) $(PNR_FLOW)/route/antenna_eco.tcl \
+	  $(PNR_FLOW)/route/antenna_joins.py --settings $(call stage_settings,$(LOAD_SETTINGS) $(ROUTE_SETTINGS) NUM_THREADS)
+
+$(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.stamp
+	mkdir -p $(@D)/logs $(@D)/reports
+	$(PNR_PYTHON) $(PNR_FLOW)/route/antenna_joins.py $(@D)/5_2_route.odb $(@D)/reports/5_3_joins_before.tsv \
+	  --targets $(@D)/reports/5_3_targets.txt 2>&1 | tee $(@D)/logs/5_3_joins_before.log
+	INPUT=$(@D)/5_2_route.odb OUTPUT=$@ ECO_TARGETS=$(@D)/reports/5_3_targets.txt \
+	  $(PNR_RUN) -log $(@D)/logs/5_3_eco.log $(PNR_FLOW)/route/antenna_eco.tcl
+	$(PNR_PYTHON) $(PNR_FLOW)/route/antenna_joins.py $@ $(@D)/reports/5_3_joins.tsv \
+	  --targets $(@D)/reports/5_3_left.txt 2>&1 | tee $(@D)/logs/5_3_joins.log
+
+$(TOP)/final.stamp: $(TOP)/5_3_eco.odb FORCE
+	+@$(STAMP) $@ --files $(TOP)/5_3_eco.odb $(TOP_LOAD_FILES) $(EXTRA_GDS) $(PNR_FLOW)/final/final.tcl $(PNR_FLOW)/report/record.tcl \
+	  --settings $(call stage_settings,$(LOAD_SETTINGS))
+
+$(TOP)/final.odb: $(TOP)/final.stamp
+	mkdir -p $(@D)/logs
+	INPUT=$(@D)/5_3_eco.odb OUTPUT=$@ $(PNR_RUN) -log $(@D)/logs/6_final.log $(PNR_FLOW)/final/final.tcl
+
 # Filler, final database, netlist and GDS
 $(BUILD)/%/final.stamp: $(BUILD)/%/5_2_route.odb FORCE
 	+@$(STAMP) $@ --files $(BUILD)/$*/5_2_route.odb $(LOAD_FILES) $(EXTRA_GDS) $(PNR_FLOW)/final/final.tcl $(PNR_FLOW)/report/record.tcl \
@@ -258,6 +285,30 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.odb $(PNR_FLOW)/final/gds.py
 	  -rd lefs="$$(cat $(TECH)/lef.list) $(EXTRA_LEFS)" -rd gds="$(GDS_CELLS) $(EXTRA_GDS)" -rd out=$@ \
 	  2>&1 | tee $(@D)/logs/6_gds.log
 	test -f $@
+
+# Stricter antenna reading
+#
+# The kit's antenna deck credits a net with a diffusion that joins it on any
+# layer. This copy, made at build time, credits a diffusion only on the layers
+# that already join it to the gate, which is how the wafer sees it while each
+# metal is etched. It reads the whole GDS, partitions included, and takes 20 to
+# 30 minutes at the top, so it runs outside make signoff.
+KIT_DECKS := $(KIT)/libs.tech/klayout/tech/drc/rule_decks
+STRICT_THREADS ?= 4
+$(TECH)/antenna_strict.drc: $(KIT_DECKS)/antenna.drc
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" $< > $@
+	grep -q '"d" => diode' $@
+
+$(BUILD)/%/reports/antenna_strict.txt: $(BUILD)/%/final.gds $(TECH)/antenna_strict.drc $(PNR_SCRIPTS)/antenna_strict.py
+	mkdir -p $(@D)
+	rm -f $(@D)/antenna_strict.lyrdb
+	klayout -b -r $(TECH)/antenna_strict.drc -rd input=$(abspath $<) -rd topcell=$* -rd report=$(abspath $(@D))/antenna_strict.lyrdb \
+	  -rd threads=$(STRICT_THREADS) > $(BUILD)/$*/logs/antenna_strict.log 2>&1
+	python3 $(PNR_SCRIPTS)/antenna_strict.py $(@D)/antenna_strict.lyrdb | tee $@.tmp
+	mv $@.tmp $@
+
+antenna-strict-%: $(BUILD)/%/reports/antenna_strict.txt ;
 
 # Partition hand-off views, one corner a session
 #
@@ -353,6 +404,7 @@ place-%: $(BUILD)/%/3_place.odb ;
 cts-%: $(BUILD)/%/4_cts.odb ;
 grt-%: $(BUILD)/%/5_1_grt.odb ;
 route-%: $(BUILD)/%/5_2_route.odb ;
+route-ic_top: $(TOP)/5_3_eco.odb ;
 gds-%: $(BUILD)/%/final.gds ;
 record-%: $(BUILD)/%/reports/6_endpoints_fast.tsv ;
 views-ic_regen: $(REGEN)/views/ic_regen.lef
@@ -371,4 +423,5 @@ pnr:
 .PHONY: pnr views-ic_regen views-ic_top handoff
 .NOTINTERMEDIATE: $(foreach stage,2_1_init 2_2_layout 2_floorplan 3_place 4_cts 5_1_grt 5_2_route final,$(BUILD)/%/$(stage).stamp)
 .PRECIOUS: $(BUILD)/%/final.odb $(BUILD)/%/final.gds $(BUILD)/%/5_2_route.odb $(BUILD)/%/5_1_repair.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/4_cts.odb $(BUILD)/%/2_1_init.odb $(BUILD)/%/2_2_layout.odb $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_place.odb \
-  $(BUILD)/%/reports/check_floorplan.txt $(BUILD)/%/reports/3_place.png $(BUILD)/%/reports/6_endpoints_fast.tsv
+  $(BUILD)/%/reports/check_floorplan.txt $(BUILD)/%/reports/3_place.png $(BUILD)/%/reports/6_endpoints_fast.tsv \
+  $(BUILD)/%/reports/antenna_strict.txt

@@ -44,6 +44,9 @@ step xcheck bash scripts/xcheck.sh
 step floorplan-regen make check-floorplan-ic_regen
 step floorplan-top make check-floorplan-ic_top
 
+# Read the top's GDS with a diode credited only where it already joins the gate
+step antenna-strict make antenna-strict-ic_top
+
 # Correlate the stage estimates and margins with the extracted layouts
 step rc_correlation python3 scripts/rc_correlation.py build/ic_regen/reports build/ic_top/reports
 step stage_margins python3 scripts/stage_margins.py --margins build/ic_regen/reports build/ic_top/reports

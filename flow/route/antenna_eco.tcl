@@ -1,0 +1,100 @@
+# Diodes at late-joined partition inputs
+
+source [file join [file dirname [info script]] .. floorplan load.tcl]
+set ::clock_tree_built 1
+read_design_state $::env(INPUT)
+set block [ord::get_db_block]
+set reports [file join [file dirname $::env(OUTPUT)] reports]
+file mkdir $reports
+set start [clock seconds]
+
+proc elapsed { step } {
+  puts [format "time: %s at %d s" $step [expr {[clock seconds] - $::start}]]
+}
+
+# Read the inputs that meet a diffusion only on Metal5
+#
+# The top reaches some partition pins on a Metal5 trunk that comes down to
+# Metal4 for its last 100 um or more, and the router joined the diode beside
+# the pin, and the driver, through that trunk. While Metal4 is etched, the gate
+# behind the pin inside the partition then sees that Metal4 with no diffusion,
+# which the kit's deck and the antenna checkers pass because they credit a
+# diode joined on any layer. A new diode goes in the row next to each such pin,
+# and the net is routed again, so that the short branch to the pin joins it
+# below Metal5.
+set targets {}
+set list [open $::env(ECO_TARGETS)]
+foreach line [split [read $list] "\n"] {
+  if {[llength $line] == 2} {
+    lappend targets $line
+  }
+}
+close $list
+puts "eco: [llength $targets] partition inputs"
+
+# Hold every placed cell
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+
+# Open the incremental route
+#
+# The reserves are those of global routing.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -start_incremental
+elapsed "global route opened"
+
+# Add a diode beside each pin and free its net
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set count 0
+foreach target $targets {
+  lassign $target name pin
+  set iterm [[$block findInst $name] findITerm $pin]
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  set diode [odb::dbInst_create $block $diode_master "pin_diode_$count"]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr count
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
+elapsed "global route closed"
+
+# Route the freed nets
+detailed_route -output_drc $reports/5_3_route_drc.rpt \
+  -droute_end_iter 64 -save_guide_updates -verbose 1
+elapsed detailed_route
+
+# Repair antennas on the nets that the router moved
+set round 0
+while {[check_antennas] && $round < 3} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  global_connect
+  detailed_route -output_drc $reports/5_3_route_drc.rpt \
+    -droute_end_iter 64 -save_guide_updates -verbose 1
+  incr round
+  elapsed "antenna round $round"
+}
+check_antennas -report_file $reports/5_3_antennas.rpt
+
+write_db $::env(OUTPUT)
+elapsed write_db

@@ -108,7 +108,8 @@ placed partition and the synthesized top.
 |---|---|
 | `make tech` | technology set-up, production cell lists and wire table in `build/tech` |
 | `make synth` | both levels' netlists and cell counts |
-| `make place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `gds-LEVEL` | a level to that stage, with a database after each; `route-LEVEL` includes antenna repair, and at the top a second slew and load repair on the finished global route (`5_1_repair.odb`) comes before it |
+| `make place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `gds-LEVEL` | a level to that stage, with a database after each; `route-LEVEL` includes antenna repair, and at the top a second slew and load repair on the finished global route (`5_1_repair.odb`) comes before it and a diode ECO on the routed database (`5_3_eco.odb`) after it |
+| `make antenna-strict-LEVEL` | the kit's antenna deck, with a diode credited only on the layers already joined to the gate, on a level's GDS (20 to 30 minutes at the top, outside `make signoff`) |
 | `make views-ic_regen`, `make views-ic_top` | a level's LEF, Liberty (one corner a session), netlist, SPEF and SDC |
 | `make handoff` | both levels' GDS, LEF with each pin's antenna areas, Liberty and SPEF at three corners, netlist, and `func` and `shift` SDC written out in plain commands, in `build/handoff` with their SHA-256 sums |
 | `make record-LEVEL` | OpenRCX extraction of the final layout and the stage records |
