@@ -18,11 +18,13 @@ Each signal pin of the hand-off LEFs carries the gate, diffusion and metal
 areas of its net inside the block, so that your antenna check sees the gates
 behind the pins.
 
-Note that ten gates behind partition pins, inside the block, pass the kit's
-antenna deck but not a stricter reading of it that credits a diode only at the
-layers already joined to the gate (ratios of 200 to 348 against 200). The top
-reaches those pins on Metal5, and the diode beside each pin joins the net
-there.
+The block passes the kit's antenna deck. A stricter reading of the deck, which
+credits a diode only on the layers already joined to the gate
+(``make antenna-strict-ic_top``), marks one gate, an input of a scan flop inside
+the partition at a ratio of 200.17 against 200, in each copy. Every partition
+input at the top has a diode that joins its wire below Metal5, which the top's
+diode ECO makes sure of after detailed routing. Without it, nine gates behind
+partition pins read 206 to 348.
 The README gives the targets and the sign-off state of the views.
 
 .. list-table::

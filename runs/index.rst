@@ -346,6 +346,24 @@ pattern rules. Sign-off's own figures are in the next table.
      - 88 at the top with port diodes; none, but a stalled incremental route, without
      - 
      - `Antennas across the partition edge <partition_antennas.rst>`_
+   * - eco-top-1
+     - ``ic_top``, diode ECO on a copy of release-1's route, no antenna round
+     - routed ECO
+     - 
+     - 
+     - 
+     - 0
+     - 0 router markers; 5 partition inputs joined only on Metal5 (77 before); 1 net for OpenROAD's antenna checker
+     - `Antennas across the partition edge <partition_antennas.rst>`_
+   * - route-top-5
+     - ``ic_top``, release-1's route with the diode ECO stage
+     - GDS
+     - +0.372 extracted (slow)
+     - 0.0
+     - +0.046 extracted (fast)
+     - 0
+     - 0 router markers; 5 partition inputs joined only on Metal5, at most 7.6 um below it
+     - `Antennas across the partition edge <partition_antennas.rst>`_
 
 Sign-off
 --------
@@ -465,4 +483,39 @@ Sign-off
      - +0.406
      - +0.072
      - none; the antenna check covers the partition's inputs
+     - `Antennas across the partition edge <partition_antennas.rst>`_
+   * - signoff-top-6
+     - ``ic_top``, route-top-5
+     - FAIL
+     - +0.387
+     - +0.072
+     - record (endpoint counts 20,410 and 2,888 against 20,406 and 2,880)
+     - `Antennas across the partition edge <partition_antennas.rst>`_
+   * - signoff-top-7
+     - ``ic_top``, route-top-5, ``--record``
+     - PASS
+     - +0.387
+     - +0.072
+     - none; figures written to ``runs/signoff.csv``
+     - `Antennas across the partition edge <partition_antennas.rst>`_
+   * - strict-top-1
+     - ``ic_top``, release-1, stricter antenna reading
+     - FAIL
+     - 
+     - 
+     - 9 gates behind partition pins (206 to 348), 1 inside the partition (200.17)
+     - `Antennas across the partition edge <partition_antennas.rst>`_
+   * - strict-top-2
+     - ``ic_top``, route-top-5, stricter antenna reading
+     - FAIL
+     - 
+     - 
+     - 1 gate inside the partition, ratio 200.17
+     - `Antennas across the partition edge <partition_antennas.rst>`_
+   * - strict-regen-1
+     - ``ic_regen``, release-1, stricter antenna reading
+     - FAIL
+     - 
+     - 
+     - the same gate, ratio 200.17
      - `Antennas across the partition edge <partition_antennas.rst>`_

@@ -15,8 +15,8 @@ the kit's antenna deck passes the same layout:
 The kit's deck credits a net with a diffusion that joins it at any layer. A
 stricter reading of the same deck, which credits a diffusion only at the layers
 that already join it to the gate, was run on the top's GDS (KLayout, the kit's
-``antenna.drc`` with that one change, 23 minutes on one core). It marks ten
-gates of release-1, all inside the partitions:
+``antenna.drc`` with that one change, 23 minutes on one core, strict-top-1). It
+marks ten gates of release-1, all inside the partitions:
 
 .. code-block:: text
 
@@ -24,9 +24,12 @@ gates of release-1, all inside the partitions:
    u_regen3 R180 ratio 307 hold7559 sg13g2_dlygate4sd3_1  est_data[12]
    u_regen3 R180 ratio 292 hold7598 sg13g2_dlygate4sd3_1  job_data[13]
    u_regen3 R180 ratio 268 hold7604 sg13g2_dlygate4sd3_1  job_data[26]
-   ...                    and six more from 200 to 263, against 200
+   ...                    and five more from 206 to 263, against 200
+   ic_regen      ratio 200.17 u_bank_arbiter.g_bank[0].data[25] sg13g2_sdfrbpq_1
 
-Each is the hold delay cell right behind an input pin. The top reaches these
+Nine are the hold delay cells right behind input pins. The tenth is a scan flop
+of the partition's own layout, reported once for the partition cell, and the
+partition's GDS alone shows it too. The top reaches these
 pins from the spine on Metal5 (425 to 750 um of it) and comes down to Metal4
 for the last 100 to 170 um. The diode that the top's global routing puts beside
 each partition input joins the net through the Metal5 trunk, and so does the
@@ -64,15 +67,86 @@ Trials
        route after repair was still in maze routing after 40 minutes. The run
        was stopped there.
 
+Diode ECO on the routed top
+---------------------------
+
+The diodes of release-1 sit beside their pins, so what the stricter reading
+needs is a diode that joins the pin's own wire below Metal5.
+``flow/route/antenna_joins.py`` reads the top's routed database, follows the
+wire of each partition input up from the pin one layer at a time, and notes
+the first layer on which a diode or a driving cell joins it. On release-1's
+route:
+
+.. code-block:: text
+
+   antenna joins: 464 partition inputs, first diffusion on Metal2 40, Metal3 115, Metal4 232, Metal5 77
+   antenna joins: 77 inputs meet a diffusion only above Metal4, longest free wire 342.9 um
+
+In the example of ``u_regen1/job_data[13]``, the diode stands 11 um east of
+the pin, and the router joined it to the pin's Metal4 drop through a 7.7 um
+jog on Metal5.
+
+``flow/route/antenna_eco.tcl`` is a stage of its own after detailed routing
+(``5_3_eco.odb``). It places a new diode at each listed pin, legalizes only the
+new cells, destroys the wires of the 77 nets, and routes them again through an
+incremental global route and the detailed router. The first trial (eco-top-1,
+on a copy of release-1's route) left 5 inputs that meet a diffusion only on
+Metal5, with at most 7.6 um of wire below it, and no routing violation. It also
+left one new violation for OpenROAD's checker on a neighbouring net that the
+router had moved (``_01020_``, a cumulative Metal3 ratio of 214.8 against 200),
+so the stage now ends with the same antenna rounds as detailed routing. In the
+flow (route-top-5) one round cleared it, and the stage took 265 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release-1
+     - route-top-5
+   * - partition inputs joined only on Metal5
+     - 77
+     - 5
+   * - longest wire below Metal5 without a diffusion
+     - 342.9 um
+     - 7.6 um
+   * - gates beyond 200 under the stricter reading
+     - 9 behind partition pins, 1 inside the partition
+     - none behind partition pins, 1 inside the partition
+   * - sign-off setup and hold (ns)
+     - +0.384, +0.072
+     - +0.387, +0.072
+   * - top wire length (um)
+     - 1,791,060
+     - 1,792,160
+
+The stricter reading of route-top-5's GDS (strict-top-2, 12 minutes on six
+threads) reports one gate, the partition's scan flop that it reported on
+release-1:
+
+.. code-block:: text
+
+   antenna strict: 8 items on 2 gate shapes
+     Ant.b_Metal4: 2
+     gate shape at (282.67, 697.97) um, cumulative ratio 200
+     gate shape at (282.41, 696.24) um, cumulative ratio 200
+
+Its cumulative ratio is 200.17 against 200, and the coordinates are those of
+the partition cell. It is an input of ``u_bank_arbiter.g_bank[0].data[25]``, and
+the stricter reading of the partition's GDS alone (strict-regen-1) reports the
+same two shapes, so it belongs to the partition's own routing and stands in
+every copy.
+
+Sign-off of route-top-5 passed every check but ``record`` (signoff-top-6),
+because 77 diodes on nets under exceptions moved the endpoint counts from 20,406
+and 2,880 to 20,410 and 2,888. The figures were renewed with ``--record``
+(signoff-top-7, PASS).
+
 Result
 ------
 
-The flow is left as it was at release-1, which passed every check of the
-sign-off command. The antenna areas go into the hand-off copies of both
-levels' LEFs only (``make handoff``), so that the chip's own checker sees the
-gates behind the pins. The ten gates stay a listed weakness, with their ratios
-of 200 to 348 under the stricter reading, on a layout that the kit's deck and
-sign-off pass. Not looked into: why the changed partition abstract raised the
-top's routing demand by 5%. The next step is either the partition's port
-diodes with that cause found, or an ECO on the routed top that joins the diode
-beside each marked pin to the pin's own Metal4 wire.
+The top's flow keeps the ECO stage, and ``make signoff`` runs the stricter
+reading on the top's GDS (``make antenna-strict-ic_top``). The antenna areas
+still go into the hand-off copies of both levels' LEFs (``make handoff``), so
+that the chip's own checker sees the gates behind the pins. The gate inside the
+partition at 200.17 stays listed in ``signoff/pending``. Not looked into: why
+port diodes in the partition raised the top's routing demand by 5%.
