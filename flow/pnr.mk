@@ -424,4 +424,4 @@ pnr:
 .NOTINTERMEDIATE: $(foreach stage,2_1_init 2_2_layout 2_floorplan 3_place 4_cts 5_1_grt 5_2_route final,$(BUILD)/%/$(stage).stamp)
 .PRECIOUS: $(BUILD)/%/final.odb $(BUILD)/%/final.gds $(BUILD)/%/5_2_route.odb $(BUILD)/%/5_1_repair.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/4_cts.odb $(BUILD)/%/2_1_init.odb $(BUILD)/%/2_2_layout.odb $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_place.odb \
   $(BUILD)/%/reports/check_floorplan.txt $(BUILD)/%/reports/3_place.png $(BUILD)/%/reports/6_endpoints_fast.tsv \
-  $(BUILD)/%/reports/antenna_strict.txt
+  $(BUILD)/%/reports/antenna_strict.txt $(BUILD)/%/reports/final.png

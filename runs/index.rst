@@ -204,6 +204,13 @@ Testbench and mutants
      - 10 of 10 runs pass, ``combine_cycles`` 1.987, 64 s in all, of which the
        frames run takes 45.8 s and the nine others 22.9 s
      - 
+   * - bench-6
+     - both (9c21bb7), the bench binary of signoff-top-6, the ten runs one
+       after another with 8 of 15 cores busy
+     - 10 of 10 runs pass, 46.2 and 46.8 s in all in two passes, of which the frames run takes 33.5 and 33.6 s
+       and the nine others 12.6 s; the same bench took 44 and 50 s in all in
+       signoff-top-6 and -7
+     - 
    * - mutants-5
      - both, start count (c027cf6)
      - ``ic_regen`` 26 of 30 and 19 of 20, passes; ``ic_top`` 28 of 30 and 19
@@ -364,6 +371,24 @@ pattern rules. Sign-off's own figures are in the next table.
      - 0
      - 0 router markers; 5 partition inputs joined only on Metal5, at most 7.6 um below it
      - `Antennas across the partition edge <partition_antennas.rst>`_
+   * - release-3
+     - ``ic_regen``, clean clone of 9c21bb7
+     - GDS
+     - +0.597 at global route; +1.033 extracted (slow)
+     - 0.0
+     - +0.039 at global route; +0.038 extracted (fast)
+     - 0
+     - 0 router markers
+     - `Release run with the top's diode ECO <release_3.rst>`_
+   * - release-3
+     - ``ic_top``, clean clone of 9c21bb7, with the diode ECO
+     - GDS
+     - +0.531 after late repair; +0.372 extracted (slow)
+     - 0.0
+     - +0.096 after late repair; +0.046 extracted (fast)
+     - 0
+     - 0 router markers; 5 partition inputs joined only on Metal5, at most 7.6 um below it
+     - `Release run with the top's diode ECO <release_3.rst>`_
 
 Sign-off
 --------
@@ -519,3 +544,38 @@ Sign-off
      - 
      - the same gate, ratio 200.17
      - `Antennas across the partition edge <partition_antennas.rst>`_
+   * - signoff-regen-7
+     - ``ic_regen``, release-3
+     - PASS
+     - +1.070
+     - +0.073
+     - none; ``record`` equals the rows of signoff-regen-5
+     - `Release run with the top's diode ECO <release_3.rst>`_
+   * - signoff-top-8
+     - ``ic_top``, release-3
+     - PASS
+     - +0.387
+     - +0.072
+     - none; ``record`` equals the rows of signoff-top-7
+     - `Release run with the top's diode ECO <release_3.rst>`_
+   * - flat-6
+     - release-3, flat in ``sta``
+     - PASS
+     - +0.333
+     - +0.038
+     - none
+     - `Release run with the top's diode ECO <release_3.rst>`_
+   * - strict-top-3
+     - ``ic_top``, release-3, stricter antenna reading
+     - FAIL
+     - 
+     - 
+     - 1 gate inside the partition, ratio 200.17 (pending row)
+     - `Release run with the top's diode ECO <release_3.rst>`_
+   * - release-bars-2
+     - both, release-3, ``--release``
+     - PASS
+     - +1.070 and +0.387
+     - +0.073 and +0.072
+     - none; the lock compared
+     - `Release run with the top's diode ECO <release_3.rst>`_
