@@ -44,7 +44,8 @@ takes 44 to 62 s against its 40 s budget. All three stand in
 `signoff/pending` with their figures. The hand-off views of both levels are
 built by `make handoff`. Figures come from the runs named, listed in
 `runs/index.rst` with a record of each (`runs/release_3.rst` for the release
-run).
+run). The commits after 9c21bb7 change only records, documents and
+make's list of kept reports, so `make` finds release-3's layouts up to date.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
