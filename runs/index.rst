@@ -342,7 +342,7 @@ pattern rules. Sign-off's own figures are in the next table.
      - 0.0
      - +0.096 at global route; +0.041 extracted (fast)
      - 0
-     - 0 router markers; 12 gates under the stricter antenna reading
+     - 0 router markers; 12 gates under the stricter antenna reading (11 behind partition pins)
      - `Antennas across the partition edge <partition_antennas.rst>`_
    * - release-2
      - both, with port diodes (3d9718e, then 5f6d4b1)

@@ -51,9 +51,10 @@ Trials
      - OpenROAD's checker reads three of the nets as faults and the top's
        repair clears them. The top passes sign-off (setup +0.406 ns, hold
        +0.072 ns), and the antenna check covers the partition's inputs. The
-       stricter reading still marks twelve gates of the same kind, from 206 to
-       308, because the checker, like the kit's deck, takes the diode beside
-       the pin as joined.
+       stricter reading still marks twelve gates, eleven behind partition
+       pins from 206 to 308 and the partition's own gate at 200.17, because
+       the checker, like the kit's deck, takes the diode beside the pin as
+       joined.
    * - As above, with a diode beside each gate on an input port's net at both
        levels (release-2, first pass, from a clean clone)
      - The partition placed 114 such diodes and reads +0.998 ns setup and

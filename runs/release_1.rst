@@ -144,7 +144,7 @@ Three checks that sign-off leaves out were run on release-1's layouts:
      - PASS, 3 of 3 items, 1,947 s
    * - a stricter reading of the kit's antenna deck, top with partitions
      - KLayout on the top's GDS
-     - ten gates behind partition pins over the ratio of 200, see the
-       Antennas across the partition edge record
+     - ten gates over the ratio of 200, nine behind partition pins and one
+       inside the partition, see the Antennas across the partition edge record
 
 Density was not checked, since the block carries no fill.
