@@ -208,6 +208,33 @@ $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_2_route.stamp
 	mkdir -p $(@D)/logs $(@D)/reports
 	INPUT=$(@D)/5_1_grt.odb OUTPUT=$@ $(PNR_RUN) -log $(@D)/logs/5_2_route.log $(PNR_FLOW)/route/detail_route.tcl
 
+# Diodes at near-limit gates
+#
+# OpenROAD's antenna checker reads a cumulative ratio about 0.5% below the kit
+# deck's, and repair_antennas applies its -ratio_margin to partial ratios only,
+# which the kit's metal rules don't have. So a routed gate can pass the flow
+# just under the limit and fail a stricter reading. flow/route/antenna_margin.py
+# lists the gates within ANTENNA_MARGIN percent of a limit from the checker's
+# full report, and flow/route/antenna_eco.tcl gives each a diode of its own and
+# routes those nets again. The same report after the stage shows what is left.
+ANTENNA_MARGIN ?= 5
+antenna_margin = INPUT=$(1) REPORT=$(dir $(1))reports/$(2)_antennas_all.rpt \
+  $(PNR_RUN) -log $(dir $(1))logs/$(2)_antennas_all.log $(PNR_FLOW)/route/antenna_report.tcl && \
+  python3 $(PNR_FLOW)/route/antenna_margin.py $(dir $(1))reports/$(2)_antennas_all.rpt \
+    --margin $(ANTENNA_MARGIN) --targets $(3) 2>&1 | tee $(dir $(1))logs/$(2)_margin.log
+ECO_FILES = $(PNR_FLOW)/route/antenna_eco.tcl $(PNR_FLOW)/route/antenna_report.tcl $(PNR_FLOW)/route/antenna_margin.py
+
+$(BUILD)/%/5_3_eco.stamp: $(BUILD)/%/5_2_route.odb FORCE
+	+@$(STAMP) $@ --files $(BUILD)/$*/5_2_route.odb $(LOAD_FILES) $(ECO_FILES) \
+	  --settings $(call stage_settings,$(LOAD_SETTINGS) $(ROUTE_SETTINGS) NUM_THREADS ANTENNA_MARGIN)
+
+$(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_3_eco.stamp
+	mkdir -p $(@D)/logs $(@D)/reports
+	$(call antenna_margin,$(@D)/5_2_route.odb,5_2,$(@D)/reports/5_3_margin_targets.txt)
+	INPUT=$(@D)/5_2_route.odb OUTPUT=$@ ECO_TARGETS=$(@D)/reports/5_3_margin_targets.txt \
+	  $(PNR_RUN) -log $(@D)/logs/5_3_eco.log $(PNR_FLOW)/route/antenna_eco.tcl
+	$(call antenna_margin,$@,5_3,$(@D)/reports/5_3_margin_left.txt)
+
 # Late repair at the top
 #
 # The top repairs slew and load once more on its finished global route
@@ -241,17 +268,19 @@ $(TOP)/5_2_route.odb: $(TOP)/5_2_route.stamp
 # of them a diode of its own and routes those nets again. The table after the
 # stage shows what is left.
 $(TOP)/5_3_eco.stamp: $(TOP)/5_2_route.odb FORCE
-	+@$(STAMP) $@ --files $(TOP)/5_2_route.odb $(TOP_LOAD_FILES) $(PNR_FLOW)/route/antenna_eco.tcl \
-	  $(PNR_FLOW)/route/antenna_joins.py --settings $(call stage_settings,$(LOAD_SETTINGS) $(ROUTE_SETTINGS) NUM_THREADS)
+	+@$(STAMP) $@ --files $(TOP)/5_2_route.odb $(TOP_LOAD_FILES) $(ECO_FILES) \
+	  $(PNR_FLOW)/route/antenna_joins.py --settings $(call stage_settings,$(LOAD_SETTINGS) $(ROUTE_SETTINGS) NUM_THREADS ANTENNA_MARGIN)
 
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.stamp
 	mkdir -p $(@D)/logs $(@D)/reports
 	$(PNR_PYTHON) $(PNR_FLOW)/route/antenna_joins.py $(@D)/5_2_route.odb $(@D)/reports/5_3_joins_before.tsv \
 	  --targets $(@D)/reports/5_3_targets.txt 2>&1 | tee $(@D)/logs/5_3_joins_before.log
-	INPUT=$(@D)/5_2_route.odb OUTPUT=$@ ECO_TARGETS=$(@D)/reports/5_3_targets.txt \
+	$(call antenna_margin,$(@D)/5_2_route.odb,5_2,$(@D)/reports/5_3_margin_targets.txt)
+	INPUT=$(@D)/5_2_route.odb OUTPUT=$@ ECO_TARGETS="$(@D)/reports/5_3_targets.txt $(@D)/reports/5_3_margin_targets.txt" \
 	  $(PNR_RUN) -log $(@D)/logs/5_3_eco.log $(PNR_FLOW)/route/antenna_eco.tcl
 	$(PNR_PYTHON) $(PNR_FLOW)/route/antenna_joins.py $@ $(@D)/reports/5_3_joins.tsv \
 	  --targets $(@D)/reports/5_3_left.txt 2>&1 | tee $(@D)/logs/5_3_joins.log
+	$(call antenna_margin,$@,5_3,$(@D)/reports/5_3_margin_left.txt)
 
 $(TOP)/final.stamp: $(TOP)/5_3_eco.odb FORCE
 	+@$(STAMP) $@ --files $(TOP)/5_3_eco.odb $(TOP_LOAD_FILES) $(EXTRA_GDS) $(PNR_FLOW)/final/final.tcl $(PNR_FLOW)/report/record.tcl \
@@ -262,13 +291,13 @@ $(TOP)/final.odb: $(TOP)/final.stamp
 	INPUT=$(@D)/5_3_eco.odb OUTPUT=$@ $(PNR_RUN) -log $(@D)/logs/6_final.log $(PNR_FLOW)/final/final.tcl
 
 # Filler, final database, netlist and GDS
-$(BUILD)/%/final.stamp: $(BUILD)/%/5_2_route.odb FORCE
-	+@$(STAMP) $@ --files $(BUILD)/$*/5_2_route.odb $(LOAD_FILES) $(EXTRA_GDS) $(PNR_FLOW)/final/final.tcl $(PNR_FLOW)/report/record.tcl \
+$(BUILD)/%/final.stamp: $(BUILD)/%/5_3_eco.odb FORCE
+	+@$(STAMP) $@ --files $(BUILD)/$*/5_3_eco.odb $(LOAD_FILES) $(EXTRA_GDS) $(PNR_FLOW)/final/final.tcl $(PNR_FLOW)/report/record.tcl \
 	  --settings $(call stage_settings,$(LOAD_SETTINGS))
 
 $(BUILD)/%/final.odb: $(BUILD)/%/final.stamp
 	mkdir -p $(@D)/logs
-	INPUT=$(@D)/5_2_route.odb OUTPUT=$@ $(PNR_RUN) -log $(@D)/logs/6_final.log $(PNR_FLOW)/final/final.tcl
+	INPUT=$(@D)/5_3_eco.odb OUTPUT=$@ $(PNR_RUN) -log $(@D)/logs/6_final.log $(PNR_FLOW)/final/final.tcl
 
 # Extract the final layout at the slow and fast corners for the stage records
 $(BUILD)/%/reports/6_endpoints_fast.tsv: $(BUILD)/%/final.odb $(PNR_FLOW)/final/record.tcl
@@ -403,8 +432,7 @@ floorplan-%: $(BUILD)/%/2_floorplan.odb ;
 place-%: $(BUILD)/%/3_place.odb ;
 cts-%: $(BUILD)/%/4_cts.odb ;
 grt-%: $(BUILD)/%/5_1_grt.odb ;
-route-%: $(BUILD)/%/5_2_route.odb ;
-route-ic_top: $(TOP)/5_3_eco.odb ;
+route-%: $(BUILD)/%/5_3_eco.odb ;
 gds-%: $(BUILD)/%/final.gds ;
 record-%: $(BUILD)/%/reports/6_endpoints_fast.tsv ;
 views-ic_regen: $(REGEN)/views/ic_regen.lef
@@ -421,7 +449,7 @@ pnr:
 	$(MAKE) gds-ic_top record-ic_top check-floorplan-ic_top
 
 .PHONY: pnr views-ic_regen views-ic_top handoff
-.NOTINTERMEDIATE: $(foreach stage,2_1_init 2_2_layout 2_floorplan 3_place 4_cts 5_1_grt 5_2_route final,$(BUILD)/%/$(stage).stamp)
-.PRECIOUS: $(BUILD)/%/final.odb $(BUILD)/%/final.gds $(BUILD)/%/5_2_route.odb $(BUILD)/%/5_1_repair.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/4_cts.odb $(BUILD)/%/2_1_init.odb $(BUILD)/%/2_2_layout.odb $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_place.odb \
+.NOTINTERMEDIATE: $(foreach stage,2_1_init 2_2_layout 2_floorplan 3_place 4_cts 5_1_grt 5_2_route 5_3_eco final,$(BUILD)/%/$(stage).stamp)
+.PRECIOUS: $(BUILD)/%/final.odb $(BUILD)/%/final.gds $(BUILD)/%/5_3_eco.odb $(BUILD)/%/5_2_route.odb $(BUILD)/%/5_1_repair.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/4_cts.odb $(BUILD)/%/2_1_init.odb $(BUILD)/%/2_2_layout.odb $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_place.odb \
   $(BUILD)/%/reports/check_floorplan.txt $(BUILD)/%/reports/3_place.png $(BUILD)/%/reports/6_endpoints_fast.tsv \
   $(BUILD)/%/reports/antenna_strict.txt $(BUILD)/%/reports/final.png

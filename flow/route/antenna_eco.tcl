@@ -1,4 +1,4 @@
-# Diodes at late-joined partition inputs
+# Diodes at late-joined and near-limit gates
 
 source [file join [file dirname [info script]] .. floorplan load.tcl]
 set ::clock_tree_built 1
@@ -12,25 +12,40 @@ proc elapsed { step } {
   puts [format "time: %s at %d s" $step [expr {[clock seconds] - $::start}]]
 }
 
-# Read the inputs that meet a diffusion only on Metal5
+# Read the gates that get a diode
 #
-# The top reaches some partition pins on a Metal5 trunk that comes down to
-# Metal4 for its last 100 um or more, and the router joined the diode beside
-# the pin, and the driver, through that trunk. While Metal4 is etched, the gate
-# behind the pin inside the partition then sees that Metal4 with no diffusion,
-# which the kit's deck and the antenna checkers pass because they credit a
-# diode joined on any layer. A new diode goes in the row next to each such pin,
-# and the net is routed again, so that the short branch to the pin joins it
-# below Metal5.
+# At the top, the first list holds partition inputs. The top reaches some
+# partition pins on a Metal5 trunk that comes down to Metal4 for its last
+# 100 um or more, and the router joined the diode beside the pin, and the
+# driver, through that trunk. While Metal4 is etched, the gate behind the pin
+# inside the partition then sees that Metal4 with no diffusion, which the kit's
+# deck and the antenna checkers pass because they credit a diode joined on any
+# layer. At both levels, a list holds the gates within the antenna margin of a
+# limit, because OpenROAD's checker reads a cumulative ratio about 0.5% below
+# the kit deck's, and its -ratio_margin applies to partial ratios only, which
+# the kit's metal rules don't have. A new diode goes in the row next to each
+# listed pin, and the net is routed again, so that the short branch to the pin
+# joins it low.
 set targets {}
-set list [open $::env(ECO_TARGETS)]
-foreach line [split [read $list] "\n"] {
-  if {[llength $line] == 2} {
-    lappend targets $line
+foreach path $::env(ECO_TARGETS) {
+  set list [open $path]
+  foreach line [split [read $list] "\n"] {
+    if {[llength $line] != 2} {
+      continue
+    }
+    set entry [list [lindex $line 0] [lindex $line 1]]
+    if {[lsearch -exact $targets $entry] < 0} {
+      lappend targets $entry
+    }
   }
+  close $list
 }
-close $list
-puts "eco: [llength $targets] partition inputs"
+puts "eco: [llength $targets] pins"
+if {[llength $targets] == 0} {
+  write_db $::env(OUTPUT)
+  elapsed "write_db, nothing to change"
+  exit
+}
 
 # Hold every placed cell
 set held {}
