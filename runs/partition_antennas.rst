@@ -142,12 +142,75 @@ because 77 diodes on nets under exceptions moved the endpoint counts from 20,406
 and 2,880 to 20,410 and 2,888. The figures were renewed with ``--record``
 (signoff-top-7, PASS).
 
+Margin below the limits
+-----------------------
+
+The gate inside the partition is the D input of
+``u_bank_arbiter.g_bank[0].data[25]``, on ``net1421``. OpenROAD's checker reads
+its cumulative Metal4 ratio as 199.21 against 200, where the stricter reading
+measures 200.17, so the flow's antenna rounds left it. Its full report
+(``check_antennas -verbose``) of the partition's route, which is release-3's
+route rebuilt (eco-regen-1), holds 17 gates above 95% of a limit and 36 above
+90%, since a repair round ends as soon as a net is under the limit. The
+checker's ``-ratio_margin`` cannot help, because it applies to partial ratios
+only and the kit's metal rules are cumulative. A repair with a margin of 5, 10
+or 20 on that route added no diode.
+
+The diode ECO stage (``5_3_eco.odb``) now runs at both levels.
+``flow/route/antenna_margin.py`` reads the checker's full report and lists
+every gate above ``100 - ANTENNA_MARGIN`` percent of one of its limits (5 by
+default), and ``flow/route/antenna_eco.tcl`` gives each of them a diode in the
+next free site and routes its net again, as it does for the top's late-joined
+partition inputs. At the top the stage takes both lists. The same report after
+the stage gives what is left. The script fails on a report that it can't read,
+and it was seen to fail on an unknown line, an empty report, a limit without a
+ratio and a missing file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition before
+     - Partition after (eco-regen-1)
+     - Top before
+     - Top after (route-top-6)
+   * - gates above 95% of an antenna limit
+     - 17 (worst 199.21 of 200)
+     - 0
+     - 2 (worst 191.85 of 200)
+     - 0
+   * - diodes added by the stage
+     -
+     - 17, and 3 in one antenna round
+     -
+     - 79, and 2 in one antenna round
+   * - partition inputs joined only on Metal5
+     -
+     -
+     - 77
+     - 5, at most 7.6 um below it
+   * - router markers
+     - 0
+     - 0
+     - 0
+     - 0
+   * - stage time
+     -
+     - 896 s
+     -
+     - 331 s
+   * - gates beyond 200 under the stricter reading of the level's GDS
+     - 1 (200.17)
+     - none (strict-regen-2)
+     -
+     -
+
 Result
 ------
 
-The top's flow keeps the ECO stage, and ``make signoff`` runs the stricter
-reading on the top's GDS (``make antenna-strict-ic_top``). The antenna areas
-still go into the hand-off copies of both levels' LEFs (``make handoff``), so
-that the chip's own checker sees the gates behind the pins. The gate inside the
-partition at 200.17 stays listed in ``signoff/pending``. Not looked into: why
-port diodes in the partition raised the top's routing demand by 5%.
+Both levels keep the ECO stage, and ``make signoff`` runs the stricter reading
+on the top's GDS (``make antenna-strict-ic_top``), which holds the partition's
+too. The antenna areas still go into the hand-off copies of both levels' LEFs
+(``make handoff``), so that the chip's own checker sees the gates behind the
+pins. Not looked into: why port diodes in the partition raised the top's routing
+demand by 5%.
