@@ -18,13 +18,13 @@ Each signal pin of the hand-off LEFs carries the gate, diffusion and metal
 areas of its net inside the block, so that your antenna check sees the gates
 behind the pins.
 
-The block passes the kit's antenna deck. A stricter reading of the deck, which
-credits a diode only on the layers already joined to the gate
-(``make antenna-strict-ic_top``), marks one gate, an input of a scan flop inside
-the partition at a ratio of 200.17 against 200, in each copy. Every partition
-input at the top has a diode that joins its wire below Metal5, which the top's
-diode ECO makes sure of after detailed routing. Without it, nine gates behind
-partition pins read 206 to 348.
+The block passes the kit's antenna deck, and a stricter reading of the deck,
+which credits a diode only on the layers already joined to the gate
+(``make antenna-strict-ic_top``). Every partition input at the top has a diode
+that joins its wire below Metal5, and every gate within 5% of an antenna limit
+has a diode of its own, which the diode ECO stage of each level makes sure of
+after detailed routing. Without that stage, nine gates behind partition pins
+read 206 to 348 and one scan flop input inside the partition 200.17.
 The README gives the targets and the sign-off state of the views.
 
 .. list-table::

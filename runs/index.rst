@@ -389,6 +389,24 @@ pattern rules. Sign-off's own figures are in the next table.
      - 0
      - 0 router markers; 5 partition inputs joined only on Metal5, at most 7.6 um below it
      - `Release run with the top's diode ECO <release_3.rst>`_
+   * - eco-regen-1
+     - ``ic_regen``, release-3's route with the diode ECO for gates within 5% of an antenna limit
+     - GDS
+     - sign-off +1.070 (slow)
+     - 0.0
+     - sign-off +0.073 (fast)
+     - 0
+     - 0 router markers; 17 gates above 95% of an antenna limit before the stage, none after
+     - `Antennas across the partition edge <partition_antennas.rst>`_
+   * - route-top-6
+     - ``ic_top`` on eco-regen-1's views, with both diode lists in its ECO stage
+     - GDS
+     - +0.372 extracted (slow)
+     - 0.0
+     - +0.045 extracted (fast)
+     - 0
+     - 0 router markers; 2 gates above 95% of an antenna limit before the stage, none after; 5 partition inputs joined only on Metal5, at most 7.6 um below it
+     - `Antennas across the partition edge <partition_antennas.rst>`_
 
 Sign-off
 --------
@@ -579,3 +597,31 @@ Sign-off
      - +0.073 and +0.072
      - none; the lock compared
      - `Release run with the top's diode ECO <release_3.rst>`_
+   * - signoff-regen-8
+     - ``ic_regen``, eco-regen-1
+     - PASS
+     - +1.070
+     - +0.073
+     - none; ``record`` equals the rows of signoff-regen-5
+     - `Antennas across the partition edge <partition_antennas.rst>`_
+   * - strict-regen-2
+     - ``ic_regen``, eco-regen-1, stricter antenna reading
+     - PASS
+     -
+     -
+     - none
+     - `Antennas across the partition edge <partition_antennas.rst>`_
+   * - signoff-top-9
+     - ``ic_top``, route-top-6
+     - PASS
+     - +0.387
+     - +0.072
+     - none; ``record`` within 2% of the rows of signoff-top-7
+     - `Antennas across the partition edge <partition_antennas.rst>`_
+   * - strict-top-4
+     - ``ic_top``, route-top-6, stricter antenna reading (the partitions' GDS included)
+     - PASS
+     -
+     -
+     - none
+     - `Antennas across the partition edge <partition_antennas.rst>`_

@@ -112,7 +112,7 @@ placed partition and the synthesized top.
 |---|---|
 | `make tech` | technology set-up, production cell lists and wire table in `build/tech` |
 | `make synth` | both levels' netlists and cell counts |
-| `make place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `gds-LEVEL` | a level to that stage, with a database after each; `route-LEVEL` includes antenna repair, and at the top a second slew and load repair on the finished global route (`5_1_repair.odb`) comes before it and a diode ECO on the routed database (`5_3_eco.odb`) after it |
+| `make place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `gds-LEVEL` | a level to that stage, with a database after each; `route-LEVEL` includes antenna repair and a diode ECO on the routed database (`5_3_eco.odb`) for every gate within `ANTENNA_MARGIN` percent (5) of an antenna limit and, at the top, for partition inputs joined to a diode only on Metal5; at the top a second slew and load repair on the finished global route (`5_1_repair.odb`) comes before detailed routing |
 | `make antenna-strict-LEVEL` | the kit's antenna deck, with a diode credited only on the layers already joined to the gate, on a level's GDS (20 to 30 minutes at the top, outside `make signoff`) |
 | `make views-ic_regen`, `make views-ic_top` | a level's LEF, Liberty (one corner a session), netlist, SPEF and SDC |
 | `make handoff` | both levels' GDS, LEF with each pin's antenna areas, Liberty and SPEF at three corners, netlist, and `func` and `shift` SDC written out in plain commands, in `build/handoff` with their SHA-256 sums |
@@ -129,5 +129,6 @@ and runs repeat exactly at a fixed count. The project's own checks are
 `scripts/xcheck.sh` (four-state control outputs after reset),
 `scripts/check_floorplan.py`, `scripts/rc_correlation.py` and
 `scripts/stage_margins.py`, and `scripts/antenna_strict.py` reads the stricter
-antenna report. `scripts/rc_fit.py` fits the best per-layer wire
+antenna report. `flow/route/antenna_margin.py` lists the gates near an antenna
+limit from OpenROAD's full antenna report for the ECO stage. `scripts/rc_fit.py` fits the best per-layer wire
 table to a level's extraction and is not a check.
