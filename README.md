@@ -14,7 +14,7 @@ ring on its own 28.8 MHz clock reaches the top and each partition.
 
 ![Routed top](runs/ic_top_layout.png)
 
-*`ic_top` from its GDS in release-3: the four partitions in the corners (soft banks and
+*`ic_top` from its GDS in release-4: the four partitions in the corners (soft banks and
 queues in yellow), the scheduler and top datapath in the spine between them,
 the two alignment SRAMs at the east end of the spine, and the 40 um channel
 down the middle that carries the decoder and estimate links from the north
@@ -23,33 +23,31 @@ edge. The partition alone is in `runs/ic_regen_layout.png`.*
 ## Status
 
 Both levels give SIGNOFF PASS from a clean checkout. One `make signoff` on a
-fresh clone of commit 9c21bb7 (run `release-3`, 109 minutes on 8 threads)
+fresh clone of commit 5341302 (run `release-4`, 113 minutes on 8 threads up to its last two steps)
 rebuilt the partition and the top at full size, and `signoff` passed on both,
 as did the scan shift through every chain, flat timing across the hierarchy in
-both modes at both corners, the four-state check, the floorplan checks and the
-stage margins. Both levels also pass the release bars on that build
-(release-bars-2). The partition equals release-1's in every stage figure. The
-top now has a diode ECO after detailed routing, which gives each partition
-input that the router had joined to a diode only through Metal5 a diode of its
-own (`runs/partition_antennas.rst`).
+both modes at both corners, the four-state check, the floorplan checks, the
+stage margins, and a stricter reading of the kit's antenna deck on the top's
+GDS on route-top-6, whose final DEFs equal release-4's. Each level has a diode ECO stage after detailed routing, which gives a
+diode to every gate within 5% of an antenna limit and, at the top, to each
+partition input that the router had joined to a diode only through Metal5
+(`runs/partition_antennas.rst`). The kit's extra DRC rules, which sign-off
+leaves out at this size, pass on both levels' layouts in a separate probe.
 
 The design is not signed off. The wire-capacitance correlation of the
 estimates misses its ask at both levels after three attempts, and no
 per-layer table can meet it, because the capacitance per micron on one layer
 spreads by a factor of two with each net's neighbours (`runs/correlation.rst`).
-A stricter reading of the kit's antenna deck, which `make signoff` runs on the
-top's GDS, marks one gate inside the partition at a ratio of 200.17 against
-200, and no gate behind a partition pin (nine before the ECO). The testbench
-takes 44 to 62 s against its 40 s budget. All three stand in
+The testbench takes 44 to 63 s against its 40 s budget. Both stand in
 `signoff/pending` with their figures. The hand-off views of both levels are
 built by `make handoff`. Figures come from the runs named, listed in
-`runs/index.rst` with a record of each (`runs/release_3.rst` for the release
-run). The commits after 9c21bb7 change only records, documents and
-make's list of kept reports, so `make` finds release-3's layouts up to date.
+`runs/index.rst` with a record of each (`runs/release_4.rst` for the release
+run). The commits after 5341302 change only records and documents, so `make`
+finds release-4's layouts up to date.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| core clock 115.2 MHz (8.680 ns), slow corner, 5% OCV, 260 ps setup, 50 ps hold | sign-off setup +1.070 ns, hold +0.073 ns (`ic_regen`); setup +0.387 ns, hold +0.072 ns (`ic_top`); flat across the hierarchy setup +0.333 ns, hold +0.038 ns | release-3 |
+| core clock 115.2 MHz (8.680 ns), slow corner, 5% OCV, 260 ps setup, 50 ps hold | sign-off setup +1.070 ns, hold +0.073 ns (`ic_regen`); setup +0.387 ns, hold +0.072 ns (`ic_top`); flat across the hierarchy setup +0.326 ns, hold +0.038 ns | release-4 |
 | `combine_cycles` at most 2.0 | 1.987 | bench-3 |
 | partition about 18,000 cells, `SLOTS` 20 to 30 | 30,179 logic cells at `SLOTS` = 20, 68% over, see `runs/slots.rst` | signoff-regen-5 |
 | top's own logic about 14,000 cells | 13,587 logic cells | signoff-top-4 |
@@ -57,16 +55,16 @@ make's list of kept reports, so `make` finds release-3's layouts up to date.
 | top outline 2:1, link pins north, antenna west, residual east, ring and scan south | die 4,591.2 x 2,294.5 um, pins as asked | route-top-4 |
 | plain channels at most 40 um | 39.8 um | route-top-4 |
 | partition output to filter input, SRAM read to residual pins, at most 5 cycles each | 3 cycles each (by construction) | RTL |
-| static IR drop 1.5% per level | passes at both levels | release-3 |
+| static IR drop 1.5% per level | passes at both levels | release-4 |
 | wire capacitance within 10% of OpenRCX for 90% of nets over 100 um | `ic_regen` 32.2% (placement), 47.8% (global route); `ic_top` 29.9% and 40.0%; the best per-layer table on release-1's routed wires reaches 52.7% and 42.0%; not met | release-3, release-1 |
 | worst setup at placement and global route within 3% of the period (0.26 ns) of the extracted | met at the top's global route (0.16 ns); not met at the partition's global route (0.44 ns) or at placement (0.58 and 0.59 ns) | release-3 |
 | no endpoint that met its stage margin fails at the end | met at every stage of both levels (the flow's own extraction; sign-off fails no endpoint) | release-3 |
-| testbench runs under 40 s together | 46 s one run after another (the frames run 33.5 s), 48 and 62 s in the sign-off runs; not met | bench-6, release-3 |
+| testbench runs under 40 s together | 46 s one run after another (the frames run 33.5 s), 57 and 61 s in the sign-off runs; not met | bench-6, release-4 |
 | mutants: 26 of 30, 14 of 20 in control logic | `ic_top` 28 of 30 and 19 of 20; `ic_regen` 26 of 30 and 19 of 20 | release-3 |
 | coverage 90% of lines and branches | above 98% at both levels | coverage-1 |
-| SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, from a clean checkout of 9c21bb7, and with the release bars | release-3, release-bars-2 |
-| antennas, sign-off's check | passes at both levels; at the top it leaves out the partition inputs, whose abstract carries no gate area | release-3 |
-| antennas, stricter reading of the kit's deck (a diode credited only where it already joins the gate) | one gate inside the partition at 200.17 against 200; none behind partition pins (nine in release-1, up to 348); not met | release-3, strict-top-1 |
+| SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, from a clean checkout of 5341302; the release bars last passed on release-3 and were not run on release-4 | release-4, release-bars-2 |
+| antennas, sign-off's check | passes at both levels; at the top it leaves out the partition inputs, whose abstract carries no gate area | release-4 |
+| antennas, stricter reading of the kit's deck (a diode credited only where it already joins the gate) | no gate beyond 200 at either level (before the diode ECO stages, nine behind partition pins up to 348 and one inside the partition at 200.17) | strict-top-4, strict-regen-2, strict-top-1 |
 
 The RTL is frozen at commit 93ebf95. A change to the RTL after it needs a
 reason from a report, a review or a failing test, written in its commit and in
