@@ -71,43 +71,38 @@ module finger_mac
   end
 
   // Estimate of every slot and antenna
+  // One gate serves the whole table and opens only in a cycle that applies a
+  // word. Each entry holds through its own enable.
   logic [47:0] estimate [SLOTS];
+  logic estimate_clk;
+
+  clock_gate u_estimate_gate (
+    .clk(clk),
+    .enable(apply_valid),
+    .test_enable(test_mode),
+    .gated_clk(estimate_clk)
+  );
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic [1:0] apply_here;
-    logic [1:0] estimate_clk;
     logic [23:0] antenna0;
     logic [23:0] antenna1;
 
     assign apply_here[0] = apply_valid & (apply_word[29:25] == SLOT_BITS'(s)) & ~apply_word[24];
     assign apply_here[1] = apply_valid & (apply_word[29:25] == SLOT_BITS'(s)) & apply_word[24];
 
-    clock_gate u_antenna0_gate (
-      .clk(clk),
-      .enable(apply_here[0]),
-      .test_enable(test_mode),
-      .gated_clk(estimate_clk[0])
-    );
-
-    clock_gate u_antenna1_gate (
-      .clk(clk),
-      .enable(apply_here[1]),
-      .test_enable(test_mode),
-      .gated_clk(estimate_clk[1])
-    );
-
-    always_ff @(posedge estimate_clk[0] or negedge rst_n) begin
+    always_ff @(posedge estimate_clk or negedge rst_n) begin
       if (!rst_n) begin
         antenna0 <= '0;
-      end else begin
+      end else if (apply_here[0]) begin
         antenna0 <= apply_word[23:0];
       end
     end
 
-    always_ff @(posedge estimate_clk[1] or negedge rst_n) begin
+    always_ff @(posedge estimate_clk or negedge rst_n) begin
       if (!rst_n) begin
         antenna1 <= '0;
-      end else begin
+      end else if (apply_here[1]) begin
         antenna1 <= apply_word[23:0];
       end
     end

@@ -57,23 +57,30 @@ module regen_regs
     end
   end
 
+  // Configuration registers
+  // One gate serves every configuration register and opens only in a cycle
+  // that writes a register. Each register holds through its own enable.
+  logic config_clk;
+
+  clock_gate u_config_gate (
+    .clk(clk),
+    .enable(reg_write),
+    .test_enable(test_mode),
+    .gated_clk(config_clk)
+  );
+
   // Start count
   // A chip beyond the frame drops the whole write. Only the low four bits of
   // the frame are kept, because the partition counts frames modulo 16.
-  logic start_clk;
+  logic start_write;
 
-  clock_gate u_start_gate (
-    .clk(clk),
-    .enable(reg_write & (reg_address == ADDRESS_START_COUNT) & (reg_write_data[15:0] < 16'(CHIPS_PER_FRAME))),
-    .test_enable(test_mode),
-    .gated_clk(start_clk)
-  );
+  assign start_write = reg_write & (reg_address == ADDRESS_START_COUNT) & (reg_write_data[15:0] < 16'(CHIPS_PER_FRAME));
 
-  always_ff @(posedge start_clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       start_chip <= '0;
       start_frame <= '0;
-    end else begin
+    end else if (start_write) begin
       start_chip <= reg_write_data[15:0];
       start_frame <= reg_write_data[19:16];
     end
@@ -81,85 +88,61 @@ module regen_regs
 
   // User configuration
   for (genvar u = 0; u < LOCAL_USERS; u++) begin : g_user
-    logic code_clk;
-    logic offset_clk;
-    logic gain_clk;
+    logic code_write;
+    logic offset_write;
+    logic gain_write;
     logic [23:0] code;
     logic [15:0] offset;
     logic [7:0] gain;
 
-    clock_gate u_code_gate (
-      .clk(clk),
-      .enable(reg_write & (reg_address == ADDRESS_CODE + 8'(u))),
-      .test_enable(test_mode),
-      .gated_clk(code_clk)
-    );
+    assign code_write = reg_write & (reg_address == ADDRESS_CODE + 8'(u));
+    assign offset_write = reg_write & (reg_address == ADDRESS_OFFSET + 8'(u)) & (reg_write_data[15:0] < 16'(CHIPS_PER_FRAME));
+    assign gain_write = reg_write & (reg_address == ADDRESS_GAIN + 8'(u));
 
-    always_ff @(posedge code_clk or negedge rst_n) begin
+    always_ff @(posedge config_clk or negedge rst_n) begin
       if (!rst_n) begin
         code <= '0;
-      end else begin
+      end else if (code_write) begin
         code <= reg_write_data[23:0];
       end
     end
 
-    assign user_code[u] = code;
-
-    clock_gate u_offset_gate (
-      .clk(clk),
-      .enable(reg_write & (reg_address == ADDRESS_OFFSET + 8'(u)) & (reg_write_data[15:0] < 16'(CHIPS_PER_FRAME))),
-      .test_enable(test_mode),
-      .gated_clk(offset_clk)
-    );
-
-    always_ff @(posedge offset_clk or negedge rst_n) begin
+    always_ff @(posedge config_clk or negedge rst_n) begin
       if (!rst_n) begin
         offset <= '0;
-      end else begin
+      end else if (offset_write) begin
         offset <= reg_write_data[15:0];
       end
     end
 
-    assign user_offset[u] = offset;
-
-    clock_gate u_gain_gate (
-      .clk(clk),
-      .enable(reg_write & (reg_address == ADDRESS_GAIN + 8'(u))),
-      .test_enable(test_mode),
-      .gated_clk(gain_clk)
-    );
-
-    always_ff @(posedge gain_clk or negedge rst_n) begin
+    always_ff @(posedge config_clk or negedge rst_n) begin
       if (!rst_n) begin
         gain <= '0;
-      end else begin
+      end else if (gain_write) begin
         gain <= reg_write_data[7:0];
       end
     end
 
+    assign user_code[u] = code;
+    assign user_offset[u] = offset;
     assign user_gain[u] = gain;
   end
 
   // Written slot configuration
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    logic slot_clk;
+    logic slot_write;
     logic enable;
     logic [2:0] user;
     logic [7:0] delay;
 
-    clock_gate u_slot_gate (
-      .clk(clk),
-      .enable(reg_write & (reg_address == ADDRESS_SLOT + 8'(s))),
-      .test_enable(test_mode),
-      .gated_clk(slot_clk)
-    );
+    assign slot_write = reg_write & (reg_address == ADDRESS_SLOT + 8'(s));
 
-    always_ff @(posedge slot_clk or negedge rst_n) begin
+    always_ff @(posedge config_clk or negedge rst_n) begin
       if (!rst_n) begin
         enable <= 1'b0;
         user <= '0;
         delay <= '0;
-      end else begin
+      end else if (slot_write) begin
         enable <= reg_write_data[16];
         user <= reg_write_data[10:8];
         delay <= reg_write_data[7:0];
