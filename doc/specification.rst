@@ -341,13 +341,17 @@ Clock gating uses ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper. Its
 test enable is high in shift, so every gated register shifts.
 
 A gate serves a group of registers that load together, such as one slot's code
-state, one slot's estimate for one antenna, a job buffer entry or a job
-descriptor. The symbol fetch's narrow tables are the exception. Its first soft
-values (4 bits for each user and process), current symbols and next symbols
-(5 bits a slot) each have one gate for the whole table, and every entry holds
-through its own enable. A gate for each entry would save little power, and
-every gated clock is a clock domain of its own in RTL simulation, which slows
-the testbench.
+state, a job buffer entry or a job descriptor. Tables that are written one
+entry at a time and seldom have one gate for the whole table, which opens only
+in a cycle that writes one of its entries, and every entry holds through its
+own enable. These are the partition's configuration registers (user code,
+offset and gain, slot configuration and start count, opened by a register
+write), the finger estimates (two antennas for each slot, opened by an applied
+estimate word, at most one every chip) and the symbol fetch's first soft values
+(4 bits for each user and process), current symbols and next symbols (5 bits a
+slot). A gate for each entry of such a table would save little power, since
+the table's clock already runs in few cycles, and every gated clock is a clock
+domain of its own in RTL simulation, which slows the testbench.
 
 Resets
 ~~~~~~

@@ -181,10 +181,21 @@ module slot_engine
   logic valid_c;
   logic [SLOT_BITS-1:0] slot_c;
 
+  // One gate serves every slot's working copy and opens only in the first
+  // cycle of a chip, the only cycle that can load one. Each copy holds
+  // through its own load.
+  logic work_clk;
+
+  clock_gate u_work_gate (
+    .clk(clk),
+    .enable(chip_start),
+    .test_enable(test_mode),
+    .gated_clk(work_clk)
+  );
+
   for (genvar s = 0; s < SLOTS; s++) begin : g_work
     logic load;
     logic changed;
-    logic work_clk;
     logic enable;
     logic [2:0] user;
     logic [7:0] delay;
@@ -192,19 +203,12 @@ module slot_engine
     assign load = chip_start & boundary_now[slot_user[s]];
     assign changed = (slot_user[s] != work_user[s]) | (slot_delay[s] != work_delay[s]);
 
-    clock_gate u_work_gate (
-      .clk(clk),
-      .enable(load),
-      .test_enable(test_mode),
-      .gated_clk(work_clk)
-    );
-
     always_ff @(posedge work_clk or negedge rst_n) begin
       if (!rst_n) begin
         enable <= 1'b0;
         user <= '0;
         delay <= '0;
-      end else begin
+      end else if (load) begin
         enable <= slot_enable[s];
         user <= slot_user[s];
         delay <= slot_delay[s];
