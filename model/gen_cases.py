@@ -262,6 +262,17 @@ def counter_reads(hops=(0, 1, 2, 3, 4)):
     return reads
 
 
+def config_reads(hops=(1, 2, 3, 4)):
+    """Every configuration register of the partitions: start count, user code, offset and gain, slots."""
+    reads = []
+    for hop in hops:
+        reads.append((hop, 0x02))
+        for base in (0x10, 0x18, 0x20):
+            reads += [(hop, base + local) for local in range(8)]
+        reads += [(hop, 0x40 + slot) for slot in range(m.SLOTS)]
+    return reads
+
+
 def chip_of(user, frame, user_chip):
     return frame * m.FRAME + user.offset + user_chip
 
@@ -297,6 +308,11 @@ def run_frames(seed):
     build.random = main_random
 
     build.power_on()
+
+    # Read every partition configuration register at its reset value before the configuration
+    step = build.run.idle(8)
+    for hop, address in config_reads():
+        build.read(step, hop, address)
     build.configure(users, start=(0, base))
     build.run.sync()
     build.run.comments.append("partition 0 rebuilds eight passed users at once, frames 1 and 2")
@@ -346,6 +362,12 @@ def run_frames(seed):
     for user in p0:
         slot, delay = user.slots[0 if user is p0[6] else 1]
         build.write(build.beat(chip_of(user, 0, 21000)), 1, 0x40 + slot, 1 << 16 | user.local << 8 | (delay + 97) % 256)
+
+    # Read back every partition configuration register after the finger moves
+    # Each must hold its own last write, or its reset value if it was never written, whatever else
+    # its partition was written. The ring is otherwise idle here, so the reads cost no cycles.
+    for hop, address in config_reads():
+        build.read(build.beat(24000), hop, address)
 
     # Send the third frame's jobs before the first frame's jobs have left the queue
     # The SF 128 job of user 2 fits only with the release count of its first SF 128 job.
