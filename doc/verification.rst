@@ -119,10 +119,13 @@ counts them.
        fits at user chip 16,700 only once entries have been released. These
        five users are configured during the stream, and partition 1's soft
        user takes a passed job with bit 0 set for its second frame.
+       Every configuration register of every partition is read back right
+       after the power-on reset and again at chip 24,000, where each must hold
+       its reset value or its own last write.
        Every beat is compared near a boundary and one beat in 16 elsewhere.
      - R2, R3, R4
      - 78,840
-     - 1,194,700
+     - 1,211,981
    * - ``messages``
      - Every forwarded message at SF 64. Over-long, short, bad-check, bad-SF,
        bad-OVSF, below-threshold, unowned and header-only messages between good

@@ -45,6 +45,13 @@ them.
      - 
      - 
      - `SLOTS from the first synthesis <slots.rst>`_
+   * - synth-3
+     - ``ic_regen``, table gates (ee2bc23)
+     - 20
+     - 33,718
+     - 7,407
+     - 603,323
+     - `Table gates for the bench time <bench_gating.rst>`_
 
 Placement
 ---------
@@ -213,6 +220,34 @@ Testbench and mutants
      - 
    * - mutants-5
      - both, start count (c027cf6)
+     - ``ic_regen`` 26 of 30 and 19 of 20, passes; ``ic_top`` 28 of 30 and 19
+       of 20, passes
+     - `Mutants, first run <mutants.rst>`_
+   * - gate-2
+     - ``ic_regen`` gates, scratch builds of the bench
+     - the frames run takes 36 to 37 s with every gate, 27 s without the 45
+       gates of the partition registers, 21 to 22 s without those and the 40
+       of the finger estimates, 11.6 s with three gates left
+     - `Table gates for the bench time <bench_gating.rst>`_
+   * - bench-7
+     - both, table gates (ee2bc23), ``--only lock,design,bench,coverage,mutants``
+       beside the flow, load about 14 on 15 cores
+     - 10 of 10 runs pass, ``combine_cycles`` 1.987, 28.7 s in all (the
+       frames run 20.8 s); 81 clock gates a partition (from 183)
+     - `Table gates for the bench time <bench_gating.rst>`_
+   * - mutants-6
+     - both (ee2bc23)
+     - ``ic_regen`` 26 of 30 and 19 of 20, passes; ``ic_top`` 27 of 30 and 18
+       of 20, passes
+     - `Mutants, first run <mutants.rst>`_
+   * - bench-8
+     - both, register read-backs in the frames run (852556e), as bench-7, load
+       about 12
+     - 10 of 10 runs pass, ``combine_cycles`` 1.987, 33.6 s in all (the
+       frames run 25.6 s, 1,211,981 cycles)
+     - `Table gates for the bench time <bench_gating.rst>`_
+   * - mutants-7
+     - both (852556e)
      - ``ic_regen`` 26 of 30 and 19 of 20, passes; ``ic_top`` 28 of 30 and 19
        of 20, passes
      - `Mutants, first run <mutants.rst>`_

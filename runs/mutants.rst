@@ -277,3 +277,91 @@ registers without reset on ``job_valid_q``, ``slot_f`` and the request
 synchronizer's first stage), so ``ic_regen`` meets its bar and leaves
 ``signoff/pending``.
 
+
+Table gates (gate-2)
+--------------------
+
+The table gates of `Table gates for the bench time <bench_gating.rst>`_ changed
+the text of the partition registers, the finger estimates and the slot working
+copies, so the draw moved. The check ran at both levels with three or four
+threads on ee2bc23, beside the flow:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 502 s      (ic_regen)
+           note: survivor 1 (all): rtl/common/ring_regs.sv:46: u_ring_regs.cross_ack stuck at 0 in 'cross_ack <= 1'b0;', in the logic of u_ring_regs.cross_ack
+           note: survivor 7 (all): rtl/regen/ic_regen.sv:68: job_valid_q is never reset
+           note: survivor 16 (all): rtl/common/sync_2ff.sv:11: u_ring_regs.u_req_sync.meta is never reset
+           note: survivor 19 (all): rtl/regen/symbol_fetch.sv:212: u_symbol_fetch.slot_f is never reset
+           note: survivor 103 (control): rtl/regen/bank_arbiter.sv:46: u_bank_arbiter.bank_enable is never reset
+   PASS  mutants      2 of 2 items passed, 1114 s     (ic_top)
+           note: survivor 5 (all): rtl/regen/regen_queue.sv:60: bit 4 of a constant inverted in 'chip_here[11:0] == 12'd256', in the logic of u_regen2.u_regen_queue.g_user[3].release_step (Yosys's $eq, pin B, bit 4 of 9)
+           note: survivor 7 (all): rtl/common/ring_regs.sv:46: u_ring_regs.cross_ack stuck at 0 in 'cross_ack <= 1'b0;', in the logic of u_ring_regs.cross_ack
+           note: survivor 9 (all): rtl/regen/regen_regs.sv:140: u_regen1.u_regs.g_slot[7].user is never reset
+           note: survivor 94 (control): rtl/common/ring_regs.sv:62: u_ring_regs.reg_read inverted as the condition of 'cross_read_data <= reg_read_data;', in the logic of u_ring_regs.cross_read_data
+           note: survivor 100 (control): rtl/regen/regen_regs.sv:98: u_regen3.u_regs.g_user[7].code_write stuck at 1
+
+The partition keeps the same four survivors over all modules (26 of 30) and
+one in control logic (19 of 20). The top had 27 of 30 and 18 of 20, above its
+bars, and two of its survivors got a better test:
+
+- Survivor 9, the user field of partition 1's slot 7 without reset. Every run
+  writes that slot before it is read or used. The frames run now reads every
+  configuration register of every partition right after the power-on reset,
+  before the configuration.
+- Survivor 100, partition 3's user 7 code register written by every register
+  write. The frames run now reads every partition configuration register
+  again at chip 24,000, after the finger moves, where the ring is otherwise
+  idle, so each register must hold its own last write or its reset value.
+
+The mutant bench of that check, run with ``+signoff_mutant=9`` and
+``+signoff_mutant=100`` on the new frames case (commit 852556e), fails: mutant
+9 at ring packet 77 (slot 7 of partition 1 read back as 0x700), mutant 100 at
+ring packet 456 (user 7's code of partition 3 read back as 0x28). The same
+bench with no mutant passes. The check at both levels on 852556e (three
+threads each, beside the flow) then gave:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 611 s      (ic_regen, the same five survivors)
+   PASS  mutants      2 of 2 items passed, 1269 s     (ic_top)
+           note: survivor 5 (all): rtl/regen/regen_queue.sv:60: bit 4 of a constant inverted in 'chip_here[11:0] == 12'd256', in the logic of u_regen2.u_regen_queue.g_user[3].release_step (Yosys's $eq, pin B, bit 4 of 9)
+           note: survivor 7 (all): rtl/common/ring_regs.sv:46: u_ring_regs.cross_ack stuck at 0 in 'cross_ack <= 1'b0;', in the logic of u_ring_regs.cross_ack
+           note: survivor 94 (control): rtl/common/ring_regs.sv:62: u_ring_regs.reg_read inverted as the condition of 'cross_read_data <= reg_read_data;', in the logic of u_ring_regs.cross_read_data
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Commit
+     - All modules
+     - Control logic
+   * - ``ic_regen``
+     - ee2bc23 and 852556e
+     - 26 of 30 (87%)
+     - 19 of 20 (95%)
+   * - ``ic_top``
+     - ee2bc23
+     - 27 of 30 (90%)
+     - 18 of 20 (90%)
+   * - ``ic_top``
+     - 852556e
+     - 28 of 30 (93%)
+     - 19 of 20 (95%)
+
+Two survivors stay, each with its reason:
+
+- Survivor 5 moves partition 2's user 3 release of a running SF 128 job from
+  user chip 256 + 4,096 k to 272 + 4,096 k. This reasoning, which no proof has
+  checked, finds no input that shows it. The count differs only in the 16
+  chips after each release, from user chip 4,352 on, when the previous frame's
+  job has left the queue. The running SF 128 passed job then holds at most 10
+  of the 32 entries and the largest job needs 20, so a new job either fits or,
+  with the next frame's job already taken, is busy, whatever the count. The
+  count released by the end of the frame is nine either way.
+- Survivor 94 takes the top's read data in every cycle but the read's own,
+  so a read returns the register as it stands a few cycles later, when the ring
+  side samples it. Only a register that moves in those cycles shows it, and the
+  bench cannot place a ring read on a given core cycle: the case generator
+  refuses a read of the chip count during the stream because the ring crossing
+  leaves its value open over nine chips.
