@@ -764,3 +764,8 @@ Most of the partition's excess is state that the Interface document requires
 for every slot and user (long-code state, estimates, working and written
 configuration, descriptors of three frames and the job input buffer), so it
 does not shrink with ``SLOTS``.
+
+The table gates of the Clocks section, which give three tables one gate
+each in place of one for each entry, add hold logic: synthesis on commit
+ee2bc23 gives the partition 33,718 logic cells, 87% over the estimate, and an
+outline of 2,299.2 x 979.0 um (runs synth-3 and release-5).

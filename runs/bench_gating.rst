@@ -113,11 +113,61 @@ Results
 Synthesis (``make synth``) of ee2bc23 gives the partition 33,718 logic cells
 and 81 clock gates, against 30,177 and 183 before: each held bit costs about
 two cells, as gate-1 found. The partition's outline, set from the measured
-area, grew from 2,265.6 x 963.9 um to 2,299.2 x 979.0 um.
+area, grew from 2,265.6 x 963.9 um to 2,299.2 x 979.0 um, and the top's die
+from 4,591.2 x 2,294.5 um to 4,658.4 x 2,328.5 um.
 
 bench-7 is ``signoff run signoff/ic_top.toml --only
 lock,design,bench,coverage,mutants -j 4`` on ee2bc23, beside the same command
 for the partition and the flow of both levels on eight threads (load average
 about 14 on 15 cores). The ten runs passed, and their wall times add up to
 28.7 s (the frames run 20.8 s); the partition's copy of the same bench took
-28.0 s.
+28.0 s. bench-8 is the same command on 852556e, whose frames run also reads
+back every partition register (see the Mutants run record): 33.6 s in all, the
+frames run 25.6 s, at a load average of about 12.
+
+The whole flow of both levels and sign-off then ran on ee2bc23's RTL (route-6,
+route-top-7, signoff-regen-9 and signoff-top-10, with ``--record``, since every
+recorded figure moved), and again on a fresh clone of 852556e (release-5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (release-4)
+     - After (release-5)
+   * - bench runs in the partition's sign-off run (s)
+     - 57
+     - 34.4
+   * - bench runs in the top's sign-off run (s)
+     - 61
+     - 23.8
+   * - partition logic cells
+     - 30,177
+     - 33,718
+   * - partition placed cells
+     - 40,662
+     - 44,787
+   * - partition power (mW)
+     - 28.1
+     - 26.7
+   * - partition clock power (mW)
+     - 15.5
+     - 14.0
+   * - top power, with the partitions (mW)
+     - 136.2
+     - 130.9
+   * - sign-off setup, partition and top (ns)
+     - +1.070, +0.387
+     - +0.631, +0.481
+   * - sign-off hold, partition and top (ns)
+     - +0.073, +0.072
+     - +0.039, +0.104
+
+Sign-off's power comes from the workload run's activity. The partition's clock
+power fell by 1.4 mW. The likely reason, not separated in a run of its own, is
+that 102 fewer gates take the core clock on every edge, while the three tables'
+registers are still clocked only in cycles that can write them.
+
+The sign-off bench check prints no note: each level's ten runs take less than
+40 s, where before it printed ``the runs took 46 s in all; over 40 s makes
+gatesim and mutants slow``.

@@ -442,6 +442,33 @@ pattern rules. Sign-off's own figures are in the next table.
      - 0
      - 0 router markers; 2 gates above 95% of an antenna limit before the stage, none after; 5 partition inputs joined only on Metal5, at most 7.6 um below it
      - `Antennas across the partition edge <partition_antennas.rst>`_
+   * - route-6
+     - ``ic_regen``, table gates (ee2bc23)
+     - GDS
+     - +0.860 at global route; +0.498 extracted (slow)
+     - 0.0
+     - +0.034 at global route; +0.004 extracted (fast)
+     - 0
+     - 0 router markers; 10 gates above 95% of an antenna limit before the ECO stage, none after
+     - `Table gates for the bench time <bench_gating.rst>`_
+   * - route-top-7
+     - ``ic_top`` on route-6's views
+     - GDS
+     - +0.344 after late repair; +0.515 extracted (slow)
+     - 0.0
+     - +0.076 after late repair; +0.058 extracted (fast)
+     - 0
+     - 0 router markers; 106 late-joined partition inputs and 5 gates near a limit before the ECO stage, 13 inputs joined only on Metal5 (at most 27.4 um below it) and none near a limit after
+     - `Table gates for the bench time <bench_gating.rst>`_
+   * - release-5
+     - both, fresh clone of 852556e
+     - GDS
+     - as route-6 and route-top-7 (final DEFs equal line for line)
+     - 0.0
+     - as route-6 and route-top-7
+     - 0
+     - as route-6 and route-top-7
+     - `Release run with table gates <release_5.rst>`_
 
 Sign-off
 --------
@@ -659,4 +686,53 @@ Sign-off
      -
      -
      - none
+     - `Antennas across the partition edge <partition_antennas.rst>`_
+   * - drc-extra-top-2
+     - ``ic_top``, route-top-6, the kit's extra DRC rules (a copy of the configuration with ``extra_rules = true``, ``--only drc``)
+     - PASS
+     -
+     -
+     - none, 1891 s
+     - `Release run with the antenna margin <release_4.rst>`_
+   * - drc-extra-regen-2
+     - ``ic_regen``, eco-regen-1, the kit's extra DRC rules, as drc-extra-top-2
+     - PASS
+     -
+     -
+     - none, 1384 s
+     - `Release run with the antenna margin <release_4.rst>`_
+   * - signoff-regen-9
+     - ``ic_regen``, route-6, ``--record``
+     - PASS
+     - +0.631
+     - +0.039
+     - none; figures written to ``runs/signoff.csv``; bench runs 34.4 s
+     - `Table gates for the bench time <bench_gating.rst>`_
+   * - signoff-top-10
+     - ``ic_top``, route-top-7 on route-6, ``--record``
+     - PASS
+     - +0.481
+     - +0.104
+     - none; figures written to ``runs/signoff.csv``; bench runs 23.8 s
+     - `Table gates for the bench time <bench_gating.rst>`_
+   * - flat-7
+     - route-top-7 with route-6, flat in ``sta``
+     - PASS
+     - +0.498
+     - +0.004
+     - none
+     - `Table gates for the bench time <bench_gating.rst>`_
+   * - strict-top-5
+     - ``ic_top``, route-top-7, stricter antenna reading (the partitions' GDS included)
+     - FAIL
+     -
+     -
+     - 5 gates: two SRAM inputs in the partition's queue macro (245, 206), one in a top alignment SRAM (206), two hold cells on partition outputs (263, 230); pending row
+     - `Antennas across the partition edge <partition_antennas.rst>`_
+   * - strict-regen-3
+     - ``ic_regen``, route-6, stricter antenna reading
+     - FAIL
+     -
+     -
+     - the same two SRAM input gates (245, 207)
      - `Antennas across the partition edge <partition_antennas.rst>`_

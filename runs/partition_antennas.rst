@@ -214,3 +214,67 @@ too. The antenna areas still go into the hand-off copies of both levels' LEFs
 (``make handoff``), so that the chip's own checker sees the gates behind the
 pins. Not looked into: why port diodes in the partition raised the top's routing
 demand by 5%.
+
+After the table gates (strict-top-5)
+------------------------------------
+
+The table gates of `Table gates for the bench time <bench_gating.rst>`_ moved
+every cell of both levels (route-6 and route-top-7 on ee2bc23). Both levels
+pass sign-off's antenna check, OpenROAD's checker leaves no gate above 95% of a
+limit at either level after the ECO stages, but the stricter reading of the
+top's GDS (``make antenna-strict-ic_top``) fails:
+
+.. code-block:: text
+
+   antenna strict: 44 items on 10 gate shapes
+   antenna strict: FAIL
+
+The ten shapes are five gates, each with two gate shapes, which the report
+gives in the coordinates of the cell that holds them. The instances were found
+by their position in the final databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell, position (um)
+     - Gate
+     - Cumulative ratio (limit 200)
+   * - ``ic_regen``, 1122.81, 98.44
+     - inside ``u_queue.u_macro`` (the two-port SRAM), beside its pins
+       ``B_ADDR[2]``, ``B_ADDR[3]``, ``B_ADDR[6]`` and ``B_ADDR[7]``
+     - 245 at Metal3 (Metal1 and Metal2 81, Metal3 164)
+   * - ``ic_regen``, 1146.78, 98.44
+     - inside ``u_queue.u_macro``, beside ``B_ADDR[4]`` and ``B_ADDR[5]``
+     - 206 at Metal3
+   * - ``ic_top``, 3432.62, 1132.04
+     - inside ``u_align_buf.u_align0.u_macro``, beside ``A_DIN[14]`` and
+       ``B_DIN[14]``
+     - 206 at Metal4 (199.5 at Metal3)
+   * - ``ic_top``, 2246.06, 1274.45
+     - ``hold6282/A``, a hold delay cell on the partition output
+       ``strm_samples[42]``
+     - 263 at Metal4 (Metal4 alone 219)
+   * - ``ic_top``, 2387.66, 1331.37
+     - ``hold6514/A``, on the partition output ``strm_samples[100]``
+     - 230 at Metal4
+
+Two causes, both outside what the level's own checker sees:
+
+- The SRAM gates are the macros' own address and data input gates, 50 um
+  inside the macro. OpenROAD reads ``u_queue.u_macro/B_ADDR[2]`` from the kit's
+  LEF figures (gate area 0.20085 um2 on Metal2) at a cumulative Metal3 ratio of
+  78.25, and credits the net's diffusion on Metal3 (required ratio 13,544),
+  where the stricter reading finds the gate's own metal inside the macro and a
+  diffusion that joins only above Metal3.
+- The two hold cells sit on partition outputs. The partition's driver joins its
+  output pin through the partition's own wire, which the top's abstract does
+  not show, so the top's checker takes the top's Metal4 wire alone, and the
+  stricter reading adds the partition's wire below the layer where the driver
+  joins.
+
+Neither was fixed in this run. The next step is a diode target list for each:
+SRAM inputs whose first diffusion joins above Metal2, found the way
+``flow/route/antenna_joins.py`` finds partition inputs, and top gates on
+partition outputs whose pin the partition's driver reaches only above the
+layer on which the top joins it. The failure stands in ``signoff/pending``
+as ``antenna-strict``.
