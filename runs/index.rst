@@ -727,7 +727,7 @@ Sign-off
      - FAIL
      -
      -
-     - 5 gates: two SRAM inputs in the partition's queue macro (245, 206), one in a top alignment SRAM (206), two hold cells on partition outputs (263, 230); pending row
+     - 5 gates: two SRAM inputs in the partition's queue macro (245, 207), one in a top alignment SRAM (206), two hold cells on partition outputs (263, 230); pending row
      - `Antennas across the partition edge <partition_antennas.rst>`_
    * - strict-regen-3
      - ``ic_regen``, route-6, stricter antenna reading
@@ -736,3 +736,45 @@ Sign-off
      -
      - the same two SRAM input gates (245, 207)
      - `Antennas across the partition edge <partition_antennas.rst>`_
+   * - signoff-regen-10
+     - ``ic_regen``, release-5
+     - PASS
+     - +0.631
+     - +0.039
+     - none; ``record`` equals the rows of signoff-regen-9
+     - `Release run with table gates <release_5.rst>`_
+   * - signoff-top-11
+     - ``ic_top``, release-5
+     - PASS
+     - +0.481
+     - +0.104
+     - none; ``record`` equals the rows of signoff-top-10
+     - `Release run with table gates <release_5.rst>`_
+   * - flat-8
+     - release-5, flat in ``sta``
+     - PASS
+     - +0.498
+     - +0.004
+     - none
+     - `Release run with table gates <release_5.rst>`_
+   * - strict-top-6
+     - ``ic_top``, release-5, stricter antenna reading
+     - FAIL
+     -
+     -
+     - the five gates of strict-top-5 (pending row)
+     - `Release run with table gates <release_5.rst>`_
+   * - release-bars-3
+     - both, release-5, ``--release``
+     - PASS
+     - +0.631 and +0.481
+     - +0.039 and +0.104
+     - none
+     - `Release run with table gates <release_5.rst>`_
+   * - drc-extra-regen-3
+     - ``ic_regen``, route-6 (final DEF equal to release-5's), the kit's extra DRC rules, as drc-extra-top-2
+     - PASS
+     -
+     -
+     - none, 3761 s on two threads beside the release run
+     - `Release run with table gates <release_5.rst>`_

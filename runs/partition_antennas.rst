@@ -245,7 +245,7 @@ by their position in the final databases:
      - 245 at Metal3 (Metal1 and Metal2 81, Metal3 164)
    * - ``ic_regen``, 1146.78, 98.44
      - inside ``u_queue.u_macro``, beside ``B_ADDR[4]`` and ``B_ADDR[5]``
-     - 206 at Metal3
+     - 207 at Metal3 (206.5)
    * - ``ic_top``, 3432.62, 1132.04
      - inside ``u_align_buf.u_align0.u_macro``, beside ``A_DIN[14]`` and
        ``B_DIN[14]``
@@ -273,8 +273,16 @@ Two causes, both outside what the level's own checker sees:
   joins.
 
 Neither was fixed in this run. The next step is a diode target list for each:
-SRAM inputs whose first diffusion joins above Metal2, found the way
-``flow/route/antenna_joins.py`` finds partition inputs, and top gates on
-partition outputs whose pin the partition's driver reaches only above the
-layer on which the top joins it. The failure stands in ``signoff/pending``
-as ``antenna-strict``.
+SRAM inputs whose wire carries too much metal below the layer where a
+diffusion joins it, found the way ``flow/route/antenna_joins.py`` finds
+partition inputs, and top gates on partition outputs whose pin the partition's
+driver reaches only above the layer on which the top joins it. A probe with
+that script's wire walk on route-6 finds the first diffusion of the partition's
+1,155 driven SRAM inputs on Metal2 for 407, Metal3 for 572, Metal4 for 172 and
+Metal5 for 4 (``B_ADDR[2]`` and ``B_ADDR[7]`` of the queue macro on Metal3,
+``B_ADDR[3]`` to ``B_ADDR[6]`` on Metal4), so the join layer alone would give
+748 targets, and the list needs the metal area below the join as well. At the
+top, 601 gates sit on partition outputs, and their wire reaches the partition
+pin on Metal1 for 325, Metal2 for 37, Metal3 for 141, Metal4 for 77 and Metal5
+for 21; both failing hold cells reach it on Metal3. The failure
+stands in ``signoff/pending`` as ``antenna-strict``.

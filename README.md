@@ -14,7 +14,7 @@ ring on its own 28.8 MHz clock reaches the top and each partition.
 
 ![Routed top](runs/ic_top_layout.png)
 
-*`ic_top` from its GDS in release-4: the four partitions in the corners (soft banks and
+*`ic_top` from its GDS in release-5: the four partitions in the corners (soft banks and
 queues in yellow), the scheduler and top datapath in the spine between them,
 the two alignment SRAMs at the east end of the spine, and the 40 um channel
 down the middle that carries the decoder and estimate links from the north
@@ -23,58 +23,65 @@ edge. The partition alone is in `runs/ic_regen_layout.png`.*
 ## Status
 
 Both levels give SIGNOFF PASS from a clean checkout. One `make signoff` on a
-fresh clone of commit 5341302 (run `release-4`, 113 minutes on 8 threads up to its last two steps)
-rebuilt the partition and the top at full size, and `signoff` passed on both,
-as did the scan shift through every chain, flat timing across the hierarchy in
-both modes at both corners, the four-state check, the floorplan checks, the
-stage margins, and a stricter reading of the kit's antenna deck on the top's
-GDS on route-top-6, whose final DEFs equal release-4's. Each level has a diode ECO stage after detailed routing, which gives a
-diode to every gate within 5% of an antenna limit and, at the top, to each
-partition input that the router had joined to a diode only through Metal5
-(`runs/partition_antennas.rst`). The kit's extra DRC rules, which sign-off
-leaves out at this size, pass on both levels' layouts in a separate probe.
+fresh clone of commit 852556e (run `release-5`) rebuilt the partition and the
+top at full size, and `signoff` passed on both, as did the scan shift through
+every chain, flat timing across the hierarchy in both modes at both corners,
+the four-state check, the floorplan checks and the stage margins. The ten
+testbench runs now take 24 to 34 s together in the sign-off runs, against 40 s:
+three tables of the partition that are written one entry at a time and seldom
+(its configuration registers, the finger estimates and the slots' working
+copies) each have one clock gate in place of one for each entry, which halves
+the simulation time and costs 3,541 logic cells a partition
+(`runs/bench_gating.rst`). Each level has a diode ECO stage after detailed
+routing, which gives a diode to every gate within 5% of an antenna limit and,
+at the top, to each partition input that the router had joined to a diode only
+through Metal5 (`runs/partition_antennas.rst`). The release bars pass at both
+levels, and the kit's extra DRC rules, which sign-off leaves out at this size,
+pass on the partition's layout in a separate probe; the top's probe had not
+ended when these figures were written.
 
 The design is not signed off. The wire-capacitance correlation of the
 estimates misses its ask at both levels after three attempts, and no
 per-layer table can meet it, because the capacitance per micron on one layer
 spreads by a factor of two with each net's neighbours (`runs/correlation.rst`).
-The testbench takes 44 to 63 s against its 40 s budget. Both stand in
-`signoff/pending` with their figures. The hand-off views of both levels are
-built by `make handoff`. Figures come from the runs named, listed in
-`runs/index.rst` with a record of each (`runs/release_4.rst` for the release
-run). The commits after 5341302 change only records and documents, so `make`
-finds release-4's layouts up to date.
+A stricter reading of the kit's antenna deck, which credits a diode only where
+it already joins the gate, passed on release-4 but marks five gates of the new
+layouts: SRAM input gates inside two macros, which the kit's LEF figures
+understate, and two hold cells on partition outputs, whose partition-side wire
+the top cannot see. Both stand in `signoff/pending` with their figures. The
+hand-off views of both levels are built by `make handoff`. Figures come from
+the runs named, listed in `runs/index.rst` with a record of each
+(`runs/release_5.rst` for the release run). The commits after 852556e change
+only records and documents, so `make` finds release-5's layouts up to date.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| core clock 115.2 MHz (8.680 ns), slow corner, 5% OCV, 260 ps setup, 50 ps hold | sign-off setup +1.070 ns, hold +0.073 ns (`ic_regen`); setup +0.387 ns, hold +0.072 ns (`ic_top`); flat across the hierarchy setup +0.326 ns, hold +0.038 ns | release-4 |
-| `combine_cycles` at most 2.0 | 1.987 | bench-3 |
-| partition about 18,000 cells, `SLOTS` 20 to 30 | 30,179 logic cells at `SLOTS` = 20, 68% over, see `runs/slots.rst` | signoff-regen-5 |
-| top's own logic about 14,000 cells | 13,587 logic cells | signoff-top-4 |
-| partition utilization 52% | 47.8% (placed cells over core less macros), die 2,265.6 x 963.9 um | route-5 |
-| top outline 2:1, link pins north, antenna west, residual east, ring and scan south | die 4,591.2 x 2,294.5 um, pins as asked | route-top-4 |
-| plain channels at most 40 um | 39.8 um | route-top-4 |
+| core clock 115.2 MHz (8.680 ns), slow corner, 5% OCV, 260 ps setup, 50 ps hold | sign-off setup +0.631 ns, hold +0.039 ns (`ic_regen`); setup +0.481 ns, hold +0.104 ns (`ic_top`); flat across the hierarchy setup +0.498 ns, hold +0.004 ns | release-5 |
+| `combine_cycles` at most 2.0 | 1.987 | bench-8 |
+| partition about 18,000 cells, `SLOTS` 20 to 30 | 33,718 logic cells at `SLOTS` = 20, 87% over (30,177 before the table gates), see `runs/slots.rst` and `runs/bench_gating.rst` | release-5 |
+| top's own logic about 14,000 cells | 13,578 logic cells | release-5 |
+| partition utilization 52% | 47.9% (placed cells over core less macros), die 2,299.2 x 979.0 um | release-5 |
+| top outline 2:1, link pins north, antenna west, residual east, ring and scan south | die 4,658.4 x 2,328.5 um, pins as asked | release-5 |
+| plain channels at most 40 um | 39.8 um | release-5 |
 | partition output to filter input, SRAM read to residual pins, at most 5 cycles each | 3 cycles each (by construction) | RTL |
-| static IR drop 1.5% per level | passes at both levels | release-4 |
-| wire capacitance within 10% of OpenRCX for 90% of nets over 100 um | `ic_regen` 32.2% (placement), 47.8% (global route); `ic_top` 29.9% and 40.0%; the best per-layer table on release-1's routed wires reaches 52.7% and 42.0%; not met | release-3, release-1 |
-| worst setup at placement and global route within 3% of the period (0.26 ns) of the extracted | met at the top's global route (0.16 ns); not met at the partition's global route (0.44 ns) or at placement (0.58 and 0.59 ns) | release-3 |
-| no endpoint that met its stage margin fails at the end | met at every stage of both levels (the flow's own extraction; sign-off fails no endpoint) | release-3 |
-| testbench runs under 40 s together | 46 s one run after another (the frames run 33.5 s), 57 and 61 s in the sign-off runs; not met | bench-6, release-4 |
-| mutants: 26 of 30, 14 of 20 in control logic | `ic_top` 28 of 30 and 19 of 20; `ic_regen` 26 of 30 and 19 of 20 | release-3 |
-| coverage 90% of lines and branches | above 98% at both levels | coverage-1 |
-| SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, from a clean checkout of 5341302; the release bars last passed on release-3 and were not run on release-4 | release-4, release-bars-2 |
-| antennas, sign-off's check | passes at both levels; at the top it leaves out the partition inputs, whose abstract carries no gate area | release-4 |
-| antennas, stricter reading of the kit's deck (a diode credited only where it already joins the gate) | no gate beyond 200 at either level (before the diode ECO stages, nine behind partition pins up to 348 and one inside the partition at 200.17) | strict-top-4, strict-regen-2, strict-top-1 |
+| static IR drop 1.5% per level | passes at both levels | release-5 |
+| wire capacitance within 10% of OpenRCX for 90% of nets over 100 um | `ic_regen` 33.2% (placement), 49.6% (global route); `ic_top` 29.0% and 38.3%; the best per-layer table on release-1's routed wires reaches 52.7% and 42.0%; not met | release-5, release-1 |
+| worst setup at placement and global route within 3% of the period (0.26 ns) of the extracted | met at the top's placement and global route (0.01 and 0.17 ns); not met at the partition's (0.35 and 0.36 ns) | release-5 |
+| no endpoint that met its stage margin fails at the end | met at every stage of both levels (the flow's own extraction; sign-off fails no endpoint) | release-5 |
+| testbench runs under 40 s together | 23.8 s (`ic_top`) and 34.4 s (`ic_regen`) in the sign-off runs beside other checks; 28.7 and 33.6 s on a loaded machine; met | signoff-top-10, signoff-regen-9, bench-7, bench-8 |
+| mutants: 26 of 30, 14 of 20 in control logic | `ic_top` 28 of 30 and 19 of 20; `ic_regen` 26 of 30 and 19 of 20 | mutants-7 |
+| coverage 90% of lines and branches | `ic_top` 99.49% and 99.22%, `ic_regen` 99.28% and 98.80% | mutants-7 |
+| SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, from a clean checkout of 852556e, and the release bars pass | release-5, release-bars-3 |
+| antennas, sign-off's check | passes at both levels; at the top it leaves out the partition inputs, whose abstract carries no gate area | release-5 |
+| antennas, stricter reading of the kit's deck (a diode credited only where it already joins the gate) | five gates beyond 200: two SRAM address inputs inside the partition's queue macro (245, 207), one data input inside a top alignment SRAM (206), two hold cells on partition outputs (263, 230); passed on release-4's layouts; not met | strict-top-5, strict-regen-3 |
 
 The RTL is frozen at commit 93ebf95. A change to the RTL after it needs a
 reason from a report, a review or a failing test, written in its commit and in
-`runs/`. The one change so far is the start count (76f0577), for the bench
-time and the partition's mutants (`runs/start_preset.rst`).
+`runs/`. Two changes so far, both for the bench time: the start count
+(76f0577, also for the partition's mutants, `runs/start_preset.rst`) and the
+table gates (fb0b8d8 and ee2bc23, `runs/bench_gating.rst`).
 
-Open items stand in `signoff/pending` with their figures. The bench is held
-above 40 s by the frame of 38,400 chips that the frames run's release and
-job-change checks need (45.8 s of the 64 s in bench-5) and by the clock gates'
-cost in simulation (`runs/bench_profile.rst`, `runs/start_preset.rst`).
+Open items stand in `signoff/pending` with their figures.
 
 ## Documents
 
