@@ -478,11 +478,13 @@ listed with their reasons in the Mutants run record.
 Run time
 --------
 
-The bench runs at 13,000 to 15,000 core cycles a second with Verilator 5.046 on
-one thread, in idle cycles as well as under traffic, and other jobs on the
-machine move a run's time by up to 40%. The times below are the least of four
-measurements on commit c027cf6 (the frames run on 05f6ded, which has the same
-number of cycles), as the Start count run record gives them:
+Each gated clock is a clock domain of its own in Verilator, and the clock gate
+cell's model is evaluated on every core edge, so the bench's speed follows the
+number of clock gates more than the traffic (see the Bench profile and Table
+gates for the bench time run records). Other jobs on the machine move a run's
+time by up to 40%. The times below are the wall times of run bench-8 on commit
+852556e, which ran beside the flow of both levels at a load average of about
+12 on 15 cores:
 
 .. list-table::
    :header-rows: 1
@@ -490,31 +492,33 @@ number of cycles), as the Start count run record gives them:
    * - Run
      - Seconds
    * - ``workload``
-     - 2.5
+     - 0.9
    * - ``frames``
-     - 78.3
+     - 25.6
    * - ``messages``
-     - 2.4
+     - 0.5
    * - ``queue``
-     - 2.4
+     - 0.5
    * - ``late``
-     - 1.7
+     - 0.7
    * - ``core_reset``
-     - 3.5
+     - 0.7
    * - ``ring_reset``
-     - 3.2
+     - 1.6
    * - ``ring_refused``
-     - 3.1
+     - 1.2
    * - ``min_resets``
-     - 5.4
+     - 1.2
    * - ``slot_update``
-     - 2.3
+     - 0.8
    * - all ten
-     - 105
+     - 33.6
 
-The 40-second budget of the bench check is not met. The short runs send their
-first jobs before the stream and start it shortly before their users' frame 0,
-so what remains of them is mostly configuration over the ring and the reset
-sweeps. The frames run keeps a whole frame of 1,194,700 cycles, because a job
-change, a release edge in mid-frame, the release count at the end of a frame
-and a finger move all need 38,400 chips after a user's boundary.
+The 40-second budget of the bench check is met: the sign-off runs of release-5
+took 23.8 s (``ic_top``) and 34.4 s (``ic_regen``) beside their other checks.
+The short runs send their first jobs before the stream and start it shortly
+before their users' frame 0, so what remains of them is mostly configuration
+over the ring and the reset sweeps. The frames run keeps a whole frame of
+1,211,981 cycles, because a job change, a release edge in mid-frame, the
+release count at the end of a frame and a finger move all need 38,400 chips
+after a user's boundary.
