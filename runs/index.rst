@@ -778,3 +778,10 @@ Sign-off
      -
      - none, 3761 s on two threads beside the release run
      - `Release run with table gates <release_5.rst>`_
+   * - drc-extra-top-3
+     - ``ic_top``, route-top-7 (final DEF equal to release-5's), the kit's extra DRC rules, as drc-extra-top-2
+     - PASS
+     -
+     -
+     - none, 4642 s on two threads beside the release run
+     - `Release run with table gates <release_5.rst>`_

@@ -115,9 +115,10 @@ release run:
 .. code-block:: text
 
    ic_regen  PASS  drc  3 of 3 items passed, 3761 s   (drc-extra-regen-3)
+   ic_top    PASS  drc  3 of 3 items passed, 4642 s   (drc-extra-top-3)
 
-The top's probe (drc-extra-top-3) had not ended when this record was
-written, and is not counted here.
+The top's run reads the partition as a black box, so the partition's own run
+covers its inside. Density was not checked in either.
 
 Result
 ------

@@ -37,8 +37,7 @@ routing, which gives a diode to every gate within 5% of an antenna limit and,
 at the top, to each partition input that the router had joined to a diode only
 through Metal5 (`runs/partition_antennas.rst`). The release bars pass at both
 levels, and the kit's extra DRC rules, which sign-off leaves out at this size,
-pass on the partition's layout in a separate probe; the top's probe had not
-ended when these figures were written.
+pass on both levels' layouts in a separate probe.
 
 The design is not signed off. The wire-capacitance correlation of the
 estimates misses its ask at both levels after three attempts, and no
