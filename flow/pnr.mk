@@ -29,12 +29,14 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_MACRO_DIAMETER = 150
 export CTS_BUF_DISTANCE = 250
 
-# Routing reserve at global route
+# Routing reserve
 #
 # Metal2 carries most pin access and Metal3 the short hops above it, so both
 # keep a larger share free for the detailed router in the partition, where the
 # cells fill 60% of the core. The top's spine is about a third full, and its
 # 40 um channels carry every link from the north pins, so the top keeps less.
+# Global route and every incremental route after it (late repair, antenna
+# rounds, the diode ECO) open with these reserves (flow/route/reserve.tcl).
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15
 
 # Repair margins at global route
@@ -165,8 +167,8 @@ LAYOUT_SETTINGS := PIN_HALO SIDE_HALO MACRO_GAP PIN_FIELD PIN_PITCH PIN_CORNER S
   SPINE_EAST_LOGIC CAPTURE_ROWS MACRO_PLACEMENT PIN_SIDES CHANNEL_PAIRS
 PLACE_SETTINGS := PLACE_DENSITY
 CTS_SETTINGS := CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_DIAMETER CTS_BUF_DISTANCE CTS_SETUP_MARGIN CTS_HOLD_MARGIN
-GRT_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_SLEW_MARGIN GRT_CAP_MARGIN
-ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+GRT_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS CHANNEL_PAIRS GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_SLEW_MARGIN GRT_CAP_MARGIN
+ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS CHANNEL_PAIRS
 
 # Floorplan
 $(BUILD)/%/2_1_init.stamp: $(BUILD)/%/synth.v $(TECH)/tech.tcl FORCE
@@ -217,7 +219,7 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.stamp
 
 # Global route with antenna repair, then detailed route
 $(BUILD)/%/5_1_grt.stamp: $(BUILD)/%/4_cts.odb FORCE
-	+@$(STAMP) $@ --files $(BUILD)/$*/4_cts.odb $(LOAD_FILES) $(PNR_FLOW)/route/global_route.tcl $(PNR_FLOW)/report/record.tcl \
+	+@$(STAMP) $@ --files $(BUILD)/$*/4_cts.odb $(LOAD_FILES) $(PNR_FLOW)/route/global_route.tcl $(PNR_FLOW)/route/reserve.tcl $(PNR_FLOW)/report/record.tcl \
 	  --settings $(call stage_settings,$(LOAD_SETTINGS) $(GRT_SETTINGS))
 
 $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/5_1_grt.stamp
@@ -225,7 +227,7 @@ $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/5_1_grt.stamp
 	INPUT=$(@D)/4_cts.odb OUTPUT=$@ $(PNR_RUN) -log $(@D)/logs/5_1_grt.log $(PNR_FLOW)/route/global_route.tcl
 
 $(BUILD)/%/5_2_route.stamp: $(BUILD)/%/5_1_grt.odb FORCE
-	+@$(STAMP) $@ --files $(BUILD)/$*/5_1_grt.odb $(LOAD_FILES) $(PNR_FLOW)/route/detail_route.tcl \
+	+@$(STAMP) $@ --files $(BUILD)/$*/5_1_grt.odb $(LOAD_FILES) $(PNR_FLOW)/route/detail_route.tcl $(PNR_FLOW)/route/reserve.tcl \
 	  --settings $(call stage_settings,$(LOAD_SETTINGS) $(ROUTE_SETTINGS) NUM_THREADS)
 
 $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_2_route.stamp
@@ -246,7 +248,7 @@ antenna_margin = INPUT=$(1) REPORT=$(dir $(1))reports/$(2)_antennas_all.rpt \
   $(PNR_RUN) -log $(dir $(1))logs/$(2)_antennas_all.log $(PNR_FLOW)/route/antenna_report.tcl && \
   python3 $(PNR_FLOW)/route/antenna_margin.py $(dir $(1))reports/$(2)_antennas_all.rpt \
     --margin $(ANTENNA_MARGIN) --targets $(3) 2>&1 | tee $(dir $(1))logs/$(2)_margin.log
-ECO_FILES = $(PNR_FLOW)/route/antenna_eco.tcl $(PNR_FLOW)/route/antenna_report.tcl $(PNR_FLOW)/route/antenna_margin.py
+ECO_FILES = $(PNR_FLOW)/route/antenna_eco.tcl $(PNR_FLOW)/route/reserve.tcl $(PNR_FLOW)/route/antenna_report.tcl $(PNR_FLOW)/route/antenna_margin.py
 
 $(BUILD)/%/5_3_eco.stamp: $(BUILD)/%/5_2_route.odb FORCE
 	+@$(STAMP) $@ --files $(BUILD)/$*/5_2_route.odb $(LOAD_FILES) $(ECO_FILES) \
@@ -270,15 +272,15 @@ TOP_LOAD_FILES = $(PNR_FLOW)/floorplan/load.tcl $(TECH)/tech.tcl $(TECH)/rc.tcl 
 REPAIR_SETTINGS := GRT_SLEW_MARGIN GRT_CAP_MARGIN CLOCK_LEAF_REACH
 
 $(TOP)/5_1_repair.stamp: $(TOP)/5_1_grt.odb FORCE
-	+@$(STAMP) $@ --files $(TOP)/5_1_grt.odb $(TOP_LOAD_FILES) $(PNR_FLOW)/route/late_repair.tcl $(PNR_FLOW)/report/record.tcl \
-	  --settings $(call stage_settings,$(LOAD_SETTINGS) $(REPAIR_SETTINGS))
+	+@$(STAMP) $@ --files $(TOP)/5_1_grt.odb $(TOP_LOAD_FILES) $(PNR_FLOW)/route/late_repair.tcl $(PNR_FLOW)/route/reserve.tcl $(PNR_FLOW)/report/record.tcl \
+	  --settings $(call stage_settings,$(LOAD_SETTINGS) $(ROUTE_SETTINGS) $(REPAIR_SETTINGS))
 
 $(TOP)/5_1_repair.odb: $(TOP)/5_1_repair.stamp
 	mkdir -p $(@D)/logs $(@D)/reports
 	INPUT=$(@D)/5_1_grt.odb OUTPUT=$@ $(PNR_RUN) -log $(@D)/logs/5_1_repair.log $(PNR_FLOW)/route/late_repair.tcl
 
 $(TOP)/5_2_route.stamp: $(TOP)/5_1_repair.odb FORCE
-	+@$(STAMP) $@ --files $(TOP)/5_1_repair.odb $(TOP_LOAD_FILES) $(PNR_FLOW)/route/detail_route.tcl \
+	+@$(STAMP) $@ --files $(TOP)/5_1_repair.odb $(TOP_LOAD_FILES) $(PNR_FLOW)/route/detail_route.tcl $(PNR_FLOW)/route/reserve.tcl \
 	  --settings $(call stage_settings,$(LOAD_SETTINGS) $(ROUTE_SETTINGS) NUM_THREADS)
 
 $(TOP)/5_2_route.odb: $(TOP)/5_2_route.stamp

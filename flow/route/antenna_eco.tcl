@@ -49,14 +49,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Open the incremental route
-#
-# The reserves are those of global routing.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# Open the incremental route with global routing's reserves
+source [file join [file dirname [info script]] reserve.tcl]
 global_route -start_incremental
 elapsed "global route opened"
 

@@ -12,8 +12,10 @@ proc elapsed { step } {
   puts [format "time: %s at %d s" $step [expr {[clock seconds] - $::start}]]
 }
 
+# Keep global routing's reserves for the antenna rounds' incremental routes
+source [file join [file dirname [info script]] reserve.tcl]
+
 # Route
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $reports/5_2_route_drc.rpt \
   -droute_end_iter 64 -save_guide_updates -verbose 1
 elapsed detailed_route

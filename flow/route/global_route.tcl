@@ -60,33 +60,7 @@ if {$diodes > 0} {
 }
 
 # Reserve routing resources
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
-# Free the channels between partitions
-#
-# A 40 um channel carries the decoder and estimate links, about 100 nets, from
-# the north pins down to the spine, and holds no cells that need pin access.
-# With the Metal2 reserve above it had 99 vertical tracks and overflowed, so
-# the channels keep the reserve of the upper layers alone.
-if {[info exists ::env(CHANNEL_PAIRS)] && $::env(CHANNEL_PAIRS) ne ""} {
-  set dbu [$block getDbUnitsPerMicron]
-  foreach pair $::env(CHANNEL_PAIRS) {
-    lassign [split $pair |] left right
-    set first [[$block findInst $left] getBBox]
-    set second [[$block findInst $right] getBBox]
-    set region [list [expr {double(min([$first xMax], [$second xMax])) / $dbu}] \
-                     [expr {double(max([$first yMin], [$second yMin])) / $dbu}] \
-                     [expr {double(max([$first xMin], [$second xMin])) / $dbu}] \
-                     [expr {double(min([$first yMax], [$second yMax])) / $dbu}]]
-    foreach layer {Metal2 Metal3} {
-      set_global_routing_region_adjustment $region -layer $layer -adjustment 0.15
-    }
-    puts "grt: channel between $left and $right at $region"
-  }
-}
+source [file join [file dirname [info script]] reserve.tcl]
 
 # Route
 global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion.rpt -verbose

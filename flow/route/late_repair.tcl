@@ -27,6 +27,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 write_timing_summary $reports/5_1_repair_before.rpt late-repair-before
 
 # Repair on the finished global route
+source [file join [file dirname [info script]] reserve.tcl]
 global_route -start_incremental
 
 # Give far clock sinks a leaf buffer of their own
