@@ -33,9 +33,10 @@ set_timing_derate -late 1.05 -net_delay
 if {$sdc_mode eq "func"} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
-# Shift mode selects the scan path, opens every clock gate and hands the resets to the pins.
+# Shift mode opens every clock gate and hands the resets to the pins. scan_en
+# stays free there, so that its own tree is timed against the shift clocks.
 if {$sdc_mode eq "shift"} {
-  set_case_analysis 1 [get_ports {scan_en test_mode}]
+  set_case_analysis 1 [get_ports test_mode]
 }
 
 # Drivers and loads
@@ -93,18 +94,31 @@ set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[2]}]
 set_max_delay 8.680 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
-# Test controls in the flow
+# Scan enable
+# scan_en changes only with the shift clocks, which run at 40 ns on both clock
+# pins, and the tester takes half of that period before the edge, as it does at
+# the chain ends. In the flow, where the clocks run at their functional periods,
+# the setup side is bounded by the same 20 ns from the pin instead, and the
+# hold side stays as in shift mode, so that hold repair sees the scan enable
+# tree.
+if {$sdc_mode ne "func"} {
+  set scan_budget [dict get {shift 20.0 flow 0.0} $sdc_mode]
+  set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_en]
+  set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
+  set_input_delay {*}$ring_outside -max $scan_budget -add_delay [get_ports scan_en]
+  set_input_delay {*}$ring_outside -min 0.0 -add_delay [get_ports scan_en]
+}
+if {$sdc_mode eq "flow"} {
+  set_max_delay 20.0 -from [get_ports scan_en]
+}
+
+# Test mode in the flow
 # test_mode only selects the reset bypass and the clock gates' test enable, and
 # it is static in every mode, so its paths are false in the flow. It is not held
 # by case analysis, because the resizer then leaves its net unbuffered. The
 # shift mode's own SDC times the test paths.
-# scan_en is left free so that the flow sees the shift paths, and it changes only
-# with the shift clock at 25 MHz, so it is bounded by four core periods (34.72 ns,
-# inside the 40 ns shift period) and its hold is left to the shift mode.
 if {$sdc_mode eq "flow"} {
   set_false_path -from [get_ports test_mode]
-  set_max_delay [expr {4 * $core_period}] -ignore_clock_latency -from [get_ports scan_en]
-  set_false_path -hold -from [get_ports scan_en]
 }
 
 # Ring to core crossing
