@@ -694,12 +694,14 @@ Combining throughput
 ~~~~~~~~~~~~~~~~~~~~
 
 A partition combines one soft word every two cycles, set by the even/odd
-schedule of the soft banks. The decoder link delivers one word a cycle for all
-four partitions, so two partitions can combine at full rate together, and four
-at one word every four cycles each. The throughput figure ``combine_cycles`` is
-therefore taken over a burst of soft words to one partition while every slot of
-every partition regenerates, and must be at most 2.0. The workload run of the
-testbench prints it.
+schedule of the soft banks. Each partition's queue in the scheduler holds two
+words, so the decoder link takes the first few words of a message at one a
+cycle and the rest at its partition's rate of one payload word every two
+cycles. Messages to different partitions overlap by only a few words, and the
+link carries about one word every two cycles however many partitions share it.
+The throughput figure ``combine_cycles`` is therefore taken over a burst of
+soft words to one partition while every slot of every partition regenerates,
+and must be at most 2.0. The workload run of the testbench prints it.
 
 Slot count
 ~~~~~~~~~~
