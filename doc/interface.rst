@@ -300,9 +300,17 @@ user and process, unless it was dropped by rule 1 (its fields cannot be
 trusted) or rule 2. That covers a first transmission dropped for its length or
 metric, and a passed one, whose bits never reach the soft buffer. A failed job
 that is forwarded while its bit is set goes out with ``new_data`` set, so its
-soft values are written plainly, and clears the bit. So a retransmission is
-never added to the soft values of another packet, of a reset or of another
-partition.
+soft values are written plainly, and clears the bit.
+
+A header of user ``u`` that the scheduler judges after a write to ``USER[u]``
+has landed is routed by the new value. One that is being judged when the write
+lands is routed by the old value, and its clear of the bit does not undo the
+write. In either case the first failed job that is routed by the new value goes
+out with ``new_data`` set. So a retransmission is never added to the soft
+values of another packet, of a reset or of another partition, as long as every
+header keeps to the Decoder link table. A header that breaks rule 1 is a
+decoder fault, after which the next retransmission of its user and process may
+be combined with the previous packet.
 
 The decoder link accepts at most one word a cycle for all four partitions. Each
 partition has its own queue in the scheduler. ``dec_ready`` falls when the

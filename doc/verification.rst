@@ -432,8 +432,6 @@ Decisions where the Interface leaves a choice
 The model follows these rules, and the RTL must match them wherever a run
 relies on them.
 
-* A forwarded failed job always leaves its stale bit clear, whether or not the
-  bit was set.
 * In a partition a job is judged late first, then busy, then short of queue
   space, and counts in exactly one counter.
 * Between user chip 0 and 255 of frame ``n``, the job of frame ``n - 1`` keeps
