@@ -331,30 +331,22 @@ the sum is saturated to -8 and +7. Combining takes one payload word every two
 cycles. The soft values of a process stay until they are overwritten, so they
 are unknown after power-up until a job with ``new_data`` writes them.
 
-**Descriptors.** A job is on time when the partition takes its header while the
-user's frame is ``frame - 1`` (modulo 16) and the user chip is below 38,000.
-A header taken at user chip 38,000 to 38,001 may be judged either way. Each user
+**Descriptors.** A job is on time when its header is judged while the user's
+frame is ``frame - 1`` (modulo 16) and the user chip is below 38,000. Each user
 holds one descriptor for each of frames ``n - 1``, ``n`` and ``n + 1``, where
 ``n`` is its current frame. The descriptor of frame ``n + 1`` is the one
 pending job. An on-time job fills it unless it is already filled, and a second
 job for the same frame counts in ``CNT_BUSY`` and leaves the first in place.
-A job that is not on time, late or early, counts in ``CNT_LATE``. A failed job that is late or
-busy is still combined. A passed job that is late or busy is discarded.
-
-**Jobs before the first chip.** A header taken before the partition's first
-``chip_start`` after a core reset is judged at the count of that time, chip 0
-of frame 0. A user with an offset of 401 or more is then at user chip
-``38400 - offset`` of frame -1, so its job for frame 0 is on time, and a user
-at offset 0 can take its job for frame 1. Such a job is regenerated as the job
-of the frame that it names only when the stream starts in frame 0 (modulo 16)
-at a chip no later than the user's boundary of that frame. Otherwise the
-outcome is not specified, and you must send jobs only after the first chip.
+A job that is not on time, late or early, counts in ``CNT_LATE``. A job is
+judged late first, then busy, then short of queue space, and counts in one
+counter only. A failed job that is late or busy is still combined. A passed job
+that is late or busy is discarded.
 
 **Regeneration queue.** The queue holds 32 entries of 32 bits for each user. A
 passed job's word ``w`` becomes entries ``2w`` (bits 31:0) and ``2w + 1``
 (bits 63:32) from the user's write position on, modulo 32, so bit ``n`` lies in
 entry ``n div 32`` of the job. A job of ``W`` words needs ``2W`` free entries
-when its header is taken. If it does not get them, it is discarded whole and
+when its header is judged. If it does not get them, it is discarded whole and
 counted in ``CNT_QUEUE_FULL``, and the link is never held up. Entries are
 freed as the latest possible finger passes them. At user chip ``uc`` of frame
 ``n``, the job of frame ``n`` has released its first
@@ -364,9 +356,10 @@ freed as the latest possible finger passes them. At user chip ``uc`` of frame
    released = max(0, uc - 256) div (32 * SF)
 
 entries, and the job of frame ``n - 1`` releases all of its entries at user
-chip 256. A pending SF 64 passed job (20 entries) behind a running SF 64 passed
-job therefore always fits from user chip 16,640 on, and any job fits once the
-user has no running passed job.
+chip 256. User chip 256 and every ``32 * SF`` chips after it are the user's
+release chips. A pending SF 64 passed job (20 entries) behind a running SF 64
+passed job therefore always fits from user chip 16,640 on, and any job fits
+once the user has no running passed job.
 
 **Job switching.** Finger ``s`` of user ``u`` with delay ``d`` uses the job of
 frame ``n`` from user chip ``d`` of frame ``n`` to user chip ``d - 1`` of frame
@@ -374,6 +367,30 @@ frame ``n`` from user chip ``d`` of frame ``n`` to user chip ``d - 1`` of frame
 so it restarts its long code and takes symbol 0 of the new job where ``k`` is 0.
 A finger whose frame has no job adds zero for that frame, so the fingers of a
 user that the scheduler skipped fall silent.
+
+**When a header is judged.** The partition judges a header a few cycles after
+``dec_`` accepts it, and later when queued payload holds it back. A header is
+accepted in chip ``c`` when ``dec_`` accepts it in the cycle of the beat that
+starts chip ``c`` or in one of the 29 cycles after it. The 30 cycles before the
+first beat of a stream count as the chip before its first chip. A header
+accepted in one of the chips below, or in the chip just before such a chip,
+may be judged before or after the change that the chip brings:
+
+* a frame boundary of its user,
+* user chip 38,000 of its user,
+* a release chip of its user,
+* the first chip of a stream.
+
+A header accepted in any other chip is judged as in that chip.
+
+**Jobs before the first chip.** A header accepted more than 30 cycles before
+the first beat of a stream is judged at the count that a core reset sets, chip 0
+of frame 0. A user with an offset of 401 or more is then at user chip
+``38400 - offset`` of frame -1, so its job for frame 0 is on time, and a user
+at offset 0 can take its job for frame 1. Such a job is regenerated as the job
+of the frame that it names only when the stream starts in frame 0 (modulo 16)
+at a chip no later than the user's boundary of that frame. Otherwise the
+outcome is not specified, and you must send jobs only after the first chip.
 
 Slot configuration
 ------------------
@@ -385,8 +402,10 @@ the written user, before any finger restarts in that chip. A write therefore
 takes effect at the next frame boundary of the user it names, never in the
 middle of a frame. When the working user or delay changes, the slot adds zero
 from that boundary until its first restart (``k = 0``), because its code
-generator has no valid state before then. Rewriting the same values changes
-nothing. A disabled slot adds zero.
+generator has no valid state before then. A change of the enable bit alone
+keeps the code generator running, so a slot enabled again with the same user
+and delay contributes at once. Rewriting the same values changes nothing. A
+disabled slot adds zero.
 
 Write a user's ``CODE``, ``OFFSET`` and ``GAIN`` while no enabled slot names
 that user. They take effect at once. Write ``OFFSET`` only while the user also
@@ -415,11 +434,15 @@ Channel estimates
 
 The top routes each word to the partition it names. A partition applies at most
 one estimate a chip, at the start of the chip, and words for one partition
-apply in the order accepted. A word accepted at ``est_`` at least 15 cycles
-before the beat that starts chip ``c``, with no earlier word for that partition
-still waiting, applies from chip ``c`` on. One accepted in the 15 cycles before
-that beat applies from chip ``c`` or ``c + 1``. A word for a slot at or above
-``SLOTS`` is dropped and counted in the partition's ``CNT_BAD_SLOT``.
+apply in the order accepted. A word accepted at ``est_`` in the cycle of the
+beat that starts chip ``c``, or in one of the 29 cycles before it, applies from
+chip ``c`` on when no earlier word for that partition is still waiting. For
+chip 0 this holds for any cycle before the first beat. A word that waits behind
+earlier words for its partition applies in the chip after the previous one's.
+``est_ready`` is low while any partition has two or more words waiting, so a
+burst to one partition holds up the link for every partition for at most two
+chips. A word for a slot at or above ``SLOTS`` is dropped and counted in the
+partition's ``CNT_BAD_SLOT``, and uses up its chip like a word that applies.
 Estimates reset to 0.
 
 Regeneration arithmetic
@@ -432,8 +455,10 @@ shift or saturation is named.
 **Symbol.** With ``k`` the slot chip and ``SF`` the job's spreading factor, the
 symbol index is ``m = k div SF`` and the chip within the symbol is
 ``j = k mod SF``. For a failed job the amplitude ``a`` is soft value ``m`` of
-the job's process in the soft buffer, read at regeneration time. For a passed
-job ``a`` is +8 for bit 0 and -8 for bit 1.
+the job's process in the soft buffer, as read during symbol ``m - 1`` (soft
+value 0 as it stands at the restart). A job combined into a process that a
+finger regenerates therefore shows from the second symbol boundary after it at
+the latest. For a passed job ``a`` is +8 for bit 0 and -8 for bit 1.
 
 **OVSF code.** With ``L = log2(SF)`` and ``r`` the job's OVSF index with its
 ``L`` bits reversed, the code chip ``o`` is +1 when ``j AND r`` has an even
@@ -475,8 +500,8 @@ Bit value 0 maps to +1 and 1 to -1, giving ``c1(k)`` from ``z1(k)`` and
 every slot that contributes in the chip, for each antenna. The stream carries
 ``sat16(S >> 10)``, where ``>>`` is an arithmetic shift (rounding toward minus
 infinity) and ``sat16`` clamps to -32,768 and 32,767. A slot contributes when it
-is enabled, its code generator has restarted since its working copy last
-changed, and its frame has a job. A partition's stream is 0 for every chip
+is enabled, its code generator has restarted since its working user or delay
+last changed, and its frame has a job. A partition's stream is 0 for every chip
 before its first ``chip_start``.
 
 Top datapath
@@ -560,6 +585,9 @@ access at its target.
    * - 2
      - refused, because the target's core domain is in reset or its crossing
        is still busy. Nothing was changed, and the host retries.
+
+At every node, bits that a register does not name read 0, and writes to them
+are ignored.
 
 The crossing between the ring and the core domain uses two-flop synchronizers
 and a request and acknowledge handshake. The held address and data have no

@@ -27,12 +27,13 @@ two beats. A message is judged with the latest chip that has started, which is
 the chip whose user chip the on-time and release rules read, or with chip 0 of
 frame 0 before the first chip. The model raises an error wherever the Interface
 document leaves the outcome open (a header at user chip 38,000 or 38,001, soft
-values that were never written, a passed job that is both busy and short of
-queue space, a re-enabled slot that would add a non-zero value before its
-restart, a user rewritten while an enabled slot names it, a job taken before a
-stream that starts outside frame 0 or after the job's boundary, a partition
-whose start count differs from the top's), so no such case reaches a case
-file.
+values that were never written, a user rewritten while an enabled slot names
+it, a job taken before a stream that starts outside frame 0 or after the job's
+boundary, a partition whose start count differs from the top's), so no such
+case reaches a case file. The model also raises one for two cases that the
+Interface document defines, so no run covers them: a passed job that is both
+busy and short of queue space, and a slot enabled again that would add a
+non-zero value before its restart.
 
 Run the self-tests with ``python3 model/test_model.py``. They print one line
 for each test and fail with a non-zero exit status.
@@ -387,8 +388,8 @@ it would write with the committed files, and fails if any differs. The case
 files are committed together with the generator that wrote them.
 
 Several times in a run are not fixed by the Interface document: when a header
-is taken by its partition, when a ring access reaches its register, and where a
-chip starts inside a partition. The generator gives each such event a window
+is judged by its partition, when a ring access reaches its register, and where
+a chip starts inside a partition. The generator gives each such event a window
 from its earliest to its latest possible time and runs the model three times,
 with every event at the start of its window, at the end, and at random points
 in between (in the order of its queue). A beat or a ring result that differs
@@ -418,10 +419,12 @@ expected values to hold.
      - the chip after the even beat in whose cycles 1 to 7 it was pushed
      - the same chip
 
-The 30 cycles cover the depth of the chip strobe pipeline, which the Interface
-document leaves open. The generator keeps ring accesses at least 40 cycles away
-from either edge of a core reset and sends a partition at most one estimate
-word every two chips, so that the rules below never depend on the bounds. It
+The 30 cycles cover a header that, by the Interface document, may be judged as
+in the chip before the one in which it was accepted. The generator keeps ring
+accesses at least 40 cycles away from either edge of a core reset and sends a
+partition at most one estimate word every two chips, so that the rules below
+never depend on the bounds. Words for slots of ``SLOTS`` or more are paced the
+same way, so no run shows that such a word uses up its chip. The generator
 sends a job either after the first chip of a stream or before the stream, with
 a ``SYNC`` between the job and the first beat, so that the job is judged at the
 reset count whatever its window.
@@ -432,15 +435,9 @@ Decisions where the Interface leaves a choice
 The model follows these rules, and the RTL must match them wherever a run
 relies on them.
 
-* In a partition a job is judged late first, then busy, then short of queue
-  space, and counts in exactly one counter.
 * Between user chip 0 and 255 of frame ``n``, the job of frame ``n - 1`` keeps
   the release count it had at user chip 38,399, and frees the rest at user
   chip 256.
-* A slot's code generator is valid from its first restart (``k = 0``) after a
-  core reset or after its working user or delay last changed. The generator
-  never enables a slot where the contribution before its next restart would
-  depend on this.
 * Jobs are sent before a stream only when every node's start count names
   frame 0 (modulo 16) and a chip at or before the boundary of each user that
   takes such a job. The frames run starts in frame 1 and sends its jobs after
@@ -452,15 +449,12 @@ relies on them.
   working slot copy that is enabled names the user.
 * ``ALIGN_DELAY`` is written only before a stream starts. A stream configured
   after a core reset keeps the reset value 1.
-* Writable registers read back only their defined bits, with 0 elsewhere.
-  ``ALIGN_DELAY`` takes bits 8:0 and ignores a value of 0 there. ``OFFSET``
+* ``ALIGN_DELAY`` takes bits 8:0 and ignores a value of 0 there. ``OFFSET``
   takes bits 15:0 and ignores a value above 38,399. ``SLOT[s]`` for ``s`` of
   ``SLOTS`` or more is unmapped.
 * ``CHIP_COUNT`` is compared only after a stream has stopped, where it holds
   the last chip started. ``FRAME_COUNT`` is also compared during a stream,
   where no frame boundary falls within the access's window.
-* Estimate words for slots of ``SLOTS`` or more are paced like the others, so
-  whether they use up a chip's estimate is not tested.
 
 Coverage and mutants
 --------------------
