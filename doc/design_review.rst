@@ -78,7 +78,8 @@ First review
      - One 64-bit decoder link cannot feed four partitions at one soft word
        every two cycles each. A throughput goal taken over the whole workload
        (about four cycles a word) fails.
-     - The link's one word a cycle is shared by the four partitions. Each
+     - The link takes each message at its partition's rate, so it carries
+       about one word every two cycles. Each
        partition combines one word every two cycles while the link feeds it,
        and ``combine_cycles`` is taken over a burst to one partition while
        every slot of every partition regenerates.

@@ -342,9 +342,9 @@ running SF 64 job). One that arrives earlier may be discarded and counted in
 ``CNT_QUEUE_FULL``. The rules are in the Interface document, sections Decoder
 link, Scheduling and Partition job handling.
 
-Send an estimate word at least 15 cycles before the antenna beat that starts
-the chip from which it should apply (Interface document, section Channel
-estimates).
+Send an estimate word in the 30 cycles up to and including the antenna beat
+that starts the chip from which it should apply (Interface document, section
+Channel estimates).
 
 Power
 -----
