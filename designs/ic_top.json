@@ -73,6 +73,7 @@
       "+test=workload",
       "+test=frames",
       "+test=messages",
+      "+test=stale_write",
       "+test=queue",
       "+test=late",
       "+test=core_reset",

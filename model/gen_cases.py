@@ -470,6 +470,79 @@ def run_messages(seed):
     return build.run, expected
 
 
+def run_stale_write(seed):
+    """USER writes that move a user while its retransmission is being judged."""
+    build = Builder("stale_write", seed)
+
+    # Give every local user of partitions 1 to 3 one finger and the soft values of an earlier owner
+    owners = []
+    for n in range(24):
+        owner = build.user(n, 1 + n // 8, n % 8, 480 + 8 * n, fingers=0)
+        owner.slots = [(n % 8, build.random.randint(0, 40))]
+        owners.append(owner)
+    home = build.user(31, 0, 7, 470, fingers=0)
+    filler = build.user(30, 0, 6, 470, fingers=0)
+    processes = [n % 4 for n in range(24)]
+    first = 440
+    build.power_on()
+    build.configure(owners + [home, filler], start=(first, 0))
+    build.run.comments.append("user 31 moves from partition 0 to each local user of partitions 1 to 3")
+    estimates = build.finger_estimates(owners)
+    step = build.before_stream()
+    for owner, process in zip(owners, processes):
+        build.run.dec(step, 0, build.message(owner, process, 0, 1, 0, 9, values=[6] * 600))
+
+    # Disown the earlier owners
+    step = build.before_stream()
+    for owner in owners:
+        build.write(step, 0, 0x20 + owner.number, 0)
+
+    def move(index, offset, fill=(), lead=0):
+        target = owners[index]
+        process = processes[index]
+
+        # Clear the user's bit at home
+        step = build.before_stream()
+        build.write(step, 0, 0x20 + home.number, 0x20 | home.partition << 3 | home.local)
+        build.run.dec(build.before_stream(), 0, build.message(home, process, 0, 0, 0, 9))
+        build.run.sync()
+
+        # Push a late retransmission of zeros around the USER write that moves the user
+        # Zeros leave the same soft values whichever partition takes it, so only the bit decides
+        # how the second retransmission is written.
+        words = sum((build.message(filler, 0, 0, 1, sf, 9) for sf in fill), [])
+        words += build.message(home, process, 0, 0, 0, 9, values=[0] * 600)
+        if lead:
+            build.run.dec(build.run.idle(lead), offset, words)
+        step = build.run.idle(offset + 1)
+        build.write(step, 0, 0x20 + home.number, 0x20 | target.partition << 3 | target.local)
+        if not lead:
+            build.run.dec(step, offset, words)
+
+        # Send the second retransmission, which must be written plainly
+        values = [build.random.randint(-8, 6) for _ in range(600)]
+        build.run.dec(build.before_stream(), 0, build.message(home, process, 0, 0, 0, 0, values=values))
+
+    # Sweep the header over the cycle in which the write lands
+    # The offsets are set for this RTL's ring and link latency: the write lands from 6 cycles after
+    # the header is taken to 8 cycles before.
+    for n in range(16):
+        move(n, 18 + n)
+
+    # Hold the header in the judge stage behind partition 0's full queue while the write lands
+    # Partition 0's queue is full behind the filler message in the cycle after the header is taken.
+    for n in range(8):
+        move(16 + n, 4 + n, fill=(0,), lead=56)
+    build.run.sync()
+
+    build.start_stream(800, first)
+    build.spread_estimates(first + 4, estimates)
+    build.finish(counter_reads((0,)))
+    expected = Expected(build.run)
+    expected.assign_samples(build.noise())
+    return build.run, expected
+
+
 def run_queue(seed):
     """Queue regions: discard without holding up the link, users without slots."""
     build = Builder("queue", seed)
@@ -886,6 +959,7 @@ RUNS = {
     "workload": run_workload,
     "frames": run_frames,
     "messages": run_messages,
+    "stale_write": run_stale_write,
     "queue": run_queue,
     "late": run_late,
     "core_reset": run_core_reset,
