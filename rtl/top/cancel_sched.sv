@@ -48,6 +48,7 @@ module cancel_sched (
   logic [2:0]   judge_local;
   logic [3:0]   judge_fail;
   logic         judge_leave;
+  logic         judge_rewritten;
 
   logic [127:0] stale;
   logic [6:0]   stale_index;
@@ -151,18 +152,31 @@ module cancel_sched (
     end
   end
 
+  // Note a USER write to the judged user since its lookup
+  // The user table is read as the word is taken, so a write from that cycle on
+  // comes after the message and must keep the bits that it sets.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      judge_rewritten <= 1'b0;
+    end else if (in_take) begin
+      judge_rewritten <= user_write && (user_index == in_data[55:51]);
+    end else if (user_write && (user_index == judge_word[55:51])) begin
+      judge_rewritten <= 1'b1;
+    end
+  end
+
   // Apply the stale rule
   // A forwarded failed job clears its bit whether or not it was set, which
   // keeps the 128-bit read off the path into the stale bits.
   assign stale_index = judge_word[55:49];
   assign stale_now = stale[stale_index];
   assign judge_failed = !judge_word[40];
-  assign stale_clear = judge_leave && judge_header && judge_forward && judge_failed;
+  assign stale_clear = judge_leave && judge_header && judge_forward && judge_failed && !judge_rewritten;
   assign stale_set = judge_leave && judge_header && judge_word[39]
                   && !judge_fail[RULE_CHECK] && !judge_fail[RULE_OWNER]
                   && !(judge_forward && judge_failed);
 
-  // A write to USER[u] wins over a message of the same user in the same cycle.
+  // A write to USER[u] wins over every message of that user taken in its cycle or earlier.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stale <= '1;
