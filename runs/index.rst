@@ -251,6 +251,12 @@ Testbench and mutants
      - ``ic_regen`` 26 of 30 and 19 of 20, passes; ``ic_top`` 28 of 30 and 19
        of 20, passes
      - `Mutants, first run <mutants.rst>`_
+   * - stale-1
+     - ``ic_top``, run ``stale_write`` (d6970b9, fe2910d)
+     - the new run fails on the RTL of d6970b9 and passes after the stale-bit
+       fix; bench check 33.2 s (``ic_top``) and 37.6 s (``ic_regen``); ``ic_top``
+       coverage 99.49% and 99.22%, mutants 28 of 30 and 19 of 20, passes
+     - `USER write against the stale bit <stale_write.rst>`_
 
 Clock tree and routing
 ----------------------
