@@ -483,28 +483,42 @@ def run_stale_write(seed):
     home = build.user(31, 0, 7, 470, fingers=0)
     filler = build.user(30, 0, 6, 470, fingers=0)
     processes = [n % 4 for n in range(24)]
+
+    # Give each held move its own old local user in partition 0, with one finger on it
+    # These draw from their own generator, so that the rest of the run keeps its content.
+    main_random = build.random
+    build.random = random.Random(seed + 1)
+    olds = [build.user(24 + n, 0, n, 450 + 8 * n, fingers=0) for n in range(6)] + [home, filler]
+    for old in olds:
+        old.slots = [(old.local, build.random.randint(0, 40))]
+    old_estimates = build.finger_estimates(olds)
+    build.random = main_random
+
     first = 440
     build.power_on()
-    build.configure(owners + [home, filler], start=(first, 0))
+    build.configure(owners + olds, start=(first, 0))
     build.run.comments.append("user 31 moves from partition 0 to each local user of partitions 1 to 3")
     estimates = build.finger_estimates(owners)
     step = build.before_stream()
     for owner, process in zip(owners, processes):
         build.run.dec(step, 0, build.message(owner, process, 0, 1, 0, 9, values=[6] * 600))
 
-    # Disown the earlier owners
+    # Disown the earlier owners and the old local users
     step = build.before_stream()
-    for owner in owners:
+    for owner in owners + olds[:6]:
         build.write(step, 0, 0x20 + owner.number, 0)
 
-    def move(index, offset, fill=(), lead=0):
+    def move(index, offset, fill=(), lead=0, old=home, frame=9):
         target = owners[index]
         process = processes[index]
 
         # Clear the user's bit at home
+        # Two users may not name one local user, so the filler takes user 31's old place first.
         step = build.before_stream()
-        build.write(step, 0, 0x20 + home.number, 0x20 | home.partition << 3 | home.local)
-        build.run.dec(build.before_stream(), 0, build.message(home, process, 0, 0, 0, 9))
+        if old is filler:
+            build.write(step, 0, 0x20 + filler.number, 0x20 | home.partition << 3 | home.local)
+        build.write(step, 0, 0x20 + home.number, 0x20 | old.partition << 3 | old.local)
+        build.run.dec(build.before_stream(), 0, build.message(home, process, 0, 0, 0, frame))
         build.run.sync()
 
         # Push a late retransmission of zeros around the USER write that moves the user
@@ -531,12 +545,14 @@ def run_stale_write(seed):
 
     # Hold the header in the judge stage behind partition 0's full queue while the write lands
     # Partition 0's queue is full behind the filler message in the cycle after the header is taken.
+    # The clearing job is on time and is the last write of its process at the old local user, so
+    # the residual shows whether partition 0 combined the zeros or wrote them plainly.
     for n in range(8):
-        move(16 + n, 4 + n, fill=(0,), lead=56)
+        move(16 + n, 4 + n, fill=(0,), lead=56, old=olds[n], frame=0)
     build.run.sync()
 
     build.start_stream(800, first)
-    build.spread_estimates(first + 4, estimates)
+    build.spread_estimates(first + 4, estimates + old_estimates)
     build.finish(counter_reads((0,)))
     expected = Expected(build.run)
     expected.assign_samples(build.noise())
