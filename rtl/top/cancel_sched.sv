@@ -49,10 +49,12 @@ module cancel_sched (
   logic [3:0]   judge_fail;
   logic         judge_leave;
   logic         judge_rewritten;
+  logic         judge_stale;
 
   logic [127:0] stale;
   logic [6:0]   stale_index;
-  logic         stale_now;
+  logic [6:0]   lookup_index;
+  logic         lookup_stale;
   logic         judge_failed;
   logic         stale_clear;
   logic         stale_set;
@@ -138,6 +140,7 @@ module cancel_sched (
     judge_word <= in_data;
     judge_header <= is_header;
     judge_local <= entry[2:0];
+    judge_stale <= lookup_stale;
     if (is_header) begin
       judge_forward <= forward;
       judge_partition <= entry[4:3];
@@ -167,14 +170,28 @@ module cancel_sched (
 
   // Apply the stale rule
   // A forwarded failed job clears its bit whether or not it was set, which
-  // keeps the 128-bit read off the path into the stale bits.
+  // keeps the lookup's 128-bit read off the path into the stale bits.
   assign stale_index = judge_word[55:49];
-  assign stale_now = stale[stale_index];
   assign judge_failed = !judge_word[40];
   assign stale_clear = judge_leave && judge_header && judge_forward && judge_failed && !judge_rewritten;
   assign stale_set = judge_leave && judge_header && judge_word[39]
                   && !judge_fail[RULE_CHECK] && !judge_fail[RULE_OWNER]
                   && !(judge_forward && judge_failed);
+
+  // Read the stale bit at lookup
+  // The header leaving the judge stage in this cycle comes first, so its clear or
+  // set is passed on. A USER write in this cycle comes after and is not.
+  assign lookup_index = in_data[55:49];
+
+  always_comb begin
+    if (stale_clear && (stale_index == lookup_index)) begin
+      lookup_stale = 1'b0;
+    end else if (stale_set && (stale_index == lookup_index)) begin
+      lookup_stale = 1'b1;
+    end else begin
+      lookup_stale = stale[lookup_index];
+    end
+  end
 
   // A write to USER[u] wins over every message of that user taken in its cycle or earlier.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -201,7 +218,7 @@ module cancel_sched (
 
   // Rewrite the job header
   assign job_header = {judge_word[63:56], 2'b00, judge_local, judge_word[50:40],
-                       judge_word[39] || (judge_failed && stale_now), judge_word[38:0]};
+                       judge_word[39] || (judge_failed && judge_stale), judge_word[38:0]};
 
   // Count the dropped messages
   // A clear in the same cycle as a drop leaves the count at 1.
