@@ -549,6 +549,13 @@ def run_stale_write(seed):
     # the residual shows whether partition 0 combined the zeros or wrote them plainly.
     for n in range(8):
         move(16 + n, 4 + n, fill=(0,), lead=56, old=olds[n], frame=0)
+
+    # Pass a dropped header's stale bit to the header behind it
+    # A first transmission without payload is dropped for its length and sets the bit as the scheduler
+    # takes the retransmission behind it, which must then be written plainly over the last move's values.
+    words = build.message(home, processes[-1], 0, 1, 0, 9, words=0)
+    words += build.message(home, processes[-1], 0, 0, 0, 9)
+    build.run.dec(build.before_stream(), 0, words)
     build.run.sync()
 
     build.start_stream(800, first)
