@@ -257,6 +257,13 @@ Testbench and mutants
        fix; bench check 33.2 s (``ic_top``) and 37.6 s (``ic_regen``); ``ic_top``
        coverage 99.49% and 99.22%, mutants 28 of 30 and 19 of 20, passes
      - `USER write against the stale bit <stale_write.rst>`_
+   * - stale-2
+     - ``ic_top``, run ``stale_write`` (85c0069, b03febe, 7606e51)
+     - the held moves' own ``new_data`` fails on the RTL of fe2910d and passes
+       with the bit taken at the lookup; bench check 41.7 s (``ic_top``) and
+       40.8 s (``ic_regen``), as before the change; ``ic_top`` coverage 99.49%
+       and 99.22%, mutants 28 of 30 and 19 of 20, passes
+     - `USER write against the stale bit <stale_write.rst>`_
 
 Clock tree and routing
 ----------------------
