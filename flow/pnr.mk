@@ -48,10 +48,14 @@ export GRT_SLEW_MARGIN = 40
 export GRT_CAP_MARGIN = 40
 
 # Stage margins
-export CTS_SETUP_MARGIN = 0.10
-export CTS_HOLD_MARGIN = 0.05
-export GRT_SETUP_MARGIN = 0.0
-export GRT_HOLD_MARGIN = 0.05
+#
+# Each level sets its own below, from the slack drift of its release run. Hold
+# repair aims above the margin by an allowance, because legalization and, at
+# global route, the incremental route and antenna repair after it took 4 ps and
+# 16 ps off the partition's repaired hold in release-6, and 23 ps at global
+# route on the first build with these margins.
+export CTS_HOLD_ALLOWANCE = 0.02
+export GRT_HOLD_ALLOWANCE = 0.04
 
 # Partition settings
 REGEN := $(BUILD)/ic_regen
@@ -66,9 +70,20 @@ $(REGEN)/%: export UTILIZATION = 0.52
 $(REGEN)/%: export PLACED_CELL_AREA = 780758
 $(REGEN)/%: export SIZING_UTILIZATION = 0.53
 
-# Hold repair at global route keeps 0.1 ns in the partition. On release-5, hold
-# endpoints within 0.1 ns of zero there lost up to 0.048 ns by the extracted
-# record, which left +0.004 ns in the flow's view and in flat timing.
+# The partition's stage margins
+#
+# Each covers the slack that release-6's endpoints lost from the stage to the
+# extracted record: the loss of all but 1% of endpoints, or the worst loss of
+# an endpoint within 0.3 ns of zero at the stage where that is larger (see the
+# Specification, Wire table and stage margins). Hold keeps 0.1 ns at global
+# route, above its 0.08 ns, because on release-5 hold endpoints within 0.1 ns of
+# zero there left only +0.004 ns in flat timing. Placement times ideal clocks
+# and leaves hold to the tree stage, so its hold margin is not repaired to.
+$(REGEN)/%: export PLACE_SETUP_MARGIN = 1.15
+$(REGEN)/%: export PLACE_HOLD_MARGIN = 0.18
+$(REGEN)/%: export CTS_SETUP_MARGIN = 0.68
+$(REGEN)/%: export CTS_HOLD_MARGIN = 0.06
+$(REGEN)/%: export GRT_SETUP_MARGIN = 0.38
 $(REGEN)/%: export GRT_HOLD_MARGIN = 0.10
 $(REGEN)/%: export CORE_ASPECT = 0.42
 $(REGEN)/%: export PIN_HALO = 40
@@ -117,16 +132,16 @@ $(TOP)/%: export PIN_SIDES = west:ant_.* east:res_.* north:(dec|est)_.* south:.*
 $(TOP)/%: export CHANNEL_PAIRS = u_regen0|u_regen1 u_regen2|u_regen3
 $(TOP)/%: export PLACE_DENSITY = 0.60
 
-# The top's repair margins at global route
+# The top's stage margins
 #
-# On the top's first build from the start-count RTL, one clock-gate enable
-# (u_dec_rx.u_spare_gate, from the port dec_valid through a nand2_2 on a
-# 0.24 pF wire) lost 0.25 ns between global route (+0.19 ns) and the routed
-# record (-0.056 ns), and the pulse filter's gated-clock registers lost 0.07 ns
-# of hold (+0.042 to -0.028 ns at the fast corner). Repair at global route keeps
-# those losses in hand.
-$(TOP)/%: export GRT_SETUP_MARGIN = 0.3
-$(TOP)/%: export GRT_HOLD_MARGIN = 0.12
+# Derived as the partition's, from release-6's top. Its slew and load repair
+# runs again on the finished global route (flow/route/late_repair.tcl).
+$(TOP)/%: export PLACE_SETUP_MARGIN = 1.24
+$(TOP)/%: export PLACE_HOLD_MARGIN = 1.13
+$(TOP)/%: export CTS_SETUP_MARGIN = 0.85
+$(TOP)/%: export CTS_HOLD_MARGIN = 0.18
+$(TOP)/%: export GRT_SETUP_MARGIN = 0.37
+$(TOP)/%: export GRT_HOLD_MARGIN = 0.16
 $(TOP)/%: export CLOCK_LEAF_REACH = 750
 
 # The top's routing reserve
@@ -165,9 +180,9 @@ INIT_SETTINGS := NETLIST UTILIZATION CORE_ASPECT CORE_MARGIN PLACED_CELL_AREA SI
   PIN_HALO PIN_FIELD MIN_BAND CHANNEL MIN_SPINE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 LAYOUT_SETTINGS := PIN_HALO SIDE_HALO MACRO_GAP PIN_FIELD PIN_PITCH PIN_CORNER SIDE_PIN_PITCH LINK_PIN_PITCH \
   SPINE_EAST_LOGIC CAPTURE_ROWS MACRO_PLACEMENT PIN_SIDES CHANNEL_PAIRS
-PLACE_SETTINGS := PLACE_DENSITY
-CTS_SETTINGS := CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_DIAMETER CTS_BUF_DISTANCE CTS_SETUP_MARGIN CTS_HOLD_MARGIN
-GRT_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS CHANNEL_PAIRS GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_SLEW_MARGIN GRT_CAP_MARGIN
+PLACE_SETTINGS := PLACE_DENSITY PLACE_SETUP_MARGIN PLACE_HOLD_MARGIN
+CTS_SETTINGS := CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_DIAMETER CTS_BUF_DISTANCE CTS_SETUP_MARGIN CTS_HOLD_MARGIN CTS_HOLD_ALLOWANCE
+GRT_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS CHANNEL_PAIRS GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_HOLD_ALLOWANCE GRT_SLEW_MARGIN GRT_CAP_MARGIN
 ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS CHANNEL_PAIRS
 
 # Floorplan

@@ -7,12 +7,13 @@ import sys
 from pathlib import Path
 
 STAGES = [
-    ("3", "placement", None, None),
+    ("3", "placement", "PLACE_SETUP_MARGIN", "PLACE_HOLD_MARGIN"),
     ("4", "clock tree", "CTS_SETUP_MARGIN", "CTS_HOLD_MARGIN"),
     ("5_1", "global route", "GRT_SETUP_MARGIN", "GRT_HOLD_MARGIN"),
 ]
 CHECKS = [("setup", "setup_ns", "6_endpoints_slow.tsv"), ("hold", "hold_ns", "6_endpoints_fast.tsv")]
 SHOWN_FAILURES = 5
+NEAR_ZERO = 0.3
 LEVEL_PREFIXES = {"REGEN": "ic_regen", "TOP": "ic_top"}
 
 
@@ -140,6 +141,16 @@ def compare(label, margin, stage_slacks, final_slacks, column):
     # stage slack of every endpoint that fails at the end.
     worst = round_up(-drifts[0])
     tail = round_up(-percentile(drifts, 0.001))
+
+    # Derive a margin from the drift as the flow sets it
+    #
+    # The loss of all but 1% of endpoints, or the worst loss of an endpoint
+    # within NEAR_ZERO of zero at the stage where that is larger. The far tail
+    # lies at endpoints with slack to spare, which a margin does not govern.
+    near = [final_slacks[name] - stage_slacks[name][column] for name in common
+            if math.isfinite(stage_slacks[name][column]) and math.isfinite(final_slacks[name])
+            and stage_slacks[name][column] < NEAR_ZERO]
+    derived = max(round_up(-percentile(drifts, 0.01)), round_up(-min(near)) if near else 0.0)
     needed = 0.0
     if failing_stage:
         highest = max(failing_stage)
@@ -147,7 +158,7 @@ def compare(label, margin, stage_slacks, final_slacks, column):
     say(f"{label}: margin {margin:.2f} ns in use, drift supports {tail:.2f} ns (0.1%) "
         f"or {worst:.2f} ns (minimum), failing at the end {len(failing_stage)}, "
         f"which need {needed:.2f} ns")
-    return (margin, tail, worst, needed), failures
+    return (margin, tail, worst, derived, needed), failures
 
 
 def check_level(directory, margins, verdicts, table):
@@ -185,6 +196,12 @@ def check_level(directory, margins, verdicts, table):
                 verdicts.append((False, f"{label}: {error}"))
                 continue
             table.append((level, name, check) + row)
+
+            # Check that the stage reached its margin
+            worst = min((values[column] for values in stage_slacks.values() if math.isfinite(values[column])),
+                        default=math.inf)
+            verdicts.append((worst >= margin - 0.0005,
+                             f"{label}: worst slack at the stage {worst:+.3f} ns against the {margin:.2f} ns margin"))
             failures.sort(key=lambda failure: -failure[1])
             for endpoint, stage_slack, final_slack in failures[:SHOWN_FAILURES]:
                 say(f"{label}: {endpoint} met {margin:.2f} ns with {stage_slack:.3f} ns "
@@ -195,7 +212,8 @@ def check_level(directory, margins, verdicts, table):
 
 
 def print_table(table):
-    headings = ["Level", "Stage", "Slack", "In use (ns)", "Drift 0.1% (ns)", "Drift minimum (ns)", "Needed (ns)"]
+    headings = ["Level", "Stage", "Slack", "In use (ns)", "Drift 0.1% (ns)", "Drift minimum (ns)", "From drift (ns)",
+                "Needed (ns)"]
     rows = [[level, stage, check] + [f"{value:.2f}" for value in values]
             for level, stage, check, *values in table]
     widths = [max(len(text) for text in column) for column in zip(headings, *rows)]

@@ -120,7 +120,7 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -skip_pin_swap -max_passes 4
 elapsed repair_setup
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -setup_margin 0.0
+repair_timing -hold -hold_margin [expr {$::env(CTS_HOLD_MARGIN) + $::env(CTS_HOLD_ALLOWANCE)}] -setup_margin 0.0
 set_dont_use [get_lib_cells $hold_cells]
 elapsed repair_hold
 

@@ -43,9 +43,14 @@ check_placement -verbose
 # Size the drivers on the long paths
 #
 # repair_design leaves single-drive cells on nets of 0.1 to 0.3 pF, which
-# makes the placed slack a measure of sizing rather than of the logic.
+# makes the placed slack a measure of sizing rather than of the logic. A second
+# round on the legalized placement reaches the margin where the first stops
+# short (0.697 ns against 1.15 ns in the partition).
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap -max_passes 4
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -skip_pin_swap -max_passes 4
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -skip_pin_swap -max_passes 4
 detailed_placement
 elapsed repair_timing
 
