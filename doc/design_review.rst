@@ -169,8 +169,8 @@ Second reading
        reset, by a ``USER`` write and by a new-data message that does not write
        the soft buffer. The next failed job goes out with ``new_data`` set and
        clears it (Interface document, section Scheduling).
-     - messages
-     - passes (messages)
+     - messages, stale_write
+     - passes (messages, stale_write)
    * - S2
      - serious
      - One user's full queue region blocked the decoder link for every user,

@@ -226,9 +226,12 @@ Drive the ports from a register close to the pins, as these budgets assume.
      - none
      - held at 0 by case analysis
 
-In mode ``shift`` both clocks run at 25 MHz (40 ns), ``scan_en`` and
-``test_mode`` are held at 1, and the scan ports take half of the 40 ns period
-(20 ns). The other ports keep the delays above.
+In mode ``shift`` both clocks run at 25 MHz (40 ns) and ``test_mode`` is held
+at 1. ``scan_en`` is timed as a data input there, on ``core_clk`` and
+``ring_clk`` at once, and it takes half of the 40 ns period (20 ns) outside,
+as the scan ports do. Its ``-min`` delay is 0.0 ns, so the tester must change
+it no earlier than the shift clock edge that it follows and settle it 20 ns
+before the next. The other ports keep the delays above.
 
 Every partition port is registered on both sides, and the partition's
 constraints give each side half the period, because the top's side carries up
@@ -559,7 +562,7 @@ report of the latest run in ``runs/``.
      - 0
      - 115.2 MHz and 28.8 MHz
    * - ``shift``
-     - 1
+     - 1 while shifting, timed as an input
      - 1
      - 25 MHz on both
 

@@ -304,7 +304,8 @@ soft values are written plainly, and clears the bit.
 
 A header of user ``u`` that the scheduler judges after a write to ``USER[u]``
 has landed is routed by the new value. One that is being judged when the write
-lands is routed by the old value, and its clear of the bit does not undo the
+lands is routed by the old value and takes its new-data flag from its bit as
+the earlier messages left it, and its clear of the bit does not undo the
 write. In either case the first failed job that is routed by the new value goes
 out with ``new_data`` set. So a retransmission is never added to the soft
 values of another packet, of a reset or of another partition, as long as every

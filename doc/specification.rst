@@ -398,8 +398,9 @@ connected as the RTL has it. The block has three chains.
      - ``ring_clk``
      - the ring nodes of the top and the partitions
 
-In mode ``shift`` both clocks run at 25 MHz with ``scan_en`` and ``test_mode``
-at 1. In mode ``func`` both are 0. The SRAMs are not in the chains. Their read
+In mode ``shift`` both clocks run at 25 MHz with ``test_mode`` at 1, and
+``scan_en`` is timed as an input on both clocks with half the period (20 ns)
+outside. In mode ``func`` both are 0. The SRAMs are not in the chains. Their read
 data registers are, and the macros' BIST ports are tied off, so the memories are
 tested only through functional access. A chain must not end on the first stage
 of a synchronizer.

@@ -216,6 +216,19 @@ counts them.
      - S6
      - 1,660
      - 31,905
+   * - ``stale_write``
+     - User 31 moves from partition 0 to each of the 24 local users of
+       partitions 1 to 3, whose soft values an earlier, now unowned owner
+       wrote. A late retransmission of zeros is swept over the ``USER`` write,
+       which lands from 6 cycles after its header is taken to 8 cycles before,
+       and held in the judge stage behind partition 0's full queue while the
+       write lands, where its own old local user keeps a finger. A second
+       retransmission of the same process follows each move and must be
+       written plainly. A header-only first transmission dropped for its
+       length is followed at once by a failed retransmission of its process.
+     - S1
+     - 720
+     - 41,041
 
 Case files
 ----------
@@ -459,7 +472,7 @@ relies on them.
 Coverage and mutants
 --------------------
 
-The sign-off command's coverage and mutation checks play the same ten runs.
+The sign-off command's coverage and mutation checks play the same eleven runs.
 Both levels reach more than 99% of lines and 98% of branches. The points left
 over are a scan-only reset bypass, a packet broken off mid-way, an estimate word
 that arrives in its apply cycle and a symbol fetch still pending one chip after
@@ -480,7 +493,7 @@ pins, and compares the values on the way. Each path must take exactly 3 cycles.
 
 Run it with ``bash scripts/latency.sh``, optionally followed by a build folder
 (``build/latency`` by default). The script builds the RTL bench with the check
-in Verilator, plays the ten runs above, and prints one ``latency:`` line for
+in Verilator, plays the eleven runs above, and prints one ``latency:`` line for
 each, with the cycles and the number of samples timed on both paths. It ends
 with ``LATENCY PASS`` or ``LATENCY FAIL``. To check another copy of the RTL,
 set ``RTL_ROOT`` to its root. The sign-off script and CI run the check after the
@@ -524,6 +537,8 @@ time by up to 40%. The times below are the wall times of run bench-8 on commit
      - 0.8
    * - all ten
      - 33.6
+
+The ``stale_write`` run was added later and takes 0.5 to 1.1 s (run stale-2).
 
 The 40-second budget of the bench check is met: the sign-off runs of release-5
 took 23.8 s (``ic_top``) and 34.4 s (``ic_regen``) beside their other checks.
