@@ -52,10 +52,9 @@ export GRT_CAP_MARGIN = 40
 # Each level sets its own below, from the slack drift of its release run. Hold
 # repair aims above the margin by an allowance, because legalization and, at
 # global route, the incremental route and antenna repair after it took 4 ps and
-# 16 ps off the partition's repaired hold in release-6, and 23 ps at global
-# route on the first build with these margins.
+# 16 ps off the partition's repaired hold in release-6.
 export CTS_HOLD_ALLOWANCE = 0.02
-export GRT_HOLD_ALLOWANCE = 0.04
+export GRT_HOLD_ALLOWANCE = 0.02
 
 # Partition settings
 REGEN := $(BUILD)/ic_regen

@@ -94,6 +94,23 @@ global_connect
 check_antennas -report_file $reports/5_1_antennas.rpt
 elapsed repair_antennas
 
+# Repair hold again on the legalized route
+#
+# Legalization, the incremental route and the diodes take up to 23 ps off the
+# repaired hold, and aiming the first round higher to cover that tripled the
+# hold cells in the partition (2,632 against 740 at 0.12 ns). The few endpoints
+# that fall under the margin are repaired here, and detailed routing's antenna
+# rounds cover their nets.
+estimate_parasitics -global_routing
+global_route -start_incremental
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin 0.0
+set_dont_use [get_lib_cells $hold_cells]
+detailed_placement -max_displacement {2500 1000}
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_hold.rpt
+global_connect
+elapsed repair_hold
+
 # Report the stage
 estimate_parasitics -global_routing
 write_timing_summary $reports/5_1_timing.rpt grt
