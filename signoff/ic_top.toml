@@ -102,6 +102,13 @@ from = ["u_core_reset.held"]
 modes = ["func"]
 reason = "the synchronized core reset enters the ring domain through a two-flop synchronizer of its own"
 
+# test mode hands the resets to the pins
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in mode shift test_mode takes both resets past their synchronizers straight to the registers' reset pins, and the tester holds them released through shift and capture, so no reset edge meets a clock edge"
+
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "ring_rst_n"]

@@ -119,8 +119,14 @@ write_timing_summary $reports/4_before_repair.rpt cts-before-repair
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -skip_pin_swap -max_passes 4
 elapsed repair_setup
+
+# Allow the top's hold cells
+#
+# At the top's 0.18 ns margin hold repair needs more than the resizer's default
+# of one buffer for every fifth instance (RSZ-0060 after 4,099 hold cells).
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin [expr {$::env(CTS_HOLD_MARGIN) + $::env(CTS_HOLD_ALLOWANCE)}] -setup_margin 0.0
+repair_timing -hold -hold_margin [expr {$::env(CTS_HOLD_MARGIN) + $::env(CTS_HOLD_ALLOWANCE)}] -setup_margin 0.0 \
+  -max_buffer_percent 50
 set_dont_use [get_lib_cells $hold_cells]
 elapsed repair_hold
 

@@ -76,7 +76,8 @@ global_route -start_incremental
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_pin_swap -max_passes 4
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin [expr {$::env(GRT_HOLD_MARGIN) + $::env(GRT_HOLD_ALLOWANCE)}] -setup_margin 0.0
+repair_timing -hold -hold_margin [expr {$::env(GRT_HOLD_MARGIN) + $::env(GRT_HOLD_ALLOWANCE)}] -setup_margin 0.0 \
+  -max_buffer_percent 50
 set_dont_use [get_lib_cells $hold_cells]
 
 # Legalize with room to leave a partition
@@ -104,7 +105,8 @@ elapsed repair_antennas
 estimate_parasitics -global_routing
 global_route -start_incremental
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin 0.0
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin 0.0 \
+  -max_buffer_percent 50
 set_dont_use [get_lib_cells $hold_cells]
 detailed_placement -max_displacement {2500 1000}
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_hold.rpt
