@@ -301,13 +301,38 @@ $(TOP)/5_2_route.odb: $(TOP)/5_2_route.stamp
 	mkdir -p $(@D)/logs $(@D)/reports
 	INPUT=$(@D)/5_1_repair.odb OUTPUT=$@ $(PNR_RUN) -log $(@D)/logs/5_2_route.log $(PNR_FLOW)/route/detail_route.tcl
 
-$(TOP)/final.stamp: $(TOP)/5_3_eco.odb FORCE
-	+@$(STAMP) $@ --files $(TOP)/5_3_eco.odb $(TOP_LOAD_FILES) $(EXTRA_GDS) $(PNR_FLOW)/final/final.tcl $(PNR_FLOW)/report/record.tcl \
+# Slew and load repair on the extracted top
+#
+# The top's long nets can read far more load extracted than at global route.
+# flow/route/drv_targets.tcl lists the nets over a slew or load limit on the
+# routed layout extracted at the slow corner, with DRV_ECO_MARGIN percent on
+# every capacitance, and flow/route/drv_eco.tcl puts a buffer beside each of
+# their drivers and routes the changed nets. The extraction runs in a session of
+# its own: the detailed router stopped on non-orthogonal wires (DRT-1010) in a
+# session that had extracted and repaired with repair_design.
+export DRV_ECO_MARGIN = 5
+export DRV_ECO_BUFFER = sg13g2_buf_4
+DRV_ECO_SETTINGS := DRV_ECO_MARGIN DRV_ECO_BUFFER RC_SCALE_SLOW
+
+$(TOP)/5_4_drv.stamp: $(TOP)/5_3_eco.odb FORCE
+	+@$(STAMP) $@ --files $(TOP)/5_3_eco.odb $(TOP_LOAD_FILES) $(PNR_FLOW)/route/drv_targets.tcl $(PNR_FLOW)/route/drv_eco.tcl \
+	  $(PNR_FLOW)/route/reserve.tcl $(RCX_RULES) \
+	  --settings $(call stage_settings,$(LOAD_SETTINGS) $(ROUTE_SETTINGS) $(DRV_ECO_SETTINGS) NUM_THREADS)
+
+$(TOP)/5_4_drv.odb: $(TOP)/5_4_drv.stamp
+	mkdir -p $(@D)/logs $(@D)/reports
+	CORNERS=slow INPUT=$(@D)/5_3_eco.odb TARGETS=$(@D)/reports/5_4_drv_targets.txt RCX_RULES=$(RCX_RULES) \
+	  $(PNR_RUN) -log $(@D)/logs/5_4_targets.log $(PNR_FLOW)/route/drv_targets.tcl
+	INPUT=$(@D)/5_3_eco.odb OUTPUT=$@ TARGETS=$(@D)/reports/5_4_drv_targets.txt \
+	  $(PNR_RUN) -log $(@D)/logs/5_4_drv.log $(PNR_FLOW)/route/drv_eco.tcl
+
+$(TOP)/final.stamp: $(TOP)/5_4_drv.odb FORCE
+	+@$(STAMP) $@ --files $(TOP)/5_4_drv.odb $(TOP_LOAD_FILES) $(EXTRA_GDS) $(PNR_FLOW)/final/final.tcl $(PNR_FLOW)/report/record.tcl \
 	  --settings $(call stage_settings,$(LOAD_SETTINGS))
 
 $(TOP)/final.odb: $(TOP)/final.stamp
 	mkdir -p $(@D)/logs
-	INPUT=$(@D)/5_3_eco.odb OUTPUT=$@ $(PNR_RUN) -log $(@D)/logs/6_final.log $(PNR_FLOW)/final/final.tcl
+	INPUT=$(@D)/5_4_drv.odb OUTPUT=$@ $(PNR_RUN) -log $(@D)/logs/6_final.log $(PNR_FLOW)/final/final.tcl
 
 # Filler, final database, netlist and GDS
 $(BUILD)/%/final.stamp: $(BUILD)/%/5_3_eco.odb FORCE
@@ -470,6 +495,6 @@ pnr:
 
 .PHONY: pnr views-ic_regen views-ic_top handoff
 .NOTINTERMEDIATE: $(foreach stage,2_1_init 2_2_layout 2_floorplan 3_place 4_cts 5_1_grt 5_2_route 5_3_eco final,$(BUILD)/%/$(stage).stamp)
-.PRECIOUS: $(BUILD)/%/final.odb $(BUILD)/%/final.gds $(BUILD)/%/5_3_eco.odb $(BUILD)/%/5_2_route.odb $(BUILD)/%/5_1_repair.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/4_cts.odb $(BUILD)/%/2_1_init.odb $(BUILD)/%/2_2_layout.odb $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_place.odb \
+.PRECIOUS: $(BUILD)/%/final.odb $(BUILD)/%/final.gds $(TOP)/5_4_drv.odb $(BUILD)/%/5_3_eco.odb $(BUILD)/%/5_2_route.odb $(BUILD)/%/5_1_repair.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/4_cts.odb $(BUILD)/%/2_1_init.odb $(BUILD)/%/2_2_layout.odb $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_place.odb \
   $(BUILD)/%/reports/check_floorplan.txt $(BUILD)/%/reports/3_place.png $(BUILD)/%/reports/6_endpoints_fast.tsv \
   $(BUILD)/%/reports/antenna_strict.txt $(BUILD)/%/reports/final.png
