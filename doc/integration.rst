@@ -566,6 +566,11 @@ report of the latest run in ``runs/``.
      - 1
      - 25 MHz on both
 
+In mode ``shift`` ``test_mode`` takes both resets past their synchronizers
+straight to the registers' reset pins, so you must hold ``core_rst_n`` and
+``ring_rst_n`` released from before the first shift edge to after the last
+capture edge.
+
 The SRAMs are not in the chains, and their BIST ports are tied off inside the
 block, so the memories can be tested only through functional access. The
 hand-off does not include test patterns.

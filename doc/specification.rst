@@ -671,6 +671,9 @@ this external delay, counted from the mean clock arrival of the built tree:
    * - ``scan_in``, ``scan_out``
      - the chain's clock, ``shift``
      - half that clock's period
+   * - ``scan_en``
+     - both clocks, ``shift``
+     - 20 ns, half the shift period
 
 The minimum delay of every port is 0 ns.
 
@@ -839,32 +842,48 @@ Net estimates before layer assignment use the mean of Metal2 and Metal3. The
 table misses the specification's correlation ask (see the correlation record),
 and no per-layer table can meet it on these layouts.
 
-Each stage repairs to a margin that covers the slack it loses by the end:
+Each stage repairs to a margin that covers the slack its endpoints lose by the
+end. The margins come from the drift of release-6 (rebuilt as run drift-1)
+from each stage to the extracted record, which reads setup and hold below
+sign-off on that layout. Each covers the loss of all but 1% of the endpoints,
+or the worst loss of an endpoint within 0.3 ns of zero at the stage where that
+is larger, rounded up to 10 ps. The 0.1% tail lies at endpoints with slack to
+spare, and a trial margin taken from it (0.15 ns of hold at the partition's
+clock tree) tripled the hold cells and overflowed global route.
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage and level
-     - Setup (ns)
-     - Hold (ns)
-     - Set by
-   * - clock tree, both
+   * - Stage
+     - Partition setup (ns)
+     - Partition hold (ns)
+     - Top setup (ns)
+     - Top hold (ns)
+   * - placement
+     - 1.15
+     - 0.18
+     - 1.24
+     - 1.13
+   * - clock tree
+     - 0.68
+     - 0.06
+     - 0.85
+     - 0.18
+   * - global route
+     - 0.38
      - 0.10
-     - 0.05
-     - cts-1 to cts-5
-   * - global route, partition
-     - 0.0
-     - 0.10
-     - flat-hold-1 (0.05 before; endpoints within 0.1 ns lost up to 0.048 ns)
-   * - global route, top
-     - 0.3
-     - 0.12
-     - route-top-2 and route-top-3 (a clock-gate enable lost 0.25 ns, the
-       pulse filter's gated registers 0.07 ns of hold)
-   * - global route, slew and load, both
-     - 40% of each limit
-     - 
-     - route-2 (11 pins over the slew limit with 20%)
+     - 0.37
+     - 0.16
 
-``scripts/stage_margins.py`` checks on every release run that no endpoint
-that met a stage's margin fails at the end.
+The partition keeps 0.10 ns of hold at global route, above the 0.08 ns that
+its drift gives, because flat timing reads hold inside the partitions about
+35 ps worse than sign-off (Flat hold inside the partitions). Placement times
+ideal clocks and leaves hold, the SRAM inputs' above all, to the clock tree
+stage, so its hold margins are not repaired to. Hold repair aims 0.02 ns above
+the margin, and global route repairs hold once more after legalization and the
+diodes. Slew and load keep 40% of each limit free at global route (route-2, 11
+pins over the slew limit with 20%).
+
+``scripts/stage_margins.py`` checks on every release run that each stage
+reached its margin and that no endpoint that met a stage's margin fails at the
+end.

@@ -563,6 +563,42 @@ pattern rules. Sign-off's own figures are in the next table.
      - 0
      - as route-8 and route-top-10
      - `Release 1.0 <release_6.rst>`_
+   * - drift-1
+     - both, c4d14b6 built again to measure the slack drift
+     - GDS
+     - as route-8 and route-top-10 (the partition's LEF and Liberty equal release-6's byte for byte)
+     - 0.0
+     - as route-8 and route-top-10
+     - 0
+     - 
+     - `Stage margins from the release run's drift <stage_margins.rst>`_
+   * - margins-trial-1
+     - ``ic_regen``, margins from the 0.1% drift (clock-tree hold 0.15 ns)
+     - global route, stopped
+     - 
+     - 
+     - 3,877 hold cells at the clock tree against 643
+     - 31 extra iterations against 3
+     - 
+     - `Stage margins from the release run's drift <stage_margins.rst>`_
+   * - route-9
+     - ``ic_regen``, layout 7 (stage margins from drift-1, scan_en timed, reserves in every incremental route)
+     - GDS
+     - +1.165 placed, +1.005 clock tree, +0.812 at global route; +0.457 extracted (slow)
+     - 0.0
+     - +0.075 clock tree, +0.105 at global route; +0.089 extracted (fast)
+     - 0
+     - 0 router markers
+     - `Layout 7 <release_7.rst>`_
+   * - route-top-11
+     - ``ic_top`` on route-9's views, layout 7, with the slew and load stage on the routed layout
+     - GDS
+     - +1.170 placed, +0.770 clock tree, +0.737 at global route; +0.681 extracted (slow)
+     - 0.0
+     - +0.194 clock tree, +0.178 at global route; +0.084 extracted (fast)
+     - 0
+     - 0 router markers; one net buffered by the slew and load stage
+     - `Layout 7 <release_7.rst>`_
 
 Sign-off
 --------
