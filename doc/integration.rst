@@ -369,7 +369,7 @@ for the top). The two drops add, so their sum is the block's figure against
 the 3%. Your grid must therefore hold the TopMetal2 pins at the supply within a
 budget of its own.
 
-.. list-table:: Worst static IR drop of each rail (release-6)
+.. list-table:: Worst static IR drop of each rail (layout 7)
    :header-rows: 1
 
    * - Rail
@@ -378,18 +378,19 @@ budget of its own.
      - Sum
      - Limit
    * - ``VDD``
-     - 0.0715% (0.858 mV)
-     - 0.1961% (2.35 mV)
-     - 0.2676% (3.21 mV)
+     - 0.071% (0.855 mV)
+     - 0.179% (2.15 mV)
+     - 0.250% (3.01 mV)
      - 1.5% a level, 3% in all
    * - ``VSS``
-     - 0.0769% (0.923 mV)
-     - 0.1785% (2.14 mV)
-     - 0.2554% (3.06 mV)
+     - 0.079% (0.942 mV)
+     - 0.206% (2.47 mV)
+     - 0.285% (3.41 mV)
      - 1.5% a level, 3% in all
 
-The top's worst cells are clock buffers in the spine and the partition's lie in
-its logic band, so the two worst drops are not at one place.
+In release-6 the top's worst cells were clock buffers in the spine and the
+partition's lay in its logic band, so the two worst drops were not at one
+place.
 
 Layers
 ------
@@ -447,15 +448,16 @@ Known weaknesses
 Stricter antenna reading
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's antenna check passes at both levels of the outline delivered here
-(release-6), and at the top it counts the gates
+Sign-off's antenna check passes at both levels of the layout delivered here
+(layout 7), and at the top it counts the gates
 behind the partition's inputs from the antenna areas in the partition's LEF.
 The kit's antenna deck credits a net with a diode that joins it on any layer. A
 stricter reading of the same deck credits a diode only on the layers already
 joined to the gate, as the wafer sees the net while each metal is etched. This
 reading is a project probe and not part of ``make signoff``. You can run it on
 a level's GDS with ``make antenna-strict-LEVEL`` (20 to 30 minutes at the top,
-partitions included). On release-6's top (strict-top-7) it marks six hold
+partitions included). It was not run on layout 7. On release-6's top
+(strict-top-7) it marks six hold
 cells on the partitions' stream outputs, such as ``hold6978/A`` on
 ``strm_samples[72]``, at cumulative ratios of 234 to 331 against 200, all at
 the top. On release-5's layouts it marked five gates over the limit:
@@ -492,9 +494,8 @@ the partition edge, section After the table gates.
 Each level's diode ECO after detailed routing gives a diode of its own to every
 gate within 5% of an antenna limit, because OpenROAD's checker reads a
 cumulative ratio about 0.5% below the kit's deck. That is the ECO's only task.
-In release-6 the partition's ECO gave diodes to 23 gates and left one at 96.3%
-of its limit, and in release-6 the top's gave diodes to 3 gates and left none
-above 95%. The top's global route also places a diode beside each partition
+In layout 7 the partition's ECO gave diodes to 19 gates and the top's to 5, and
+neither left a gate above 95% of a limit. The top's global route also places a diode beside each partition
 input and beside each top gate that a partition output drives, but the router
 may join it to the pin's wire on any layer.
 
@@ -503,15 +504,29 @@ Wire-load correlation
 
 The specification's first measured ask, wire capacitance of the placement and
 global-route estimates within 10% of OpenRCX for 90% of nets over 100 um, is
-missed at both levels after three attempts. On release-6 the partition
-reaches 30.8% at placement and 47.8% at global route, and the top 20.2% and
-35.4%. Its worst-setup half is met except at the partition's global route,
-which reads 0.407 ns above the extracted worst slack against 0.26 ns allowed. The best per-layer and via table fitted to
+missed at both levels after three attempts. On layout 7 the partition
+reaches 29.1% at placement and 46.2% at global route, and the top 21.2% and
+34.5%. Its worst-setup half is met only at the top's global route. Since each
+stage repairs to its margin, the worst slack at the partition's placement and
+global route and at the top's placement reads 0.708, 0.355 and 0.489 ns above
+the extracted worst, against 0.26 ns allowed. The best per-layer and via table fitted to
 release-1's routed wires reaches 52.7% and 42.0%, because on one layer the
 extracted capacitance per micron spreads by a factor of two with each net's
 neighbours. The details are in the run record Correlation to extraction. The
 delivered Liberty and SPEF come from OpenRCX extraction of the routed layout
 and do not rest on these estimates.
+
+Stage margins
+~~~~~~~~~~~~~
+
+The specification's second measured ask sets setup and hold margins at
+placement, after the clock tree and after global route from the measured slack
+drift. The margins are set from release-6's drift, and no endpoint that met its
+stage margin fails at the end. Four are not reached at their stage in layout 7:
+placement hold at both levels (placement times ideal clocks and leaves hold to
+the clock tree stage), the top's placement setup (+1.170 ns against 1.24 ns)
+and the top's clock-tree setup (+0.770 ns against 0.85 ns). The details are in
+the run record Stage margins from the release run's drift.
 
 Rebuilding the views
 --------------------
