@@ -1020,3 +1020,45 @@ Sign-off
      -
      - six hold cells on ``strm_samples`` outputs of the partitions, cumulative ratios 234 to 331
      - `Release 1.0 <release_6.rst>`_
+   * - signoff-regen-13
+     - ``ic_regen``, route-9, ``--record`` (a first run without the shift-mode reset entry failed crossings)
+     - PASS
+     - +0.598
+     - +0.118
+     - none
+     - `Layout 7 <release_7.rst>`_
+   * - signoff-top-14
+     - ``ic_top``, route-top-11 before the slew and load stage, ``--record``
+     - FAIL
+     - 
+     - 
+     - electrical: ``hold5886/X`` drove 307.4 fF against 300 fF
+     - `Layout 7 <release_7.rst>`_
+   * - signoff-top-15
+     - ``ic_top``, route-top-11, ``--record``
+     - PASS
+     - +0.671
+     - +0.126
+     - none
+     - `Layout 7 <release_7.rst>`_
+   * - flat-10
+     - layout 7, flat in ``sta``
+     - PASS
+     - +0.457
+     - +0.084
+     - none
+     - `Layout 7 <release_7.rst>`_
+   * - scan-10
+     - layout 7, shift through every chain at both levels
+     - PASS
+     -
+     -
+     - none
+     - `Layout 7 <release_7.rst>`_
+   * - release-bars-5
+     - both, layout 7, ``--release``
+     - PASS
+     -
+     -
+     - none; 30 and 31 checks passed, the record compared at both levels
+     - `Layout 7 <release_7.rst>`_

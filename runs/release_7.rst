@@ -19,7 +19,7 @@ build folder with 8 threads in the working checkout:
   measured drift (see Stage margins from the release run's drift).
 
 The runs are route-9 (partition), route-top-11 (top), signoff-regen-13,
-signoff-top-14 and signoff-top-15, flat-10 and scan-10.
+signoff-top-14 and signoff-top-15, release-bars-5, flat-10 and scan-10.
 
 Sign-off
 --------
@@ -106,7 +106,8 @@ latencies (3 cycles on both paths in all 11 bench runs), the repeater distances
 the floorplan checks (52.9% placed in the partition, channels 39.8 um) pass.
 The partition's LEF and Liberty in the hand-off equal its views byte for byte.
 
-The stage margin check fails four of its 24 items, and the correlation check
+The release bars pass at both levels with the record compared (release-bars-5,
+30 and 31 checks). The stage margin check fails four of its 24 items, and the correlation check
 seven of eight, as ``signoff/pending`` lists.
 
 The partition was built once more in a separate folder after the hold repair's

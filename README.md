@@ -14,7 +14,7 @@ ring on its own 28.8 MHz clock reaches the top and each partition.
 
 ![Routed top](runs/ic_top_layout.png)
 
-*`ic_top` from its GDS in release-6: the four partitions in the corners (soft
+*`ic_top` from its GDS in layout 7 (route-top-11): the four partitions in the corners (soft
 banks and queues in yellow), the scheduler and top datapath in the spine
 between them, the two alignment SRAMs at the east end of the spine, and the
 40 um channel down the middle that carries the decoder and estimate links from
@@ -22,67 +22,84 @@ the north edge. The partition alone is in `runs/ic_regen_layout.png`.*
 
 ## Status
 
-Release 1.0 is commit c4d14b6 (tag `v1.0`), run `release-6`. One `make signoff`
-on a fresh clone with an empty build folder and 8 threads built both levels on
-the specification's 52% outline and gave SIGNOFF PASS at both levels, with the
-record compared. The scan shift through every chain, flat timing across the
-hierarchy in both modes at both corners, the four-state check, the fixed
-latencies, the repeater distances, the floorplan checks at 52% and the stage
-margins pass, and so do the release bars at both levels
-(`runs/release_6.rst`). The hand-off views of both levels are built by
-`make handoff`, and the partition's LEF and Liberty in the hand-off are the
-ones the top was built on, byte for byte.
+The current layout of both levels is layout 7 (runs route-9 and route-top-11,
+record `runs/release_7.rst`). It carries the scheduler's stale-bit mend, times
+`scan_en` as an input in mode `shift`, opens every incremental route with
+global route's reserves, and repairs each stage to margins set from release-6's
+measured slack drift. Sign-off gives SIGNOFF PASS at both levels with
+`--record` (signoff-regen-13, signoff-top-15), and the release bars pass at
+both levels (release-bars-5). The scan shift through every chain, flat timing
+across the hierarchy in both modes at both corners, the four-state check, the
+fixed latencies, the repeater distances and the floorplan checks pass. The
+hand-off views of both levels are built by `make handoff`, and the partition's
+LEF and Liberty in the hand-off are the ones the top was built on, byte for
+byte. These steps were run one by one on the working build. `make signoff`
+has not been run as one pass on a fresh clone of this layout.
 
-The design is not signed off as a whole, because measured ask 1 is missed. The
-wire capacitance of the estimates is within 10% of OpenRCX for 30.8% (placement) and 47.8% (global route) of the partition's nets over 100 um and 20.2% and 35.4% of the top's, against
-90%, after three attempts, and no per-layer table can meet it, because the
-capacitance per micron on one layer spreads by a factor of two with each net's
-neighbours (`runs/correlation.rst`). Its worst-setup half is met at the top and
-at the partition's placement, and missed at the partition's global route
-(+0.407 ns against 0.26 ns). On release-5 that miss came from three weakly
-driven long nets that read 31% to 46% more coupling capacitance once extracted,
-and a flow that repairs to 60% of each limit and times the placement on a
-trial tree met both halves on release-5's databases
-(`runs/setup_correlation.rst`). That flow is not in this release. Both halves
-stand in `signoff/pending` with their figures.
+Release 1.0 is commit c4d14b6, run `release-6` (`runs/release_6.rst`), from
+one `make signoff` on a fresh clone. Its layouts are those of the flow before
+the changes above.
+
+The design is not signed off as a whole, because the measured asks are not
+all met. Both misses stand in `signoff/pending` with their figures.
+
+* Measured ask 1. The wire capacitance of the estimates is within 10% of
+  OpenRCX for 29.1% (placement) and 46.2% (global route) of the partition's
+  nets over 100 um and 21.2% and 34.5% of the top's, against 90%, and no
+  per-layer table can meet it, because the capacitance per micron on one layer
+  spreads by a factor of two with each net's neighbours (`runs/correlation.rst`).
+  The worst setup at a stage is within 0.26 ns of the extracted only at the
+  top's global route (+0.056 ns). Since each stage repairs to its margin, the
+  stage's worst now lies on paths that keep their slack, while the extracted
+  worst lies on paths that lose slack later: +0.708 ns and +0.355 ns at the
+  partition's placement and global route, +0.489 ns at the top's placement.
+* Measured ask 2. The margins are set from the drift of release-6 (run
+  drift-1, `runs/stage_margins.rst`), and no endpoint that met its stage
+  margin fails at the end. Four margins are not reached at their stage:
+  placement hold at both levels (placement times ideal clocks and leaves hold
+  to the clock tree stage), the top's placement setup (+1.170 ns against
+  1.24 ns) and the top's clock-tree setup (+0.770 ns against 0.85 ns, an
+  alignment SRAM's read data).
 
 The stricter reading of the kit's antenna deck, which credits a diode only
 where it already joins the gate, is a probe of the project's own outside
-`make signoff`. It marked five gates of release-5 and six gates of release-6's
-top (cumulative ratios 234 to 331 against 200, run strict-top-7): hold cells on
-the partitions' stream outputs, whose partition-side wire the top cannot see.
-The integration notes list them as a known weakness. Figures come from the runs named, listed in
-`runs/index.rst` with a record of each. The commits after the release commit
-change only records and documents, so `make` finds release-6's layouts up to
-date.
+`make signoff`. It marked six gates of release-6's top (cumulative ratios 234
+to 331 against 200, run strict-top-7): hold cells on the partitions' stream
+outputs, whose partition-side wire the top cannot see. The integration notes
+list them as a known weakness. It was not run on layout 7. Figures come from
+the runs named, listed in `runs/index.rst` with a record of each.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| core clock 115.2 MHz (8.680 ns), slow corner, 5% OCV, 260 ps setup, 50 ps hold | sign-off setup +0.400 ns, hold +0.105 ns (`ic_regen`); setup +0.629 ns, hold +0.057 ns (`ic_top`); flat across the hierarchy setup +0.329 ns, hold +0.025 ns (in the top, with the kit's cell Liberty, which reads hold about 35 ps worse than sign-off's; see `runs/flat_hold.rst`) | release-6 |
-| `combine_cycles` at most 2.0 | 1.987 | release-6 |
-| partition about 18,000 cells, `SLOTS` 20 to 30 | 33,718 logic cells at `SLOTS` = 20, 87% over (30,177 before the table gates), see `runs/slots.rst` and `runs/bench_gating.rst` | release-6 |
-| top's own logic about 14,000 cells | 13,578 logic cells | release-6 |
-| partition utilization 52% | 52.9% placed (781,429 um2 of cells over the core less the macros), 60.3% with the clock tree, hold cells and diodes | release-6 |
-| partition die at most 2,120,000 um2 | 2,213.3 x 945.0 um, 2,091,550 um2 (release-5: 2,299.2 x 979.0 um) | release-6 |
-| top die at most 10,220,000 um2, 2:1 outline, link pins north, antenna west, residual east, ring and scan south | 4,486.6 x 2,241.5 um, 10,056,804 um2 (release-5: 4,658.4 x 2,328.5 um), pins as asked | release-6 |
-| plain channels at most 40 um | 39.8 um | release-6 |
-| partition output to filter input, SRAM read to residual pins, at most 5 cycles each | 3 cycles each, measured in every bench run on the RTL by `scripts/latency.sh` | release-6 |
-| static IR drop at most 1.5% a level, 3% in all | `ic_regen` VDD 0.072%, VSS 0.077%; `ic_top` VDD 0.196%, VSS 0.179%; the worse rail of each level together 0.273% of the 3% | release-6 |
-| wire capacitance within 10% of OpenRCX for 90% of nets over 100 um | `ic_regen` 30.8% (placement), 47.8% (global route); `ic_top` 20.2% and 35.4%; the best per-layer table on release-1's routed wires reaches 52.7% and 42.0%; not met | release-6 |
-| worst setup at placement and global route within 3% of the period (0.26 ns) of the extracted | met at the top's placement and global route (-0.248 and -0.036 ns) and at the partition's placement (-0.001 ns); not met at the partition's global route (+0.407 ns) | release-6 |
-| no endpoint that met its stage margin fails at the end | met at every stage of both levels | release-6 |
-| testbench runs under 40 s together | 31.2 s (`ic_regen`) and 33.2 s (`ic_top`) in the sign-off runs; met | release-6 |
-| mutants: 26 of 30, 14 of 20 in control logic | `ic_top` 28 of 30 and 19 of 20; `ic_regen` 26 of 30 and 19 of 20 | mutants-7 |
-| coverage 90% of lines and branches | `ic_top` 99.49% and 99.22%, `ic_regen` 99.28% and 98.80% | mutants-7 |
-| SIGNOFF PASS at both levels | SIGNOFF PASS at both levels from a fresh clone, and the release bars pass | release-6, release-bars-4 |
-| antennas, sign-off's check | passes at both levels, the top counting the gates behind the partition inputs from the partition's LEF | release-6 |
-| no repeater far from the net it serves | worst detour 177.0 um (`ic_regen`) and 98.4 um (`ic_top`); none over 250 um (release-5's top had eight, up to 1,059.5 um) | release-6 |
+| core clock 115.2 MHz (8.680 ns), slow corner, 5% OCV, 260 ps setup, 50 ps hold | sign-off setup +0.598 ns, hold +0.118 ns (`ic_regen`); setup +0.671 ns, hold +0.126 ns (`ic_top`); flat across the hierarchy setup +0.457 ns, hold +0.084 ns (with the kit's cell Liberty, which reads hold about 35 ps worse than sign-off's; see `runs/flat_hold.rst`) | signoff-regen-13, signoff-top-15, flat-10 |
+| `scan_en` timed in mode `shift` | sign-off setup +13.264 ns, hold +0.441 ns (`ic_regen`); setup +7.401 ns, hold +0.376 ns (`ic_top`) | signoff-regen-13, signoff-top-15 |
+| `combine_cycles` at most 2.0 | 1.987 | signoff-regen-13 |
+| partition about 18,000 cells, `SLOTS` 20 to 30 | 33,718 logic cells at `SLOTS` = 20, 87% over (30,177 before the table gates), see `runs/slots.rst` and `runs/bench_gating.rst` | signoff-regen-13 |
+| top's own logic about 14,000 cells | 13,570 logic cells | signoff-top-15 |
+| partition utilization 52% | 52.9% placed (781,440 um2 of cells over the core less the macros), 61.1% with the clock tree, hold cells and diodes | route-9 |
+| partition die at most 2,120,000 um2 | 2,213.3 x 945.0 um, 2,091,550 um2 (release-5: 2,299.2 x 979.0 um) | route-9 |
+| top die at most 10,220,000 um2, 2:1 outline, link pins north, antenna west, residual east, ring and scan south | 4,486.6 x 2,241.5 um, 10,056,804 um2 (release-5: 4,658.4 x 2,328.5 um), pins as asked | route-top-11 |
+| plain channels at most 40 um | 39.8 um | route-top-11 |
+| partition output to filter input, SRAM read to residual pins, at most 5 cycles each | 3 cycles each, measured in every bench run on the RTL by `scripts/latency.sh` | layout 7 |
+| static IR drop at most 1.5% a level, 3% in all | `ic_regen` VDD 0.071%, VSS 0.079%; `ic_top` VDD 0.179%, VSS 0.206%; the worse rail of each level together 0.285% of the 3% | signoff-regen-13, signoff-top-15 |
+| wire capacitance within 10% of OpenRCX for 90% of nets over 100 um | `ic_regen` 29.1% (placement), 46.2% (global route); `ic_top` 21.2% and 34.5%; the best per-layer table on release-1's routed wires reaches 52.7% and 42.0%; not met | layout 7 |
+| worst setup at placement and global route within 3% of the period (0.26 ns) of the extracted | met at the top's global route (+0.056 ns); not met at the partition's placement and global route (+0.708 and +0.355 ns) and the top's placement (+0.489 ns) | layout 7 |
+| setup and hold margins at placement, clock tree and global route set from the measured drift | set from release-6's drift (drift-1); reached at every stage except placement hold at both levels (-0.637 and -0.524 ns against 0.18 and 1.13 ns), the top's placement setup (+1.170 against 1.24 ns) and clock-tree setup (+0.770 against 0.85 ns); not met | layout 7 |
+| no endpoint that met its stage margin fails at the end | met at every stage of both levels | layout 7 |
+| testbench runs under 40 s together | 27.8 s (`ic_regen`) and 23.8 s (`ic_top`) of simulation in the sign-off runs; met | signoff-regen-13, signoff-top-15 |
+| mutants: 26 of 30, 14 of 20 in control logic | `ic_top` 28 of 30 and 19 of 20; `ic_regen` 26 of 30 and 19 of 20 | signoff-regen-13, signoff-top-15 |
+| coverage 90% of lines and branches | `ic_top` 99.49% and 99.23%, `ic_regen` 99.28% and 98.80% | signoff-regen-13, signoff-top-15 |
+| SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, and the release bars pass | signoff-regen-13, signoff-top-15, release-bars-5 |
+| antennas, sign-off's check | passes at both levels, the top counting the gates behind the partition inputs from the partition's LEF | signoff-regen-13, signoff-top-15 |
+| no repeater far from the net it serves | worst detour 187.8 um (`ic_regen`) and 102.1 um (`ic_top`); none over 250 um (release-5's top had eight, up to 1,059.5 um) | layout 7 |
 
 The RTL is frozen at commit 93ebf95. A change to the RTL after it needs a
 reason from a report, a review or a failing test, written in its commit and in
-`runs/`. Two changes so far, both for the bench time: the start count
-(76f0577, also for the partition's mutants, `runs/start_preset.rst`) and the
-table gates (fb0b8d8 and ee2bc23, `runs/bench_gating.rst`).
+`runs/`. Three changes so far: the start count (76f0577, for the bench time
+and the partition's mutants, `runs/start_preset.rst`), the table gates
+(fb0b8d8 and ee2bc23, for the bench time, `runs/bench_gating.rst`), and the
+scheduler's stale bit against a `USER` write that meets a header (fe2910d and
+b03febe, from the failing bench run `stale_write`, `runs/stale_write.rst`).
 
 Open items stand in `signoff/pending` with their figures.
 
