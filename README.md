@@ -137,7 +137,7 @@ placed partition and the synthesized top.
 |---|---|
 | `make tech` | technology set-up, production cell lists and wire table in `build/tech` |
 | `make synth` | both levels' netlists and cell counts |
-| `make place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `gds-LEVEL` | a level to that stage, with a database after each; `route-LEVEL` includes antenna repair and a diode ECO on the routed database (`5_3_eco.odb`) for every gate within `ANTENNA_MARGIN` percent (5) of an antenna limit; at the top a second slew and load repair on the finished global route (`5_1_repair.odb`), which also gives far clock sinks a leaf buffer, comes before detailed routing |
+| `make place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `gds-LEVEL` | a level to that stage, with a database after each; `route-LEVEL` includes antenna repair and a diode ECO on the routed database (`5_3_eco.odb`) for every gate within `ANTENNA_MARGIN` percent (5) of an antenna limit; at the top a second slew and load repair on the finished global route (`5_1_repair.odb`), which also gives far clock sinks a leaf buffer, comes before detailed routing, and `gds-ic_top` adds a buffer beside each driver whose net the extracted routed top finds over a slew or load limit with 5% margin (`5_4_drv.odb`) |
 | `make antenna-strict-LEVEL` | a probe: the kit's antenna deck with a diode credited only on the layers already joined to the gate, on a level's GDS (20 to 30 minutes at the top, not part of `make signoff`) |
 | `make views-ic_regen`, `make views-ic_top` | a level's LEF with each pin's antenna areas, Liberty (one corner a session), netlist, SPEF and SDC; the top is built on the partition's |
 | `make handoff` | both levels' GDS, LEF, Liberty and SPEF at three corners, netlist (copied unchanged from the views), and `func` and `shift` SDC written out in plain commands, in `build/handoff` with their SHA-256 sums |
