@@ -115,6 +115,9 @@ buffer limit changed (a setting that its repairs never reach). Its final DEF,
 netlist, LEF, Liberty and extracted records came out byte for byte equal, so
 the stamps of that build stand in the working folder.
 
+``make ci`` on a fresh clone of 5f84597 with an empty ``HOME`` passed 12 of 12
+steps in 14 minutes.
+
 Not run
 -------
 
