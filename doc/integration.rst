@@ -456,8 +456,11 @@ stricter reading of the same deck credits a diode only on the layers already
 joined to the gate, as the wafer sees the net while each metal is etched. This
 reading is a project probe and not part of ``make signoff``. You can run it on
 a level's GDS with ``make antenna-strict-LEVEL`` (20 to 30 minutes at the top,
-partitions included). It was not run on layout 7. On release-6's top
-(strict-top-7) it marks six hold
+partitions included). On layout 7's top (strict-top-8) it marks 12 gates at
+cumulative ratios of 209 to 310 against 200: the hold cell ``hold9938`` on
+``strm_samples[92]`` (302), and 11 gates inside the four partition copies
+behind their pins (209 to 310), whose wire on the top's side joins them before
+any diode does. On release-6's top (strict-top-7) it marked six hold
 cells on the partitions' stream outputs, such as ``hold6978/A`` on
 ``strm_samples[72]``, at cumulative ratios of 234 to 331 against 200, all at
 the top. On release-5's layouts it marked five gates over the limit:

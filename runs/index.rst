@@ -1020,6 +1020,13 @@ Sign-off
      -
      - six hold cells on ``strm_samples`` outputs of the partitions, cumulative ratios 234 to 331
      - `Release 1.0 <release_6.rst>`_
+   * - strict-top-8
+     - ``ic_top``, route-top-11, stricter antenna reading, a probe outside ``make signoff``
+     - FAIL
+     -
+     -
+     - 12 gates, cumulative ratios 209 to 310: ``hold9938`` on ``strm_samples[92]`` and 11 gates inside the partition copies behind their pins
+     - `Layout 7 <release_7.rst>`_
    * - signoff-regen-13
      - ``ic_regen``, route-9, ``--record`` (a first run without the shift-mode reset entry failed crossings)
      - PASS

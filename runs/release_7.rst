@@ -123,5 +123,23 @@ Not run
 
 ``make signoff`` was not run as one pass on a fresh clone for this layout. The
 two sign-off runs with ``--record`` and the project's checks above were run
-one by one on the working build. The stricter antenna probe and the kit's extra
-DRC rules were not run on this layout.
+one by one on the working build. The kit's extra DRC rules were not run on
+this layout.
+
+The stricter antenna probe on the top's GDS (strict-top-8) marks 12 gates
+against the limit of 200:
+
+.. code-block:: text
+
+   antenna strict: 102 items on 24 gate shapes
+     gate shape at (2378.13, 896.66) um, cumulative ratio 310    inside u_regen3
+     gate shape at (2197.58, 1280.41) um, cumulative ratio 302   hold9938 on strm_samples[92]
+     gate shape at (2376.21, 924.88) um, cumulative ratio 241    inside u_regen3
+     gate shape at (2405.49, 1304.69) um, cumulative ratio 239   inside u_regen1
+     gate shape at (2140.46, 1299.10) um, cumulative ratio 236   inside u_regen0
+     gate shape at (1194.23, 782.81) um, cumulative ratio 227    inside u_regen2
+     ...                                                          six more from 223 to 209
+
+Release-6's top had six hold cells on ``strm_samples`` from 234 to 331. The
+gates inside the partitions sit behind partition pins whose wire on the top's
+side joins them before a diode does. Sign-off's antenna check passes.

@@ -63,11 +63,12 @@ all met. Both misses stand in `signoff/pending` with their figures.
 
 The stricter reading of the kit's antenna deck, which credits a diode only
 where it already joins the gate, is a probe of the project's own outside
-`make signoff`. It marked six gates of release-6's top (cumulative ratios 234
-to 331 against 200, run strict-top-7): hold cells on the partitions' stream
-outputs, whose partition-side wire the top cannot see. The integration notes
-list them as a known weakness. It was not run on layout 7. Figures come from
-the runs named, listed in `runs/index.rst` with a record of each.
+`make signoff`. On layout 7's top (run strict-top-8) it marks 12 gates at
+cumulative ratios of 209 to 310 against 200: one hold cell on a partition's
+stream output and 11 gates inside the partition copies behind their pins,
+which the top's wire joins before any diode does. Release-6's top had six
+(strict-top-7). The integration notes list them as a known weakness. Figures
+come from the runs named, listed in `runs/index.rst` with a record of each.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
