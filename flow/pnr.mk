@@ -233,7 +233,8 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.stamp
 
 # Global route with antenna repair, then detailed route
 $(BUILD)/%/5_1_grt.stamp: $(BUILD)/%/4_cts.odb FORCE
-	+@$(STAMP) $@ --files $(BUILD)/$*/4_cts.odb $(LOAD_FILES) $(PNR_FLOW)/route/global_route.tcl $(PNR_FLOW)/route/reserve.tcl $(PNR_FLOW)/report/record.tcl \
+	+@$(STAMP) $@ --files $(BUILD)/$*/4_cts.odb $(LOAD_FILES) $(PNR_FLOW)/route/global_route.tcl $(PNR_FLOW)/route/reserve.tcl $(PNR_FLOW)/route/pin_diodes.tcl \
+	  $(PNR_FLOW)/report/record.tcl \
 	  --settings $(call stage_settings,$(LOAD_SETTINGS) $(GRT_SETTINGS))
 
 $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/5_1_grt.stamp
@@ -262,18 +263,33 @@ antenna_margin = INPUT=$(1) REPORT=$(dir $(1))reports/$(2)_antennas_all.rpt \
   $(PNR_RUN) -log $(dir $(1))logs/$(2)_antennas_all.log $(PNR_FLOW)/route/antenna_report.tcl && \
   python3 $(PNR_FLOW)/route/antenna_margin.py $(dir $(1))reports/$(2)_antennas_all.rpt \
     --margin $(ANTENNA_MARGIN) --targets $(3) 2>&1 | tee $(dir $(1))logs/$(2)_margin.log
-ECO_FILES = $(PNR_FLOW)/route/antenna_eco.tcl $(PNR_FLOW)/route/reserve.tcl $(PNR_FLOW)/route/antenna_report.tcl $(PNR_FLOW)/route/antenna_margin.py
+ECO_FILES = $(PNR_FLOW)/route/antenna_eco.tcl $(PNR_FLOW)/route/reserve.tcl $(PNR_FLOW)/route/antenna_report.tcl \
+  $(PNR_FLOW)/route/antenna_margin.py $(PNR_FLOW)/route/pin_joins.py
+
+# Late joins at hidden gates
+#
+# Global route puts a diode beside each pin of a hidden gate
+# (flow/route/pin_diodes.tcl), but the router may join it to the pin's wire
+# only on a high layer. flow/route/pin_joins.py follows each such pin's wire
+# and estimates the cumulative ratio below the layer where a diffusion first
+# joins it, and the ECO gives a diode of its own to each pin over PIN_JOIN_TARGET
+# percent of the limit. The same walk after the stage shows what is left.
+PIN_JOIN_TARGET ?= 60
+pin_joins = $(PNR_PYTHON) $(PNR_FLOW)/route/pin_joins.py $(1) $(dir $(1))reports/$(2)_joins.tsv \
+  --target $(PIN_JOIN_TARGET) --targets $(3) --lef $(EXTRA_LEFS) 2>&1 | tee $(dir $(1))logs/$(2)_joins.log
 
 $(BUILD)/%/5_3_eco.stamp: $(BUILD)/%/5_2_route.odb FORCE
 	+@$(STAMP) $@ --files $(BUILD)/$*/5_2_route.odb $(LOAD_FILES) $(ECO_FILES) \
-	  --settings $(call stage_settings,$(LOAD_SETTINGS) $(ROUTE_SETTINGS) NUM_THREADS ANTENNA_MARGIN)
+	  --settings $(call stage_settings,$(LOAD_SETTINGS) $(ROUTE_SETTINGS) NUM_THREADS ANTENNA_MARGIN PIN_JOIN_TARGET)
 
 $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_3_eco.stamp
 	mkdir -p $(@D)/logs $(@D)/reports
 	$(call antenna_margin,$(@D)/5_2_route.odb,5_2,$(@D)/reports/5_3_margin_targets.txt)
-	INPUT=$(@D)/5_2_route.odb OUTPUT=$@ ECO_TARGETS=$(@D)/reports/5_3_margin_targets.txt \
+	$(call pin_joins,$(@D)/5_2_route.odb,5_2,$(@D)/reports/5_3_join_targets.txt)
+	INPUT=$(@D)/5_2_route.odb OUTPUT=$@ ECO_TARGETS="$(@D)/reports/5_3_margin_targets.txt $(@D)/reports/5_3_join_targets.txt" \
 	  $(PNR_RUN) -log $(@D)/logs/5_3_eco.log $(PNR_FLOW)/route/antenna_eco.tcl
 	$(call antenna_margin,$@,5_3,$(@D)/reports/5_3_margin_left.txt)
+	$(call pin_joins,$@,5_3,$(@D)/reports/5_3_join_left.txt)
 
 # Late repair at the top
 #
@@ -286,7 +302,8 @@ TOP_LOAD_FILES = $(PNR_FLOW)/floorplan/load.tcl $(TECH)/tech.tcl $(TECH)/rc.tcl 
 REPAIR_SETTINGS := GRT_SLEW_MARGIN GRT_CAP_MARGIN CLOCK_LEAF_REACH
 
 $(TOP)/5_1_repair.stamp: $(TOP)/5_1_grt.odb FORCE
-	+@$(STAMP) $@ --files $(TOP)/5_1_grt.odb $(TOP_LOAD_FILES) $(PNR_FLOW)/route/late_repair.tcl $(PNR_FLOW)/route/reserve.tcl $(PNR_FLOW)/report/record.tcl \
+	+@$(STAMP) $@ --files $(TOP)/5_1_grt.odb $(TOP_LOAD_FILES) $(PNR_FLOW)/route/late_repair.tcl $(PNR_FLOW)/route/reserve.tcl $(PNR_FLOW)/route/pin_diodes.tcl \
+	  $(PNR_FLOW)/report/record.tcl \
 	  --settings $(call stage_settings,$(LOAD_SETTINGS) $(ROUTE_SETTINGS) $(REPAIR_SETTINGS))
 
 $(TOP)/5_1_repair.odb: $(TOP)/5_1_repair.stamp
@@ -312,11 +329,11 @@ $(TOP)/5_2_route.odb: $(TOP)/5_2_route.stamp
 # session that had extracted and repaired with repair_design.
 export DRV_ECO_MARGIN = 5
 export DRV_ECO_BUFFER = sg13g2_buf_4
-DRV_ECO_SETTINGS := DRV_ECO_MARGIN DRV_ECO_BUFFER RC_SCALE_SLOW
+DRV_ECO_SETTINGS := DRV_ECO_MARGIN DRV_ECO_BUFFER RC_SCALE_SLOW PIN_JOIN_TARGET
 
 $(TOP)/5_4_drv.stamp: $(TOP)/5_3_eco.odb FORCE
 	+@$(STAMP) $@ --files $(TOP)/5_3_eco.odb $(TOP_LOAD_FILES) $(PNR_FLOW)/route/drv_targets.tcl $(PNR_FLOW)/route/drv_eco.tcl \
-	  $(PNR_FLOW)/route/reserve.tcl $(RCX_RULES) \
+	  $(PNR_FLOW)/route/reserve.tcl $(PNR_FLOW)/route/pin_diodes.tcl $(PNR_FLOW)/route/pin_joins.py $(RCX_RULES) \
 	  --settings $(call stage_settings,$(LOAD_SETTINGS) $(ROUTE_SETTINGS) $(DRV_ECO_SETTINGS) NUM_THREADS)
 
 $(TOP)/5_4_drv.odb: $(TOP)/5_4_drv.stamp
@@ -325,6 +342,7 @@ $(TOP)/5_4_drv.odb: $(TOP)/5_4_drv.stamp
 	  $(PNR_RUN) -log $(@D)/logs/5_4_targets.log $(PNR_FLOW)/route/drv_targets.tcl
 	INPUT=$(@D)/5_3_eco.odb OUTPUT=$@ TARGETS=$(@D)/reports/5_4_drv_targets.txt \
 	  $(PNR_RUN) -log $(@D)/logs/5_4_drv.log $(PNR_FLOW)/route/drv_eco.tcl
+	$(call pin_joins,$@,5_4,$(@D)/reports/5_4_join_left.txt)
 
 $(TOP)/final.stamp: $(TOP)/5_4_drv.odb FORCE
 	+@$(STAMP) $@ --files $(TOP)/5_4_drv.odb $(TOP_LOAD_FILES) $(EXTRA_GDS) $(PNR_FLOW)/final/final.tcl $(PNR_FLOW)/report/record.tcl \

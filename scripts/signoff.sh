@@ -47,6 +47,11 @@ step latency bash scripts/latency.sh
 step repeaters-regen openroad -python -exit scripts/repeater_distance.py build/ic_regen/final.odb
 step repeaters-top openroad -python -exit scripts/repeater_distance.py build/ic_top/final.odb
 
+# Read each level's GDS with the stricter antenna deck, partitions and SRAMs
+# included, which sign-off's check does not see into
+step antenna-strict-regen make antenna-strict-ic_regen
+step antenna-strict-top make antenna-strict-ic_top
+
 # Hold the placed designs to the floorplan targets
 step floorplan-regen make check-floorplan-ic_regen
 step floorplan-top make check-floorplan-ic_top

@@ -75,6 +75,15 @@ foreach name $nets {
   puts "drv_eco: [[$driver getInst] getName] on $name buffered by [$buffer getName]"
   incr count
 }
+
+# Diodes for hidden gates on the changed nets (flow/route/pin_diodes.tcl)
+source [file join [file dirname [info script]] pin_diodes.tcl]
+protect_pins $block
+foreach net $::pin_diode_nets {
+  if {[lsearch -exact $freed $net] < 0} {
+    lappend freed $net
+  }
+}
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED

@@ -13,50 +13,16 @@ proc elapsed { step } {
   puts [format "time: %s at %d s" $step [expr {[clock seconds] - $::start}]]
 }
 
-# Protect the partitions' pins
+# Protect the hidden gates
 #
-# The partition's abstract carries each pin's gate and diffusion areas, but the
-# router may join a pin's wire to a driver or diode only on a high layer, which
-# leaves the gate behind the pin on a long low-layer wire while it is etched. A
-# diode goes beside each partition input and beside each gate that a partition
-# drives.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
-proc add_diode { net x y } {
-  set name "partition_diode_$::diodes"
-  set diode [odb::dbInst_create [ord::get_db_block] $::diode_master $name]
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect $net
-  incr ::diodes
-}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] || [string match RM_IHPSG13_* [$master getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      add_diode $net $x $y
-    } else {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-          lassign [$load getAvgXY] found x y
-          add_diode $net $x $y
-        }
-      }
-    }
-  }
-}
-if {$diodes > 0} {
-  detailed_placement
+# A diode goes beside each input of an SRAM or a partition and beside each gate
+# that a partition drives (flow/route/pin_diodes.tcl). Global routing takes them
+# in from the start, and each round of repair below adds a diode to any such
+# pin that a new buffer leaves without one.
+source [file join [file dirname [info script]] pin_diodes.tcl]
+if {[protect_pins $block] > 0} {
+  detailed_placement -max_displacement {2500 1000}
   global_connect
-  puts "grt: $diodes diodes at partition pins"
 }
 
 # Reserve routing resources
@@ -84,6 +50,7 @@ set_dont_use [get_lib_cells $hold_cells]
 #
 # Repair lays buffers along a net's Steiner tree, which at the top can run over
 # a partition, where the nearest row is up to 960 um away.
+protect_pins $block
 detailed_placement -max_displacement {2500 1000}
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 elapsed repair_timing
@@ -108,6 +75,7 @@ unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin 0.0 \
   -max_buffer_percent 50
 set_dont_use [get_lib_cells $hold_cells]
+protect_pins $block
 detailed_placement -max_displacement {2500 1000}
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_hold.rpt
 global_connect

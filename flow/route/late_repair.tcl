@@ -113,6 +113,10 @@ foreach inst [$block getInsts] {
 puts "late repair: $leaves far sink groups buffered"
 
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
+
+# Diodes for hidden gates on the new buffers' nets (flow/route/pin_diodes.tcl)
+source [file join [file dirname [info script]] pin_diodes.tcl]
+protect_pins $block
 detailed_placement -max_displacement {2500 1000}
 global_route -end_incremental -congestion_report_file $reports/5_1_repair_congestion.rpt
 elapsed repair_design
