@@ -12,17 +12,21 @@
 # * the level's own metal below the join, each layer counted from the part that
 #   reaches the pin through that layer or those below, as the kit's deck counts
 #   it while that layer is etched;
-# * the hidden metal in the pin's LEF, counted whole: a partition pin's metal
-#   area on each layer (from flow/views/lef_antenna.py) and an SRAM pin's
-#   largest cumulative area ratio;
+# * the hidden metal in the pin's LEF: an SRAM pin's largest cumulative area
+#   ratio, counted whole, and a partition pin's metal area on each layer from
+#   the pin's own layer up (from flow/views/lef_antenna.py). The partition's
+#   metal below the pin's layer joins its gates as it does in the partition's
+#   own GDS, which the stricter reading of that GDS judges;
 # * over the gate area in the pin's LEF.
 #
 # A partition output joins its driver on the highest layer of its own wire, a
 # standard cell's output and a diode on the layer where the walk reaches their
 # pin. Pins whose estimate exceeds --target percent of the limit and that have
 # metal of the level's own below the join are written to --targets, for the
-# diode ECO (flow/route/antenna_eco.tcl). A pin that can't be judged (no wire,
-# no pin shape under the wire, no gate area) stops the script with exit code 1.
+# diode ECO (flow/route/antenna_eco.tcl). A partition input without gate area
+# in the partition's LEF leads to no gate and is listed as such. A pin that
+# can't be judged otherwise (no wire, no pin shape under the wire, no gate
+# area, no LEF for a partition) stops the script with exit code 1.
 
 import argparse
 import collections
@@ -234,6 +238,11 @@ for iterm, kind in protected_pins():
     except LookupError as error:
         print(f"pin joins: FAIL, {error}")
         sys.exit(1)
+    if gate <= 0 and kind == "partition input":
+        # The partition's LEF gives gate area to every pin whose net reaches a
+        # gate inside, so this pin leads to none
+        rows.append((kind, pin_name, net.getName(), "no gate", 0.0, 0.0))
+        continue
     if gate <= 0:
         print(f"pin joins: {pin_name} has no gate area in its LEF")
         failed += 1
@@ -244,6 +253,13 @@ for iterm, kind in protected_pins():
         print(f"pin joins: no wire found on the shapes of {pin_name} ({net.getName()})")
         failed += 1
         continue
+    # A partition's wire below its pin's layer joins the gate as it does in the
+    # partition's own GDS, which the partition's own reading judges; the top's
+    # wire reaches it only from the pin's layer up
+    pin_level = min(levels[node[2]] for node in start)
+    for level in list(hidden):
+        if level < pin_level:
+            del hidden[level]
 
     # Each diffusion on the net and the lowest level at which it can join
     diffusions = []
@@ -256,8 +272,8 @@ for iterm, kind in protected_pins():
         elif other.isOutputSignal() and master.isBlock():
             own = [levels[layer] for layer in partial.get(master.getName(), {}).get(other.getMTerm().getName(), {})]
             nodes = pin_nodes(other, links, segments)
-            pin_level = max((levels[node[2]] for node in nodes), default=1)
-            diffusions.append((nodes, max(own + [pin_level])))
+            other_level = max((levels[node[2]] for node in nodes), default=1)
+            diffusions.append((nodes, max(own + [other_level])))
 
     join = None
     cumulative = car
