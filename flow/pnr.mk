@@ -327,21 +327,31 @@ $(TOP)/5_2_route.odb: $(TOP)/5_2_route.stamp
 # their drivers and routes the changed nets. The extraction runs in a session of
 # its own: the detailed router stopped on non-orthogonal wires (DRT-1010) in a
 # session that had extracted and repaired with repair_design.
+#
+# The stage then gives a second diode ECO round to the hidden-gate pins that
+# the walk still finds over PIN_JOIN_TARGET percent (flow/route/pin_joins.py).
+# After the first round on layout 8's top, three gates behind u_regen3's
+# inputs, whose diodes the router had joined on Metal5, read 204 to 221 in the
+# stricter reading.
 export DRV_ECO_MARGIN = 5
 export DRV_ECO_BUFFER = sg13g2_buf_4
 DRV_ECO_SETTINGS := DRV_ECO_MARGIN DRV_ECO_BUFFER RC_SCALE_SLOW PIN_JOIN_TARGET
 
 $(TOP)/5_4_drv.stamp: $(TOP)/5_3_eco.odb FORCE
 	+@$(STAMP) $@ --files $(TOP)/5_3_eco.odb $(TOP_LOAD_FILES) $(PNR_FLOW)/route/drv_targets.tcl $(PNR_FLOW)/route/drv_eco.tcl \
-	  $(PNR_FLOW)/route/reserve.tcl $(PNR_FLOW)/route/pin_diodes.tcl $(PNR_FLOW)/route/pin_joins.py $(RCX_RULES) \
+	  $(PNR_FLOW)/route/reserve.tcl $(PNR_FLOW)/route/pin_diodes.tcl $(PNR_FLOW)/route/pin_joins.py \
+	  $(PNR_FLOW)/route/antenna_eco.tcl $(RCX_RULES) \
 	  --settings $(call stage_settings,$(LOAD_SETTINGS) $(ROUTE_SETTINGS) $(DRV_ECO_SETTINGS) NUM_THREADS)
 
 $(TOP)/5_4_drv.odb: $(TOP)/5_4_drv.stamp
 	mkdir -p $(@D)/logs $(@D)/reports
 	CORNERS=slow INPUT=$(@D)/5_3_eco.odb TARGETS=$(@D)/reports/5_4_drv_targets.txt RCX_RULES=$(RCX_RULES) \
 	  $(PNR_RUN) -log $(@D)/logs/5_4_targets.log $(PNR_FLOW)/route/drv_targets.tcl
-	INPUT=$(@D)/5_3_eco.odb OUTPUT=$@ TARGETS=$(@D)/reports/5_4_drv_targets.txt \
+	INPUT=$(@D)/5_3_eco.odb OUTPUT=$(@D)/5_4_buffered.odb TARGETS=$(@D)/reports/5_4_drv_targets.txt \
 	  $(PNR_RUN) -log $(@D)/logs/5_4_drv.log $(PNR_FLOW)/route/drv_eco.tcl
+	$(call pin_joins,$(@D)/5_4_buffered.odb,5_4_buffered,$(@D)/reports/5_4_join_targets.txt)
+	INPUT=$(@D)/5_4_buffered.odb OUTPUT=$@ ECO_TARGETS=$(@D)/reports/5_4_join_targets.txt \
+	  $(PNR_RUN) -log $(@D)/logs/5_4_eco.log $(PNR_FLOW)/route/antenna_eco.tcl
 	$(call pin_joins,$@,5_4,$(@D)/reports/5_4_join_left.txt)
 
 $(TOP)/final.stamp: $(TOP)/5_4_drv.odb FORCE

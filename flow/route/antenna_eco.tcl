@@ -57,12 +57,17 @@ elapsed "global route opened"
 # Add a diode beside each pin and free its net
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set count 0
+set serial 0
 foreach target $targets {
   lassign $target name pin
   set iterm [[$block findInst $name] findITerm $pin]
   set net [$iterm getNet]
   lassign [$iterm getAvgXY] found x y
-  set diode [odb::dbInst_create $block $diode_master "pin_diode_$count"]
+  # A later round finds the names of the earlier rounds' diodes taken
+  while {[$block findInst "pin_diode_$serial"] ne "NULL"} {
+    incr serial
+  }
+  set diode [odb::dbInst_create $block $diode_master "pin_diode_$serial"]
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
   [$diode findITerm A] connect $net
