@@ -369,7 +369,7 @@ for the top). The two drops add, so their sum is the block's figure against
 the 3%. Your grid must therefore hold the TopMetal2 pins at the supply within a
 budget of its own.
 
-.. list-table:: Worst static IR drop of each rail (layout 7)
+.. list-table:: Worst static IR drop of each rail (layout 8)
    :header-rows: 1
 
    * - Rail
@@ -378,14 +378,14 @@ budget of its own.
      - Sum
      - Limit
    * - ``VDD``
-     - 0.071% (0.855 mV)
-     - 0.179% (2.15 mV)
-     - 0.250% (3.01 mV)
+     - 0.076% (0.907 mV)
+     - 0.213% (2.55 mV)
+     - 0.288% (3.46 mV)
      - 1.5% a level, 3% in all
    * - ``VSS``
-     - 0.079% (0.942 mV)
-     - 0.206% (2.47 mV)
-     - 0.285% (3.41 mV)
+     - 0.078% (0.931 mV)
+     - 0.188% (2.25 mV)
+     - 0.266% (3.18 mV)
      - 1.5% a level, 3% in all
 
 In release-6 the top's worst cells were clock buffers in the spine and the
@@ -445,74 +445,72 @@ and their wires.
 Known weaknesses
 ----------------
 
-Stricter antenna reading
-~~~~~~~~~~~~~~~~~~~~~~~~
+Antenna protection of hidden gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's antenna check passes at both levels of the layout delivered here
-(layout 7), and at the top it counts the gates
-behind the partition's inputs from the antenna areas in the partition's LEF.
-The kit's antenna deck credits a net with a diode that joins it on any layer. A
-stricter reading of the same deck credits a diode only on the layers already
-joined to the gate, as the wafer sees the net while each metal is etched. This
-reading is a project probe and not part of ``make signoff``. You can run it on
-a level's GDS with ``make antenna-strict-LEVEL`` (20 to 30 minutes at the top,
-partitions included). On layout 7's top (strict-top-8) it marks 12 gates at
-cumulative ratios of 209 to 310 against 200: the hold cell ``hold9938`` on
-``strm_samples[92]`` (302), and 11 gates inside the four partition copies
-behind their pins (209 to 310), whose wire on the top's side joins them before
-any diode does. On release-6's top (strict-top-7) it marked six hold
-cells on the partitions' stream outputs, such as ``hold6978/A`` on
-``strm_samples[72]``, at cumulative ratios of 234 to 331 against 200, all at
-the top. On release-5's layouts it marked five gates over the limit:
+(layout 8). At the top it counts the gates behind the partition's inputs from
+the antenna areas in the partition's LEF. The kit's antenna deck credits a net
+with a diode that joins it on any layer. A stricter reading of the same deck
+credits a diode or a driver only on the layers already joined to the gate, as
+the wafer sees the net while each metal is etched. It reads the metal and
+gates inside the SRAMs and the partition copies too, which neither level's own
+check sees. ``make signoff`` runs it on each level's GDS
+(``make antenna-strict-LEVEL``, 20 to 30 minutes at the top, partitions
+included). It fails on any gate at or over 200.
 
-.. list-table:: Stricter reading on release-5 (strict-top-5, strict-top-6, strict-regen-3)
-   :header-rows: 1
+On layout 8 it marks no gate at either level (strict-regen-4, strict-top-10).
+On layout 7 it marked two SRAM address inputs inside the partition's macros
+(228 and 224 at Metal3) and six gates at the top (222 to 316): one hold cell on
+a partition's stream output and five gates inside the partition copies behind
+their pins.
 
-   * - Gate
-     - Where
-     - Cumulative ratio
-   * - SRAM address input (``B_ADDR[2]`` to ``B_ADDR[7]``)
-     - inside the partition's queue macro, ``u_queue.u_macro``
-     - 245 at Metal3
-   * - SRAM address input (``B_ADDR[4]``, ``B_ADDR[5]``)
-     - inside the same macro
-     - 207 at Metal3
-   * - SRAM data input (``A_DIN[14]``, ``B_DIN[14]``)
-     - inside the top's alignment SRAM ``u_align_buf.u_align0.u_macro``
-     - 206 at Metal4
-   * - hold cell ``hold6282/A``
-     - top, on a partition's stream output (net ``strm_samples[42]``)
-     - 263 at Metal4
-   * - hold cell ``hold6514/A``
-     - top, on a partition's stream output (net ``strm_samples[100]``)
-     - 230 at Metal4
+Gates of three kinds lie where a level's own check sees only part of their
+metal:
 
-The SRAM gates are the macros' own input gates, about 50 um inside the macro,
-and the kit's LEF figures understate the metal that joins them there. The hold
-cells sit on partition outputs whose driver joins the pin through the
-partition's own wire, which the top's abstract does not show. Neither level's
-checker can see either case. The diagnosis is in the run record Antennas across
-the partition edge, section After the table gates.
+* an SRAM's input gates, inside the macro behind wire of its own that takes up
+  to 41% of the limit;
+* the gates inside a partition behind its inputs;
+* the top's gates on a partition output, whose driver joins the pin only
+  through the partition's own wire.
 
-Each level's diode ECO after detailed routing gives a diode of its own to every
-gate within 5% of an antenna limit, because OpenROAD's checker reads a
-cumulative ratio about 0.5% below the kit's deck. That is the ECO's only task.
-In layout 7 the partition's ECO gave diodes to 19 gates and the top's to 5, and
-neither left a gate above 95% of a limit. The top's global route also places a diode beside each partition
-input and beside each top gate that a partition output drives, but the router
-may join it to the pin's wire on any layer.
+Global route puts a diode beside each such pin, before routing and after each
+round of repair, so that a pin that repair moves onto a new net gets one of its
+own. The top's late repair and its slew and load stage do the same. A diode
+beside a pin protects the gate only from the layer on which the router joins
+it, so after detailed routing a walk along each such pin's wire
+(``flow/route/pin_joins.py``) finds the first layer that reaches a diffusion.
+It estimates the ratio left below that layer, and the diode ECO gives a new
+diode to each pin over 60% of the limit. The same ECO gives one to every gate
+within 5% of a limit in OpenROAD's checker, because that checker reads a
+cumulative ratio about 0.5% below the kit's deck. The walk's table after the
+stage is ``reports/5_3_joins.tsv`` in each level's build folder. At the top the
+slew and load stage gives a second round to the pins still over that target
+(``reports/5_4_joins.tsv``).
+
+What stays weak: the walk's estimate is a target list, not a check. It counts a
+partition's metal on and above the pin's layer whole and credits no diode
+inside the partition, and it leaves out the partition's metal below the pin's
+layer. After the first round on layout 8's top, the stricter reading found a
+gate at 221 behind one of two pins that the walk had read at 123.7 and 150.6,
+and after the second round it still
+reads 297.9 for one pin where the stricter reading finds no fault. The router
+still joins 66 of the top's 464 partition inputs to a diffusion only on
+Metal5. A new route can therefore move faults to other nets, and only the
+stricter reading of the GDS, which ``make signoff`` runs, shows whether one
+stands.
 
 Wire-load correlation
 ~~~~~~~~~~~~~~~~~~~~~
 
 The specification's first measured ask, wire capacitance of the placement and
 global-route estimates within 10% of OpenRCX for 90% of nets over 100 um, is
-missed at both levels after three attempts. On layout 7 the partition
-reaches 29.1% at placement and 46.2% at global route, and the top 21.2% and
-34.5%. Its worst-setup half is met only at the top's global route. Since each
-stage repairs to its margin, the worst slack at the partition's placement and
-global route and at the top's placement reads 0.708, 0.355 and 0.489 ns above
-the extracted worst, against 0.26 ns allowed. The best per-layer and via table fitted to
+missed at both levels after three attempts. On layout 8 the partition
+reaches 28.7% at placement and 46.1% at global route, and the top 19.6% and
+34.8%. Its worst-setup half is met only at the top's global route (0.243 ns).
+Since each stage repairs to its margin, the worst slack at the partition's
+placement and global route and at the top's placement reads 0.844, 0.532 and
+0.967 ns above the extracted worst, against 0.26 ns allowed. The best per-layer and via table fitted to
 release-1's routed wires reaches 52.7% and 42.0%, because on one layer the
 extracted capacitance per micron spreads by a factor of two with each net's
 neighbours. The details are in the run record Correlation to extraction. The
@@ -525,11 +523,11 @@ Stage margins
 The specification's second measured ask sets setup and hold margins at
 placement, after the clock tree and after global route from the measured slack
 drift. The margins are set from release-6's drift, and no endpoint that met its
-stage margin fails at the end. Four are not reached at their stage in layout 7:
-placement hold at both levels (placement times ideal clocks and leaves hold to
-the clock tree stage), the top's placement setup (+1.170 ns against 1.24 ns)
-and the top's clock-tree setup (+0.770 ns against 0.85 ns). The details are in
-the run record Stage margins from the release run's drift.
+stage margin fails at the end. Three are not reached at their stage in layout
+8: placement hold at both levels (placement times ideal clocks and leaves hold
+to the clock tree stage) and the top's placement setup (+1.170 ns against
+1.24 ns). The details are in the run record Stage margins from the release
+run's drift.
 
 Rebuilding the views
 --------------------

@@ -599,6 +599,60 @@ pattern rules. Sign-off's own figures are in the next table.
      - 0
      - 0 router markers; one net buffered by the slew and load stage
      - `Layout 7 <release_7.rst>`_
+   * - route-10
+     - ``ic_regen``, layout 8 (diodes beside the 1,155 driven SRAM inputs, the pin-join walk in the diode ECO)
+     - GDS
+     - +1.165 placed, +1.005 clock tree, +0.853 at global route; +0.321 extracted (slow)
+     - 0.0
+     - +0.075 clock tree, +0.115 at global route; +0.079 extracted (fast)
+     - 0
+     - 0 router markers; walk's worst estimate 140.3 of 200 after the ECO
+     - `Layout 8 <release_8.rst>`_
+   * - grt-top-7
+     - ``ic_top`` on route-10's views, global route with the channel region adjustment, with and without the new diodes
+     - global route, stopped
+     -
+     -
+     -
+     - 269 and 258
+     - Metal3 resource 17,276,994; GRT-0116
+     - `Layout 8 <release_8.rst>`_
+   * - grt-top-8
+     - as grt-top-7, without the channel region adjustment, with and without the new diodes
+     - global route
+     -
+     -
+     -
+     - 0 and 0
+     - Metal3 resource 310,935
+     - `Layout 8 <release_8.rst>`_
+   * - route-top-12
+     - ``ic_top`` on route-10's views, layout 8's flow with one diode ECO round
+     - GDS
+     - +1.170 placed, +0.851 clock tree, +0.446 at global route; +0.204 extracted (slow)
+     - 0.0
+     - +0.192 clock tree, +0.180 at global route
+     - 0
+     - 0 router markers; 68 pins for the walk's ECO, 26 over 60% after it
+     - `Layout 8 <release_8.rst>`_
+   * - route-top-13
+     - ``ic_top``, route-top-12 with a second diode ECO round in the slew and load stage
+     - GDS
+     - +0.203 extracted (slow)
+     - 0.0
+     - +0.114 extracted (fast)
+     - 0
+     - 0 router markers; 26 pins for the second round, 14 over 60% after it
+     - `Layout 8 <release_8.rst>`_
+   * - verify-regen-1
+     - ``ic_regen``, fresh clone of 9022e6d, 8 threads
+     - views
+     - as route-10 (final DEF, netlist, LEF and Liberty equal byte for byte)
+     - 0.0
+     - as route-10
+     - 0
+     -
+     - `Layout 8 <release_8.rst>`_
 
 Sign-off
 --------
@@ -1069,3 +1123,45 @@ Sign-off
      -
      - none; 30 and 31 checks passed, the record compared at both levels
      - `Layout 7 <release_7.rst>`_
+   * - strict-regen-4
+     - ``ic_regen``, route-10, stricter antenna reading
+     - PASS
+     -
+     -
+     - none
+     - `Layout 8 <release_8.rst>`_
+   * - signoff-regen-14
+     - ``ic_regen``, route-10, ``--record``
+     - PASS
+     - +0.461
+     - +0.108
+     - none
+     - `Layout 8 <release_8.rst>`_
+   * - signoff-top-16
+     - ``ic_top``, route-top-12, ``--record``
+     - PASS
+     - +0.402
+     - +0.153
+     - none
+     - `Layout 8 <release_8.rst>`_
+   * - strict-top-9
+     - ``ic_top``, route-top-12, stricter antenna reading
+     - FAIL
+     -
+     -
+     - 3 gates behind ``u_regen3``'s inputs ``job_data[26]`` (or ``[19]``), ``[45]`` and ``[55]``: cumulative ratios 221, 204 and 207 at Metal4
+     - `Layout 8 <release_8.rst>`_
+   * - signoff-top-17
+     - ``ic_top``, route-top-13, ``--record``
+     - PASS
+     - +0.401
+     - +0.157
+     - none
+     - `Layout 8 <release_8.rst>`_
+   * - strict-top-10
+     - ``ic_top``, route-top-13, stricter antenna reading
+     - PASS
+     -
+     -
+     - none
+     - `Layout 8 <release_8.rst>`_

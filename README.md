@@ -14,7 +14,7 @@ ring on its own 28.8 MHz clock reaches the top and each partition.
 
 ![Routed top](runs/ic_top_layout.png)
 
-*`ic_top` from its GDS in layout 7 (route-top-11): the four partitions in the corners (soft
+*`ic_top` from its GDS in layout 8 (route-top-13): the four partitions in the corners (soft
 banks and queues in yellow), the scheduler and top datapath in the spine
 between them, the two alignment SRAMs at the east end of the spine, and the
 40 um channel down the middle that carries the decoder and estimate links from
@@ -22,77 +22,81 @@ the north edge. The partition alone is in `runs/ic_regen_layout.png`.*
 
 ## Status
 
-The current layout of both levels is layout 7 (runs route-9 and route-top-11,
-record `runs/release_7.rst`). It carries the scheduler's stale-bit mend, times
-`scan_en` as an input in mode `shift`, opens every incremental route with
-global route's reserves, and repairs each stage to margins set from release-6's
-measured slack drift. Sign-off gives SIGNOFF PASS at both levels with
-`--record` (signoff-regen-13, signoff-top-15), and the release bars pass at
-both levels (release-bars-5). The scan shift through every chain, flat timing
-across the hierarchy in both modes at both corners, the four-state check, the
-fixed latencies, the repeater distances and the floorplan checks pass. The
-hand-off views of both levels are built by `make handoff`, and the partition's
-LEF and Liberty in the hand-off are the ones the top was built on, byte for
-byte. These steps were run one by one on the working build. `make signoff`
-has not been run as one pass on a fresh clone of this layout.
+The current layout of both levels is layout 8 (runs route-10 and
+route-top-13, record `runs/release_8.rst`). It is layout 7's design with a diode
+beside every pin of a hidden gate: each input of an SRAM or a partition, and
+each top gate that a partition output drives. Global route places them before
+routing and again after each round of repair. After detailed routing, a walk
+along each such pin's wire finds the layer on which a diffusion first joins it,
+and the diode ECO gives a new diode to each pin whose estimated ratio below
+that layer is over 60% of the limit. The top's channels no longer get a
+routing region adjustment, which had corrupted global routing's Metal3
+capacity. Sign-off gives SIGNOFF PASS at both levels with `--record`
+(signoff-regen-14, signoff-top-17). The stricter reading of the kit's
+antenna deck, which credits a diode or a driver only on the layers already
+joined to the gate and reads the metal inside the SRAMs and partitions, marks
+no gate on either level's GDS (strict-regen-4, strict-top-10); layout 7 had
+two gates over the limit in the partition and six at the top. `make signoff`
+now runs it at both levels.
+
+The scan shift through every chain, flat timing across the hierarchy, the
+four-state check and the release bars were last run on layout 7 (scan-10,
+flat-10, release-bars-5), not on layout 8. The repeater distances pass on
+layout 8. The fixed latencies are measured on the RTL, which is
+unchanged. The kit's extra DRC rules were last run on release-6's layouts.
+`make signoff` has not been run as one pass on a fresh clone of layout 8.
 
 Release 1.0 is commit c4d14b6, run `release-6` (`runs/release_6.rst`), from
 one `make signoff` on a fresh clone. Its layouts are those of the flow before
 the changes above.
 
 The design is not signed off as a whole, because the measured asks are not
-all met. Both misses stand in `signoff/pending` with their figures.
+all met. The misses stand in `signoff/pending` with their figures.
 
 * Measured ask 1. The wire capacitance of the estimates is within 10% of
-  OpenRCX for 29.1% (placement) and 46.2% (global route) of the partition's
-  nets over 100 um and 21.2% and 34.5% of the top's, against 90%, and no
+  OpenRCX for 28.7% (placement) and 46.1% (global route) of the partition's
+  nets over 100 um and 19.6% and 34.8% of the top's, against 90%, and no
   per-layer table can meet it, because the capacitance per micron on one layer
   spreads by a factor of two with each net's neighbours (`runs/correlation.rst`).
-  The worst setup at a stage is within 0.26 ns of the extracted only at the
-  top's global route (+0.056 ns). Since each stage repairs to its margin, the
-  stage's worst now lies on paths that keep their slack, while the extracted
-  worst lies on paths that lose slack later: +0.708 ns and +0.355 ns at the
-  partition's placement and global route, +0.489 ns at the top's placement.
+  The worst setup at a stage is within 0.26 ns of the extracted only at
+  the top's global route (+0.243 ns). Since each stage repairs to its margin, the stage's
+  worst lies on paths that keep their slack, while the extracted worst lies on
+  paths that lose slack later: +0.844 ns and +0.532 ns at the partition's
+  placement and global route, +0.967 ns at the top's placement.
 * Measured ask 2. The margins are set from the drift of release-6 (run
   drift-1, `runs/stage_margins.rst`), and no endpoint that met its stage
-  margin fails at the end. Four margins are not reached at their stage:
+  margin fails at the end. Three margins are not reached at their stage:
   placement hold at both levels (placement times ideal clocks and leaves hold
-  to the clock tree stage), the top's placement setup (+1.170 ns against
-  1.24 ns) and the top's clock-tree setup (+0.770 ns against 0.85 ns, an
-  alignment SRAM's read data).
+  to the clock tree stage) and the top's placement setup (+1.170 ns against
+  1.24 ns).
 
-The stricter reading of the kit's antenna deck, which credits a diode only
-where it already joins the gate, is a probe of the project's own outside
-`make signoff`. On layout 7's top (run strict-top-8) it marks 12 gates at
-cumulative ratios of 209 to 310 against 200: one hold cell on a partition's
-stream output and 11 gates inside the partition copies behind their pins,
-which the top's wire joins before any diode does. Release-6's top had six
-(strict-top-7). The integration notes list them as a known weakness. Figures
-come from the runs named, listed in `runs/index.rst` with a record of each.
+Figures come from the runs named, listed in `runs/index.rst` with a record of
+each.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| core clock 115.2 MHz (8.680 ns), slow corner, 5% OCV, 260 ps setup, 50 ps hold | sign-off setup +0.598 ns, hold +0.118 ns (`ic_regen`); setup +0.671 ns, hold +0.126 ns (`ic_top`); flat across the hierarchy setup +0.457 ns, hold +0.084 ns (with the kit's cell Liberty, which reads hold about 35 ps worse than sign-off's; see `runs/flat_hold.rst`) | signoff-regen-13, signoff-top-15, flat-10 |
+| core clock 115.2 MHz (8.680 ns), slow corner, 5% OCV, 260 ps setup, 50 ps hold | sign-off setup +0.461 ns, hold +0.108 ns (`ic_regen`); setup +0.401 ns, hold +0.157 ns (`ic_top`); flat across the hierarchy on layout 7 setup +0.457 ns, hold +0.084 ns (with the kit's cell Liberty, which reads hold about 35 ps worse than sign-off's; see `runs/flat_hold.rst`), not run on layout 8 | signoff-regen-14, signoff-top-17, flat-10 |
 | `scan_en` timed in mode `shift` | sign-off setup +13.264 ns, hold +0.441 ns (`ic_regen`); setup +7.401 ns, hold +0.376 ns (`ic_top`) | signoff-regen-13, signoff-top-15 |
-| `combine_cycles` at most 2.0 | 1.987 | signoff-regen-13 |
-| partition about 18,000 cells, `SLOTS` 20 to 30 | 33,718 logic cells at `SLOTS` = 20, 87% over (30,177 before the table gates), see `runs/slots.rst` and `runs/bench_gating.rst` | signoff-regen-13 |
-| top's own logic about 14,000 cells | 13,570 logic cells | signoff-top-15 |
+| `combine_cycles` at most 2.0 | 1.987 | signoff-regen-14 |
+| partition about 18,000 cells, `SLOTS` 20 to 30 | 33,718 logic cells at `SLOTS` = 20, 87% over (30,177 before the table gates), see `runs/slots.rst` and `runs/bench_gating.rst` | signoff-regen-14 |
+| top's own logic about 14,000 cells | 13,570 logic cells | signoff-top-17 |
 | partition utilization 52% | 52.9% placed (781,440 um2 of cells over the core less the macros), 61.1% with the clock tree, hold cells and diodes | route-9 |
 | partition die at most 2,120,000 um2 | 2,213.3 x 945.0 um, 2,091,550 um2 (release-5: 2,299.2 x 979.0 um) | route-9 |
 | top die at most 10,220,000 um2, 2:1 outline, link pins north, antenna west, residual east, ring and scan south | 4,486.6 x 2,241.5 um, 10,056,804 um2 (release-5: 4,658.4 x 2,328.5 um), pins as asked | route-top-11 |
 | plain channels at most 40 um | 39.8 um | route-top-11 |
 | partition output to filter input, SRAM read to residual pins, at most 5 cycles each | 3 cycles each, measured in every bench run on the RTL by `scripts/latency.sh` | layout 7 |
-| static IR drop at most 1.5% a level, 3% in all | `ic_regen` VDD 0.071%, VSS 0.079%; `ic_top` VDD 0.179%, VSS 0.206%; the worse rail of each level together 0.285% of the 3% | signoff-regen-13, signoff-top-15 |
-| wire capacitance within 10% of OpenRCX for 90% of nets over 100 um | `ic_regen` 29.1% (placement), 46.2% (global route); `ic_top` 21.2% and 34.5%; the best per-layer table on release-1's routed wires reaches 52.7% and 42.0%; not met | layout 7 |
-| worst setup at placement and global route within 3% of the period (0.26 ns) of the extracted | met at the top's global route (+0.056 ns); not met at the partition's placement and global route (+0.708 and +0.355 ns) and the top's placement (+0.489 ns) | layout 7 |
-| setup and hold margins at placement, clock tree and global route set from the measured drift | set from release-6's drift (drift-1); reached at every stage except placement hold at both levels (-0.637 and -0.524 ns against 0.18 and 1.13 ns), the top's placement setup (+1.170 against 1.24 ns) and clock-tree setup (+0.770 against 0.85 ns); not met | layout 7 |
-| no endpoint that met its stage margin fails at the end | met at every stage of both levels | layout 7 |
-| testbench runs under 40 s together | 27.8 s (`ic_regen`) and 23.8 s (`ic_top`) of simulation in the sign-off runs; met | signoff-regen-13, signoff-top-15 |
-| mutants: 26 of 30, 14 of 20 in control logic | `ic_top` 28 of 30 and 19 of 20; `ic_regen` 26 of 30 and 19 of 20 | signoff-regen-13, signoff-top-15 |
-| coverage 90% of lines and branches | `ic_top` 99.49% and 99.23%, `ic_regen` 99.28% and 98.80% | signoff-regen-13, signoff-top-15 |
-| SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, and the release bars pass | signoff-regen-13, signoff-top-15, release-bars-5 |
-| antennas, sign-off's check | passes at both levels, the top counting the gates behind the partition inputs from the partition's LEF | signoff-regen-13, signoff-top-15 |
-| no repeater far from the net it serves | worst detour 187.8 um (`ic_regen`) and 102.1 um (`ic_top`); none over 250 um (release-5's top had eight, up to 1,059.5 um) | layout 7 |
+| static IR drop at most 1.5% a level, 3% in all | `ic_regen` VDD 0.076%, VSS 0.078%; `ic_top` VDD 0.213%, VSS 0.188%; the worse rail of each level together 0.290% of the 3% | signoff-regen-14, signoff-top-17 |
+| wire capacitance within 10% of OpenRCX for 90% of nets over 100 um | `ic_regen` 28.7% (placement), 46.1% (global route); `ic_top` 19.6% and 34.8%; the best per-layer table on release-1's routed wires reaches 52.7% and 42.0%; not met | layout 8 |
+| worst setup at placement and global route within 3% of the period (0.26 ns) of the extracted | met at the top's global route (+0.243 ns); not met at the partition's placement and global route (+0.844 and +0.532 ns) and the top's placement (+0.967 ns) | layout 8 |
+| setup and hold margins at placement, clock tree and global route set from the measured drift | set from release-6's drift (drift-1); reached at every stage except placement hold at both levels (-0.637 and -0.461 ns against 0.18 and 1.13 ns) and the top's placement setup (+1.170 against 1.24 ns); not met | layout 8 |
+| no endpoint that met its stage margin fails at the end | met at every stage of both levels | layout 8 |
+| testbench runs under 40 s together | 27.8 s (`ic_regen`) and 23.8 s (`ic_top`) of simulation in layout 7's sign-off runs; met there. Layout 8's runs read 51.4 s and 51.5 s, with routing and antenna runs on the same cores, so they don't measure the bench alone | signoff-regen-13, signoff-top-15, signoff-regen-14, signoff-top-17 |
+| mutants: 26 of 30, 14 of 20 in control logic | `ic_top` 28 of 30 and 19 of 20; `ic_regen` 26 of 30 and 19 of 20 | signoff-regen-14, signoff-top-17 |
+| coverage 90% of lines and branches | `ic_top` 99.49% and 99.23%, `ic_regen` 99.28% and 98.80% | signoff-regen-14, signoff-top-17 |
+| SIGNOFF PASS at both levels | SIGNOFF PASS at both levels; the release bars passed on layout 7 and were not run on layout 8 | signoff-regen-14, signoff-top-17, release-bars-5 |
+| antennas, sign-off's check | passes at both levels, the top counting the gates behind the partition inputs from the partition's LEF | signoff-regen-14, signoff-top-17 |
+| antennas, the stricter reading of the kit's deck on each level's GDS, SRAMs and partitions included | no gate at or over 200 at either level (layout 7: two SRAM inputs in the partition at 228 and 224, six gates at the top from 222 to 316) | strict-regen-4, strict-top-10 |
+| no repeater far from the net it serves | worst detour 159.6 um (`ic_regen`) and 159.1 um (`ic_top`); none over 250 um (release-5's top had eight, up to 1,059.5 um) | layout 8 |
 
 The RTL is frozen at commit 93ebf95. A change to the RTL after it needs a
 reason from a report, a review or a failing test, written in its commit and in
@@ -138,8 +142,8 @@ placed partition and the synthesized top.
 |---|---|
 | `make tech` | technology set-up, production cell lists and wire table in `build/tech` |
 | `make synth` | both levels' netlists and cell counts |
-| `make place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `gds-LEVEL` | a level to that stage, with a database after each; `route-LEVEL` includes antenna repair and a diode ECO on the routed database (`5_3_eco.odb`) for every gate within `ANTENNA_MARGIN` percent (5) of an antenna limit; at the top a second slew and load repair on the finished global route (`5_1_repair.odb`), which also gives far clock sinks a leaf buffer, comes before detailed routing, and `gds-ic_top` adds a buffer beside each driver whose net the extracted routed top finds over a slew or load limit with 5% margin (`5_4_drv.odb`) |
-| `make antenna-strict-LEVEL` | a probe: the kit's antenna deck with a diode credited only on the layers already joined to the gate, on a level's GDS (20 to 30 minutes at the top, not part of `make signoff`) |
+| `make place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `gds-LEVEL` | a level to that stage, with a database after each; `route-LEVEL` includes a diode beside every pin of an SRAM's or a partition's input and of a top gate on a partition output, antenna repair, and a diode ECO on the routed database (`5_3_eco.odb`) for every gate within `ANTENNA_MARGIN` percent (5) of an antenna limit and every such pin that `flow/route/pin_joins.py` estimates over `PIN_JOIN_TARGET` percent (60) of the limit below the layer where a diffusion first joins it; at the top a second slew and load repair on the finished global route (`5_1_repair.odb`), which also gives far clock sinks a leaf buffer, comes before detailed routing, and `gds-ic_top` adds a buffer beside each driver whose net the extracted routed top finds over a slew or load limit with 5% margin, then a second diode ECO round for the pins still over that estimate (`5_4_drv.odb`) |
+| `make antenna-strict-LEVEL` | the kit's antenna deck with a diode or a driver credited only on the layers already joined to the gate, on a level's GDS with its SRAMs and partitions (20 to 30 minutes at the top); part of `make signoff` |
 | `make views-ic_regen`, `make views-ic_top` | a level's LEF with each pin's antenna areas, Liberty (one corner a session), netlist, SPEF and SDC; the top is built on the partition's |
 | `make handoff` | both levels' GDS, LEF, Liberty and SPEF at three corners, netlist (copied unchanged from the views), and `func` and `shift` SDC written out in plain commands, in `build/handoff` with their SHA-256 sums |
 | `make record-LEVEL` | OpenRCX extraction of the final layout and the stage records |
@@ -158,5 +162,7 @@ and runs repeat exactly at a fixed count. The project's own checks are
 `scripts/check_floorplan.py`, `scripts/rc_correlation.py` and
 `scripts/stage_margins.py`, and `scripts/antenna_strict.py` reads the stricter
 antenna probe's report. `flow/route/antenna_margin.py` lists the gates near an antenna
-limit from OpenROAD's full antenna report for the ECO stage. `scripts/rc_fit.py` fits the best per-layer wire
+limit from OpenROAD's full antenna report for the ECO stage, and
+`flow/route/pin_joins.py` lists the hidden-gate pins whose diode joins high;
+the stricter reading, not these lists, is the check. `scripts/rc_fit.py` fits the best per-layer wire
 table to a level's extraction and is not a check.
