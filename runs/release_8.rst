@@ -195,5 +195,7 @@ routing and antenna runs, so these times don't measure the bench alone.
 
 Repeater distances on layout 8 (``scripts/repeater_distance.py`` on both final
 databases) pass: worst detour 159.6 um in the partition and 159.1 um at the
-top, none over 250 um. The scan shift, flat timing, the four-state check, the
-release bars and the kit's extra DRC rules were not run on layout 8.
+top, none over 250 um. The scan shift, flat timing, the release bars and the
+kit's extra DRC rules were not run on layout 8. ``make ci`` on a fresh clone of
+181a138 with an empty ``HOME`` passed 12 of 12 steps in about 17 minutes, the
+four-state check among them.

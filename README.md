@@ -39,10 +39,11 @@ no gate on either level's GDS (strict-regen-4, strict-top-10); layout 7 had
 two gates over the limit in the partition and six at the top. `make signoff`
 now runs it at both levels.
 
-The scan shift through every chain, flat timing across the hierarchy, the
-four-state check and the release bars were last run on layout 7 (scan-10,
-flat-10, release-bars-5), not on layout 8. The repeater distances pass on
-layout 8. The fixed latencies are measured on the RTL, which is
+The scan shift through every chain, flat timing across the hierarchy and the
+release bars were last run on layout 7 (scan-10, flat-10, release-bars-5), not
+on layout 8. The repeater distances pass on layout 8. The four-state check
+runs on the RTL in `make ci`, which passed 12 of 12 steps on a fresh clone of
+181a138 with an empty `HOME`. The fixed latencies are measured on the RTL, which is
 unchanged. The kit's extra DRC rules were last run on release-6's layouts.
 `make signoff` has not been run as one pass on a fresh clone of layout 8.
 
