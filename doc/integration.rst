@@ -460,10 +460,6 @@ check sees. ``make signoff`` runs it on each level's GDS
 included). It fails on any gate at or over 200.
 
 On layout 8 it marks no gate at either level (strict-regen-4, strict-top-10).
-On layout 7 it marked two SRAM address inputs inside the partition's macros
-(228 and 224 at Metal3) and six gates at the top (222 to 316): one hold cell on
-a partition's stream output and five gates inside the partition copies behind
-their pins.
 
 Gates of three kinds lie where a level's own check sees only part of their
 metal:
@@ -488,17 +484,14 @@ stage is ``reports/5_3_joins.tsv`` in each level's build folder. At the top the
 slew and load stage gives a second round to the pins still over that target
 (``reports/5_4_joins.tsv``).
 
-What stays weak: the walk's estimate is a target list, not a check. It counts a
-partition's metal on and above the pin's layer whole and credits no diode
-inside the partition, and it leaves out the partition's metal below the pin's
-layer. After the first round on layout 8's top, the stricter reading found a
-gate at 221 behind one of two pins that the walk had read at 123.7 and 150.6,
-and after the second round it still
-reads 297.9 for one pin where the stricter reading finds no fault. The router
-still joins 66 of the top's 464 partition inputs to a diffusion only on
-Metal5. A new route can therefore move faults to other nets, and only the
-stricter reading of the GDS, which ``make signoff`` runs, shows whether one
-stands.
+What stays weak: the walk's estimate chooses the ECO's targets and is not a
+check. It counts a partition's metal on and above the pin's layer whole and
+credits no diode inside the partition, and it leaves out the partition's metal
+below the pin's layer, so it can read well below or well above the stricter
+reading. The router still joins 66 of the top's 464 partition inputs to a
+diffusion only on Metal5. A new route can therefore move faults to other nets,
+and only the stricter reading of the GDS, which ``make signoff`` runs, shows
+whether one stands.
 
 Wire-load correlation
 ~~~~~~~~~~~~~~~~~~~~~

@@ -330,9 +330,8 @@ $(TOP)/5_2_route.odb: $(TOP)/5_2_route.stamp
 #
 # The stage then gives a second diode ECO round to the hidden-gate pins that
 # the walk still finds over PIN_JOIN_TARGET percent (flow/route/pin_joins.py).
-# After the first round on layout 8's top, three gates behind u_regen3's
-# inputs, whose diodes the router had joined on Metal5, read 204 to 221 in the
-# stricter reading.
+# A diode that the router joins on a high layer leaves the gate unprotected
+# below it, so the pins still over the target get a diode of their own.
 export DRV_ECO_MARGIN = 5
 export DRV_ECO_BUFFER = sg13g2_buf_4
 DRV_ECO_SETTINGS := DRV_ECO_MARGIN DRV_ECO_BUFFER RC_SCALE_SLOW PIN_JOIN_TARGET
@@ -393,7 +392,7 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.odb $(PNR_FLOW)/final/gds.py
 # layer. This copy, made at build time, credits a diffusion only on the layers
 # that already join it to the gate, which is how the wafer sees it while each
 # metal is etched. It reads the whole GDS, partitions included, and takes 20 to
-# 30 minutes at the top, so it runs outside make signoff.
+# 30 minutes at the top. make signoff runs it at both levels.
 KIT_DECKS := $(KIT)/libs.tech/klayout/tech/drc/rule_decks
 STRICT_THREADS ?= 4
 $(TECH)/antenna_strict.drc: $(KIT_DECKS)/antenna.drc

@@ -35,9 +35,8 @@ capacity. Sign-off gives SIGNOFF PASS at both levels with `--record`
 (signoff-regen-14, signoff-top-17). The stricter reading of the kit's
 antenna deck, which credits a diode or a driver only on the layers already
 joined to the gate and reads the metal inside the SRAMs and partitions, marks
-no gate on either level's GDS (strict-regen-4, strict-top-10); layout 7 had
-two gates over the limit in the partition and six at the top. `make signoff`
-now runs it at both levels.
+no gate on either level's GDS (strict-regen-4, strict-top-10). `make signoff`
+runs it at both levels.
 
 The scan shift through every chain, flat timing across the hierarchy and the
 release bars were last run on layout 7 (scan-10, flat-10, release-bars-5), not
@@ -96,7 +95,7 @@ each.
 | coverage 90% of lines and branches | `ic_top` 99.49% and 99.23%, `ic_regen` 99.28% and 98.80% | signoff-regen-14, signoff-top-17 |
 | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels; the release bars passed on layout 7 and were not run on layout 8 | signoff-regen-14, signoff-top-17, release-bars-5 |
 | antennas, sign-off's check | passes at both levels, the top counting the gates behind the partition inputs from the partition's LEF | signoff-regen-14, signoff-top-17 |
-| antennas, the stricter reading of the kit's deck on each level's GDS, SRAMs and partitions included | no gate at or over 200 at either level (layout 7: two SRAM inputs in the partition at 228 and 224, six gates at the top from 222 to 316) | strict-regen-4, strict-top-10 |
+| antennas, the stricter reading of the kit's deck on each level's GDS, SRAMs and partitions included | no gate at or over 200 at either level | strict-regen-4, strict-top-10 |
 | no repeater far from the net it serves | worst detour 159.6 um (`ic_regen`) and 159.1 um (`ic_top`); none over 250 um (release-5's top had eight, up to 1,059.5 um) | layout 8 |
 
 The RTL is frozen at commit 93ebf95. A change to the RTL after it needs a
